@@ -34,6 +34,11 @@ set_timing_derate -late 1.10 -cell_delay $memories
 set_case_analysis 0 [get_ports scan_mode]
 if {![info exists ::env(WBA_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # scan_en switches only in test mode at scan_clk, where the shift mode
+  # times its setup. Left free here, it would be timed as a core_clk input
+  # into all the flops at 800 MHz.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # drivers and loads

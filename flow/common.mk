@@ -43,8 +43,18 @@ export WBA_SCAN_FREE = 1
 export WBA_SDC = $(SDC_FILE)
 
 # repair
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired to the SDC's uncertainty and no further. Every scan input
+# is a direct QN to SI connection within a few ps of its hold limit: a 5 ps
+# margin put a buffer on 3,218 of them in the lane, none put one on about
+# 700. What routing takes back is repaired by the ECO stage.
+export HOLD_SLACK_MARGIN = 0
 export SETUP_SLACK_MARGIN = 0
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
+
+# final
+# The memories have no layout of their own in the kit, so the merge keeps
+# their cells empty.
+export GDS_ALLOW_EMPTY = fake.*

@@ -20,13 +20,13 @@ step() {
   fi
 }
 
-# function checks of both levels, with mutants
+# function checks of both levels, with mutants and coverage
 function_lane() {
-  step signoff_lane signoff run signoff/wba_lane.toml --only lock,design,bench,mutants --out build/signoff_ci_lane
+  step signoff_lane signoff run signoff/wba_lane.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci_lane
 }
 
 function_top() {
-  step signoff_top signoff run signoff/wba_top.toml --only lock,design,bench,mutants --out build/signoff_ci_top
+  step signoff_top signoff run signoff/wba_top.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci_top
 }
 
 # the lane through placement with its checks, then the top's early sign-off

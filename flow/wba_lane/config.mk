@@ -41,6 +41,13 @@ export PDN_TCL = $(FLOW_SCRIPTS)/lane_pdn.tcl
 export WBA_SCAN_CHAINS = rx_clk core_clk core_clk core_clk
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
+# clock tree
+# The tree takes the larger buffers only, on clusters of up to 30 flops
+# within 60 um. Each clock gate's branch is balanced against the free
+# registers.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 \
+                  -sink_clustering_max_diameter 60 -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5

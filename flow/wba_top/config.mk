@@ -12,6 +12,7 @@ export TOP_FLOW_DIR = $(REPO_DIR)/flow/wba_top
 export LANE_VIEW_DIR ?= $(REPO_DIR)/build/top/lane_views
 export ADDITIONAL_LEFS = $(MEMORY_LEFS) $(LANE_VIEW_DIR)/wba_lane.lef
 export ADDITIONAL_LIBS = $(MEMORY_LIBS)
+export ADDITIONAL_GDS = $(REPO_DIR)/build/lane/results/asap7/wba_lane/base/6_final.gds
 export SLOW_LIB_FILES += $(LANE_VIEW_DIR)/wba_lane_slow.lib
 export FAST_LIB_FILES += $(LANE_VIEW_DIR)/wba_lane_fast.lib
 

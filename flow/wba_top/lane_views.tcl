@@ -19,7 +19,12 @@ unset -nocomplain ::env(WBA_SCAN_FREE)
 set ::env(WBA_VIEWS) 1
 read_sdc $::env(WBA_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set spef [file rootname $::env(LANE_VIEW_DB)].spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name wba_lane_$corner -cell_name wba_lane $out_dir/wba_lane_$corner.lib

@@ -8,7 +8,10 @@ TOP_WORK = $(TOP_BUILD)/results/asap7/wba_top/base
 TOP_LOGS = $(TOP_BUILD)/logs/asap7/wba_top/base
 TOP_REPORTS = $(TOP_BUILD)/reports/asap7/wba_top/base
 LANE_VIEW_DIR = $(TOP_BUILD)/lane_views
-LANE_PLACED = $(TOP_ROOT)/build/lane/results/asap7/wba_lane/base/3_place.odb
+# the lane database that the views come from: placed for the early checks,
+# final for the top's layout
+LANE_VIEW_STAGE ?= 3_place
+LANE_VIEW_DB = $(TOP_ROOT)/build/lane/results/asap7/wba_lane/base/$(LANE_VIEW_STAGE).odb
 
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 TOP_ORFS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
@@ -22,20 +25,22 @@ LANE_FLOW = $(TOP_ORFS_RUN) DESIGN_CONFIG=$(TOP_ROOT)/flow/wba_lane/config.mk \
 # activity (0.1 at the inputs), clock tree not yet built.
 LANE_LOGIC_MW ?= 16
 
-.PHONY: top-views top-floorplan top-place top-place-report top-ir top-image top-cells
+.PHONY: top-views top-floorplan top-place top-cts top-route top-final top-place-report top-ir top-image top-cells
 
 # lane abstract, one session a corner
-top-views: $(LANE_VIEW_DIR)/wba_lane_fast.lib
+top-views: $(LANE_VIEW_DIR)/$(LANE_VIEW_STAGE).stamp
 
-$(LANE_VIEW_DIR)/wba_lane_fast.lib: $(LANE_PLACED) $(TOP_FLOW_DIR)/lane_views.tcl
+$(LANE_VIEW_DIR)/$(LANE_VIEW_STAGE).stamp: $(LANE_VIEW_DB) $(TOP_FLOW_DIR)/lane_views.tcl
 	mkdir -p $(LANE_VIEW_DIR)
+	rm -f $(LANE_VIEW_DIR)/*.stamp
 	for corner in slow fast typical; do \
 	  rm -f $(LANE_VIEW_DIR)/wba_lane_$$corner.lib; \
-	  LANE_VIEW_CORNER=$$corner LANE_VIEW_DB=$(LANE_PLACED) $(LANE_FLOW) run \
+	  LANE_VIEW_CORNER=$$corner LANE_VIEW_DB=$(LANE_VIEW_DB) $(LANE_FLOW) run \
 	    RUN_SCRIPT=$(TOP_FLOW_DIR)/lane_views.tcl RUN_LOG_NAME_STEM=lane_views_$$corner; \
 	  test -s $(LANE_VIEW_DIR)/wba_lane_$$corner.lib || exit 1; \
 	done
 	test -s $(LANE_VIEW_DIR)/wba_lane.lef
+	touch $@
 
 top-cells: top-synth
 	python3 $(TOP_ROOT)/flow/scripts/report_synth.py $(TOP_REPORTS)/synth_stat.txt | tee $(TOP_REPORTS)/synth_cells.txt
@@ -45,6 +50,15 @@ top-floorplan: top-views
 
 top-place: top-floorplan
 	$(TOP_FLOW) place
+
+top-cts: top-place
+	$(TOP_FLOW) cts
+
+top-route: top-cts
+	$(TOP_FLOW) route
+
+top-final: top-route
+	$(TOP_FLOW) finish
 
 # timing at placement, setup at SS and hold at FF, per clock
 top-place-report: top-place
