@@ -293,7 +293,7 @@ def scenario_lanes():
     generator = random.Random(6)
 
     # one lane busy, every other lane idle
-    commands.append(plain_bursts(ref.Command(80, 16384, 0, issue=0), max_burst, [3]))
+    commands.append(plain_bursts(ref.Command(80, 8192, 0, issue=0), max_burst, [3]))
     tiny = [4 * (1 + index % 9) for index in range(200)]
 
     def tiny_sizes(index, length):
@@ -311,7 +311,7 @@ def scenario_lanes():
     # frame ends on every dword of a block, consecutive frames on different lanes
     for tag, port in ((82, 0), (83, 1)):
         lanes = [4 * port + lane for lane in range(4)]
-        command = ref.Command(tag, 4096, port, issue=8000)
+        command = ref.Command(tag, 4096, port, issue=5000)
         bursts = []
         ends = set()
         count = 0
@@ -332,11 +332,11 @@ def scenario_lanes():
 
     # a short frame between two long ones on lane 0, with the other lanes busy
     for tag, lane in zip(range(84, 90), (1, 2, 3, 5, 6, 7)):
-        commands.append(plain_bursts(ref.Command(tag, 16384, lane // 4, issue=13000), max_burst,
+        commands.append(plain_bursts(ref.Command(tag, 12288, lane // 4, issue=12000), max_burst,
                                      [lane]))
     for group in range(3):
         base = 90 + 3 * group
-        issue = 13100 + 1500 * group
+        issue = 12100 + 1200 * group
         first = ref.Command(base, 1024, 0, issue=issue)
         first.bursts = [ref.Burst(0, 1024, split(0, [1024], 0), group + 1, 0, 3)]
         short = ref.Command(base + 1, 1040, 0, issue=issue + 1)

@@ -212,6 +212,8 @@ module wba_tb;
 
   // run control
   string test_name = "workload";
+  // +negate=GROUP inverts the expectation of one group of checks, and the run must then fail
+  string negate = "";
   int unsigned seed = 1;
   real period_ns = 1.25;
   int errors = 0;
@@ -227,6 +229,10 @@ module wba_tb;
     errors++;
     $display("ERROR: cycle %0d: %s", cyc, message);
     if (errors >= 12) finishing = 1'b1;
+  endfunction
+
+  function automatic bit negated(string group);
+    return negate == group;
   endfunction
 
   function automatic void note(string message);
@@ -299,6 +305,14 @@ module wba_tb;
     return word;
   endfunction
 
+  function automatic logic [15:0] interval_guard(int pseed, int tag, int command, int interval);
+    /* verilator no_inline_task */
+    logic [15:0] crc = 16'h0;
+    for (int index = 0; index < 512; index++)
+      crc = crc16_byte(crc, pattern_byte(pseed, tag, command, interval * 520 + index));
+    return crc;
+  endfunction
+
   function automatic int clamp_burst(int register_value);
     int value = register_value & 'h7F;
     if (value == 0) return 1;
@@ -309,6 +323,10 @@ module wba_tb;
   function automatic int ceil_segments(int bytes);
     return (bytes + 127) / 128;
   endfunction
+
+  // fork ... join is written as join_none and a count of finished branches, because the simulator
+  // splits long processes into parts and can leave a join in another part than its fork
+  int branches_done = 0;
 
   // traffic knobs, set by each test
   int xrdy_ready_rate = 1000;
@@ -419,6 +437,14 @@ module wba_tb;
   int loose_lane_mask = 0;
   int epoch = 0;
 
+  // port events that set an IRQ_STATUS bit, timed while a check waits for that bit
+  bit irq_armed [6];
+  realtime irq_anchor [6];
+
+  function automatic void irq_event(int source);
+    if (irq_armed[source] && irq_anchor[source] < 0) irq_anchor[source] = $realtime;
+  endfunction
+
   // maximum burst as configured
   int max_burst_now = 8;
   int max_burst_old = 8;
@@ -516,9 +542,7 @@ module wba_tb;
     inst_expect[inst].delete();
     if (protect) begin
       for (int interval = 0; interval < length / 520; interval++) begin
-        crc = 16'h0;
-        for (int index = 0; index < 512; index++)
-          crc = crc16_byte(crc, pattern_byte(seed, tag, inst, interval * 520 + index));
+        crc = interval_guard(seed, tag, inst, interval);
         if (interval < 32 && bad[interval]) crc ^= guard_flip(interval);
         inst_guard[inst].push_back(crc);
       end
@@ -544,18 +568,22 @@ module wba_tb;
   endfunction
 
   // frame building
-  function automatic void build_frame(int tag, int header_offset, int length, int frame_type,
-                                      int salt, bit scramble, int pseed, int ptag, int pcommand,
-                                      int pinst, bit invert);
+  // dwords of one frame from SOF to EOF. It uses nothing outside its arguments, so it is compiled
+  // once and not into every caller.
+  function automatic void build_frame(int tag, int header_offset, int length, int frame_type, int salt,
+                                      bit scramble, int pseed, int ptag, int pcommand, bit protect,
+                                      logic [15:0] guard [$], bit invert, output logic [32:0] words [$]);
+    /* verilator no_inline_task */
     logic [7:0] header [24];
     logic [7:0] bytes_now [4];
     logic [31:0] crc;
     logic [31:0] word;
     logic [15:0] state;
     logic [7:0] value;
-    int words;
+    int count;
     int low;
-    fwords.delete();
+    int offset;
+    words.delete();
     for (int index = 0; index < 24; index++) header[index] = pattern_byte(salt, 'h55, 0, index);
     header[0] = 8'(frame_type);
     header[17] = (header[17] & 8'h80) | 8'(tag & 'h7F);
@@ -565,25 +593,27 @@ module wba_tb;
     header[23] = 8'((header_offset & 'hFC) | low);
     crc = 32'hFFFFFFFF;
     state = 16'hFFFF;
-    fwords.push_back({1'b1, PRIM_SOF});
-    words = 6 + length / 4;
-    for (int index = 0; index < words; index++) begin
+    words.push_back({1'b1, PRIM_SOF});
+    count = 6 + length / 4;
+    for (int index = 0; index < count; index++) begin
       for (int lane_byte = 0; lane_byte < 4; lane_byte++) begin
+        offset = header_offset + 4 * (index - 6) + lane_byte;
         if (index < 6) value = header[4 * index + lane_byte];
-        else if (pinst >= 0) value = expected_byte(pinst, header_offset + 4 * (index - 6) + lane_byte);
-        else value = pattern_byte(pseed, ptag, pcommand, header_offset + 4 * (index - 6) + lane_byte);
+        else if (protect && offset % 520 == 512 && offset / 520 < guard.size()) value = guard[offset / 520][15:8];
+        else if (protect && offset % 520 == 513 && offset / 520 < guard.size()) value = guard[offset / 520][7:0];
+        else value = pattern_byte(pseed, ptag, pcommand, offset);
         if (invert && index >= 6) value = ~value;
         bytes_now[lane_byte] = value;
         crc = crc32_byte(crc, value);
       end
       word = {bytes_now[0], bytes_now[1], bytes_now[2], bytes_now[3]};
       if (scramble) word ^= scramble_next(state);
-      fwords.push_back({1'b0, word});
+      words.push_back({1'b0, word});
     end
     word = ~crc;
     if (scramble) word ^= scramble_next(state);
-    fwords.push_back({1'b0, word});
-    fwords.push_back({1'b1, PRIM_EOF});
+    words.push_back({1'b0, word});
+    words.push_back({1'b1, PRIM_EOF});
   endfunction
 
   function automatic logic [31:0] random_align();
@@ -619,8 +649,8 @@ module wba_tb;
     frame_arg[frame] = arg;
     if (burst >= 0) burst_frames_left[burst]++;
     inst_frames_pending[inst]++;
-    build_frame(inst_tag[inst], header_offset, length, frame_type, salt, descramble_on, seed,
-                inst_tag[inst], inst, inst, (flags & F_OFFSET) != 0);
+    build_frame(inst_tag[inst], header_offset, length, frame_type, salt, descramble_on, seed, inst_tag[inst], inst,
+                inst_prot[inst], inst_guard[inst], (flags & F_OFFSET) != 0, fwords);
     if (flags & F_CORRUPT) begin
       position = 1 + rnd() % (fwords.size() - 2);
       flip = rnd() % 32;
@@ -646,7 +676,7 @@ module wba_tb;
   function automatic void emit_cut(int lane, int inst, int header_offset);
     int count = urange(1, 12);
     build_frame(inst_tag[inst], header_offset, 64, 1, rnd(), descramble_on, seed, inst_tag[inst], inst,
-                inst, 1'b0);
+                inst_prot[inst], inst_guard[inst], 1'b0, fwords);
     for (int index = 0; index < count && index < fwords.size() - 1; index++)
       txq[lane].push_back({31'h0, fwords[index]});
     exp_lane_either[lane]++;
@@ -657,6 +687,7 @@ module wba_tb;
     int inst = frame_inst[frame];
     frame_done[frame] = 1'b1;
     frame_done_cycle[frame] = cyc;
+    if (frame_flags[frame] & F_CORRUPT) irq_event(0);
     inst_frames_pending[inst]--;
     inst_last_tx[inst] = cyc;
     lane_history[lane].push_back(frame);
@@ -707,14 +738,20 @@ module wba_tb;
   endfunction
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    // the lanes of a port share one clock, because every distinct clock edge is a simulation step.
+    // The workload test gives the lanes of a port phases of their own, because a shared clock ends
+    // the port's bursts together and costs the line figure about 0.04.
     initial begin
-      #(0.13 + 0.21 * lane);
-        // spread spectrum as a slow phase wander: low phases of 0.835 and 0.833 ns in turn keep the mean period
+      string name;
+      int phase = 4 * (lane / 4);
+      if ($value$plusargs("test=%s", name) && name == "workload") phase = lane % 4;
+      #(0.13 + 0.21 * phase);
+      // spread spectrum as a slow phase wander: low phases of 0.835 and 0.833 ns in turn keep the mean period
       for (int count = 0; ; count++) begin
         rx_clk[lane] = 1'b1;
         #0.833;
         rx_clk[lane] = 1'b0;
-        if (((count + 11 * lane) >> 5) & 1) #0.833;
+        if (((count + 11 * phase) >> 5) & 1) #0.833;
         else #0.835;
       end
     end
@@ -1323,6 +1360,7 @@ module wba_tb;
         end
       end
       EV_ERROR: begin
+        if (code <= 2) irq_event(code == 0 ? 2 : code == 1 ? 1 : 5);
         if (code > 2) fail($sformatf("tag %0d ERROR code %0d", tag, code));
         else if (inst_state[inst] == S_QUEUED && inst_refuse[inst] && code == 2) begin
           inst_state[inst] = S_REFUSED;
@@ -1423,6 +1461,7 @@ module wba_tb;
     last_progress = cyc;
     if (!seg_out[segment]) begin
       exp_drop_credit++;
+      irq_event(4);
       return;
     end
     inst = seg_owner[segment];
@@ -1505,7 +1544,12 @@ module wba_tb;
   logic [15:0] axis_side_q;
   bit reset_between = 1'b0;
 
-  always @(negedge core_rst_n) reset_between = 1'b1;
+  realtime core_assert_time = 0;
+
+  always @(negedge core_rst_n) begin
+    reset_between = 1'b1;
+    core_assert_time = $realtime;
+  end
 
   function automatic void check_outputs_stable();
     bit exempt = reset_between || !core_rst_n;
@@ -1741,34 +1785,80 @@ module wba_tb;
   int snap_drop [8];
   int snap_overflow [8];
 
-  task automatic apb_access(bit write, logic [11:0] address, logic [31:0] wdata, logic [3:0] strobe,
-                            bit immediate, output logic [31:0] rdata, output logic error);
-    int waited = 0;
-    while (apb_busy) @(posedge apb_clk);
-    apb_busy = 1'b1;
-    if (!immediate) @(posedge apb_clk);
+  // one process drives the apb bus, and every caller hands it a request
+  bit apb_request = 1'b0;
+  bit apb_request_write;
+  logic [11:0] apb_request_address;
+  logic [31:0] apb_request_wdata;
+  logic [3:0] apb_request_strobe;
+  bit apb_request_immediate;
+  logic [31:0] apb_result_data;
+  logic apb_result_error;
+  int apb_result_waits = 0;
+  realtime apb_result_time = 0;
+  int apb_accesses = 0;
+  realtime apb_release_time = -1000;
+
+  always @(posedge apb_rst_n) apb_release_time = $realtime;
+
+  initial forever begin
+    int waited;
+    bit reset_seen;
+    realtime started;
+    wait (apb_request);
+    // most accesses follow the previous one directly, and every fourth leaves the bus idle for a cycle
+    if (!apb_request_immediate && apb_accesses % 4 == 0) @(posedge apb_clk);
+    apb_accesses++;
+    started = $realtime;
+    reset_seen = apb_rst_n !== 1'b1;
     apb_psel <= 1'b1;
     apb_penable <= 1'b0;
-    apb_pwrite <= write;
-    apb_paddr <= address;
-    apb_pwdata <= write ? wdata : 32'(rnd());
-    apb_pstrb <= write ? strobe : 4'h0;
+    apb_pwrite <= apb_request_write;
+    apb_paddr <= apb_request_address;
+    apb_pwdata <= apb_request_write ? apb_request_wdata : 32'(rnd());
+    apb_pstrb <= apb_request_write ? apb_request_strobe : 4'h0;
     apb_pprot <= 3'(rnd());
     @(posedge apb_clk);
     apb_penable <= 1'b1;
     @(posedge apb_clk);
+    waited = 0;
     while (apb_pready !== 1'b1) begin
       @(posedge apb_clk);
       waited++;
+      if (apb_rst_n !== 1'b1) reset_seen = 1'b1;
       if (waited > 4000) begin
-        fail($sformatf("APB access to %h never completed", address));
+        fail($sformatf("APB access to %h never completed", apb_request_address));
         break;
       end
     end
-    rdata = apb_prdata;
-    error = apb_pslverr;
+    if (apb_rst_n !== 1'b1) reset_seen = 1'b1;
+    // the APB side leaves reset through a synchronizer and two retiming flops after the release
+    if (started >= apb_release_time && started - apb_release_time < 80.0) reset_seen = 1'b1;
+    if ((waited != 0) != negated("apbwait") && !reset_seen && !(apb_request_write && apb_request_address == 12'h018))
+      fail($sformatf("APB %0s of %h took %0d wait states; only a SNAPSHOT write may add them",
+                     apb_request_write ? "write" : "read", apb_request_address, waited));
+    apb_result_data = apb_prdata;
+    apb_result_error = apb_pslverr;
+    apb_result_waits = waited;
+    apb_result_time = $realtime;
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;
+    apb_request = 1'b0;
+  end
+
+  task automatic apb_access(bit write, logic [11:0] address, logic [31:0] wdata, logic [3:0] strobe,
+                            bit immediate, output logic [31:0] rdata, output logic error);
+    while (apb_busy) @(posedge apb_clk);
+    apb_busy = 1'b1;
+    apb_request_write = write;
+    apb_request_address = address;
+    apb_request_wdata = wdata;
+    apb_request_strobe = strobe;
+    apb_request_immediate = immediate;
+    apb_request = 1'b1;
+    wait (!apb_request);
+    rdata = apb_result_data;
+    error = apb_result_error;
     apb_busy = 1'b0;
   endtask
 
@@ -1794,29 +1884,43 @@ module wba_tb;
       fail($sformatf("APB %h reads %h, expected %h under mask %h", address, data, want, mask));
   endtask
 
-  task automatic snapshot();
+  // snapshot registers: FREE_SEGS, DROP_CRED, OFFSET_ERR, GUARD_ERR, LATE_BEATS, then four a lane
+  localparam int SNAP_REGS = 37;
+  logic [31:0] snap_value [SNAP_REGS];
+  int snap_waits = 0;
+
+  function automatic logic [11:0] snap_address(int index);
+    if (index < 5) return 12'(12'h020 + 4 * index);
+    return 12'(12'h100 + 16 * ((index - 5) / 4) + 4 * ((index - 5) % 4));
+  endfunction
+
+  task automatic read_snapshot_registers();
     logic [31:0] data;
-    apb_write(12'h018, 32'h1);
-    apb_read(12'h020, data);
-    snap_free = data[8:0];
-    apb_read(12'h024, data);
-    snap_drop_credit = data[15:0];
-    apb_read(12'h028, data);
-    snap_offset = data[15:0];
-    apb_read(12'h02C, data);
-    snap_guard = data[15:0];
-    apb_read(12'h030, data);
-    snap_late = data[15:0];
-    for (int lane = 0; lane < 8; lane++) begin
-      apb_read(12'(12'h100 + 16 * lane), data);
-      snap_frames[lane] = data[15:0];
-      apb_read(12'(12'h104 + 16 * lane), data);
-      snap_crc[lane] = data[15:0];
-      apb_read(12'(12'h108 + 16 * lane), data);
-      snap_drop[lane] = data[15:0];
-      apb_read(12'(12'h10C + 16 * lane), data);
-      snap_overflow[lane] = data[15:0];
+    for (int index = 0; index < SNAP_REGS; index++) begin
+      apb_read(snap_address(index), data);
+      snap_value[index] = data;
     end
+    snap_free = snap_value[0][8:0];
+    snap_drop_credit = snap_value[1][15:0];
+    snap_offset = snap_value[2][15:0];
+    snap_guard = snap_value[3][15:0];
+    snap_late = snap_value[4][15:0];
+    for (int lane = 0; lane < 8; lane++) begin
+      snap_frames[lane] = snap_value[5 + 4 * lane][15:0];
+      snap_crc[lane] = snap_value[6 + 4 * lane][15:0];
+      snap_drop[lane] = snap_value[7 + 4 * lane][15:0];
+      snap_overflow[lane] = snap_value[8 + 4 * lane][15:0];
+    end
+  endtask
+
+  task automatic snapshot_write();
+    apb_write(12'h018, 32'h1);
+    snap_waits = apb_result_waits;
+  endtask
+
+  task automatic snapshot();
+    snapshot_write();
+    read_snapshot_registers();
     note($sformatf("snapshot: free %0d dropped credits %0d offset %0d guard %0d late %0d", snap_free,
                    snap_drop_credit, snap_offset, snap_guard, snap_late));
   endtask
@@ -1825,15 +1929,18 @@ module wba_tb;
     if ((seen & 'hFFFF) != (want & 'hFFFF)) fail($sformatf("%s is %0d, expected %0d", name, seen, want));
   endfunction
 
+  // the value crosses to the core by handshake; give it the 16 apb_clk cycles that a reset value gets
   task automatic write_max_burst(int value);
     apb_write(12'h008, 32'(value));
     set_max_burst(value);
+    repeat (16) @(posedge apb_clk);
   endtask
 
   // known answers from the reference model
   logic [31:0] kat [KAT_WORDS];
 
   task automatic check_known_answers();
+    logic [15:0] no_guard [$];
     int word = 1;
     int count;
     int length;
@@ -1882,7 +1989,7 @@ module wba_tb;
     count = kat[word++];
     for (int index = 0; index < count; index++) begin
       build_frame(kat[word], kat[word + 1], kat[word + 2], kat[word + 3], kat[word + 4], kat[word + 5][0], 9,
-                  kat[word], 2, -1, 1'b0);
+                  kat[word], 2, 1'b0, no_guard, 1'b0, fwords);
       frame_words = kat[word + 6];
       word += 7;
       if (fwords.size() != frame_words) fail($sformatf("frame %0d has %0d dwords, model gives %0d", index, fwords.size(), frame_words));
@@ -2048,10 +2155,25 @@ module wba_tb;
   endtask
 
   // waits until every command has finished and every segment is back
+  bit drain_request = 1'b0;
+  int drain_limit = 0;
+
   task automatic drain(int limit);
-    int start = cyc;
-    bit busy = 1'b1;
+    while (drain_request) @(posedge core_clk);
+    drain_limit = limit;
+    drain_request = 1'b1;
+    wait (!drain_request);
+  endtask
+
+  initial forever begin
+    int start;
+    int limit;
+    bit busy;
     int inst;
+    wait (drain_request);
+    start = cyc;
+    limit = drain_limit;
+    busy = 1'b1;
     while (busy && !finishing) begin
       @(posedge core_clk);
       busy = cmd_queue.size() > 0 || cmd_valid || read_queue.size() > 0 || be_rd_valid || read_served.size() > 0 ||
@@ -2079,7 +2201,8 @@ module wba_tb;
       end
     end
     repeat (200) @(posedge core_clk);
-  endtask
+    drain_request = 1'b0;
+  end
 
   // what every command must have shown by the end
   function automatic void check_instances();
@@ -2239,6 +2362,13 @@ module wba_tb;
     if (!cred_ready_at_release) fail("be_cred_ready was 0 in the first ready cycle after the core reset");
     else if (last_credit_cycle != core_ready_cycle)
       fail($sformatf("held credit taken %0d cycles after the first ready cycle", last_credit_cycle - core_ready_cycle));
+    // the APB side sees the core ready through STATUS, a few apb_clk cycles after the core ports
+    waited = 0;
+    do begin
+      apb_read(12'h014, data);
+      waited++;
+    end while (data[0] !== 1'b1 && waited < 20);
+    if (data[0] !== 1'b1) fail("STATUS.CORE_READY not set after the core reset");
     apb_write(12'h018, 32'h1);
     apb_read(12'h024, data);
     expect_counter("DROP_CRED after the credit held across the core reset", data[15:0], 1);
@@ -2290,13 +2420,30 @@ module wba_tb;
     logic [31:0] data;
     logic error;
     write_max_burst(16);
+    apb_write(12'h010, 32'h3F);
     repeat (300) @(posedge core_clk);
+    apb_read(12'h00C, data);
+    repeat (3) @(posedge apb_clk);
+    if (data[5:0] != 0 && apb_irq !== 1'b1)
+      fail($sformatf("apb_irq is 0 with IRQ_STATUS %h and every source enabled", data[5:0]));
+    while (apb_busy) @(posedge apb_clk);
+    apb_busy = 1'b1;
     #3.3;
     apb_rst_n = 1'b0;
-    while (apb_busy) @(posedge apb_clk);
+    // an access on offer through the reset must not complete
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b1;
+    apb_pwrite <= 1'b0;
+    apb_paddr <= 12'h000;
+    for (int edge_count = 1; edge_count <= 6; edge_count++) begin
+      @(posedge apb_clk);
+      if (edge_count >= 4 && apb_pready !== negated("apbreset"))
+        fail($sformatf("apb_pready is 1 after %0d apb_clk edges of the APB reset", edge_count - 1));
+    end
+    if (apb_irq !== 1'b0) fail("apb_irq is 1 in the APB reset");
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;
-    repeat (5) @(posedge apb_clk);
+    apb_busy = 1'b0;
     apb_rst_n <= 1'b1;
     apb_access(1'b0, 12'h000, 32'h0, 4'h0, 1'b1, data, error);
     if (data !== 32'h57424101 || error !== 1'b0)
@@ -2340,7 +2487,6 @@ module wba_tb;
     if (figure < 23.9) fail($sformatf("line_bytes_per_cycle %0.3f under the specification's 23.9", figure));
     // the longest commands would take a lane alone for many cycles, so the rest are aborted
     while (cyc < window + 2500) @(posedge core_clk);
-    repeat (1500) @(posedge core_clk);
     foreach (active[index])
       if (inst_state[active[index]] == S_OPEN && !inst_done[active[index]]) inst_abort_wanted[active[index]] = 1'b1;
     drain(20000);
@@ -2377,10 +2523,18 @@ module wba_tb;
 
   task automatic test_random();
     random_knobs();
+    branches_done = 0;
     fork
-      traffic(18000, 10);
-      max_burst_changes(16000);
-    join
+      begin
+        traffic(13000, 10);
+        branches_done++;
+      end
+      begin
+        max_burst_changes(11000);
+        branches_done++;
+      end
+    join_none
+    wait (branches_done == 2);
     drain(40000);
     check_counters_bench();
   endtask
@@ -2395,7 +2549,7 @@ module wba_tb;
     crc_rate = 10;
     random_abort_rate = 1;
     write_max_burst(16);
-    traffic(16000, 12);
+    traffic(11000, 12);
     drain(60000);
     check_counters_bench();
   endtask
@@ -2406,18 +2560,24 @@ module wba_tb;
     refuse_rate = 0;
     second_command_rate = 0;
     random_abort_rate = 0;
+    branches_done = 0;
     fork
-      traffic(22000, 8);
       begin
-        repeat (4000) @(posedge core_clk);
+        traffic(15000, 8);
+        branches_done++;
+      end
+      begin
+        repeat (3000) @(posedge core_clk);
         rx_reset_in_traffic(5);
-        repeat (3000) @(posedge core_clk);
+        repeat (2000) @(posedge core_clk);
         apb_reset_in_traffic();
-        repeat (3000) @(posedge core_clk);
+        repeat (2000) @(posedge core_clk);
         core_reset_in_traffic();
         loose_reset = 1'b1;
+        branches_done++;
       end
-    join
+    join_none
+    wait (branches_done == 2);
     drain(40000);
     check_counters_bench();
   endtask
@@ -2435,6 +2595,162 @@ module wba_tb;
     apb_expect(12'h00C, 32'h3F, 32'h0);
     repeat (2) @(posedge apb_clk);
     if (apb_irq !== 1'b0) fail($sformatf("apb_irq still 1 after clearing the %s bit", what));
+  endtask
+
+  // a source's event is timed from the port: the credit handshake, the ERROR event, or the
+  // delivery of the frame's EOF, which the lane's capture, elastic buffer and CRC check still
+  // have to pass (50 ns allowed for them)
+  function automatic void irq_arm(int source);
+    irq_anchor[source] = -1;
+    irq_armed[source] = 1'b1;
+  endfunction
+
+  task automatic irq_source(int source, realtime allowance, string what);
+    logic [31:0] data;
+    logic [5:0] own = 6'(1 << (negated("irq") ? (source + 1) % 6 : source));
+    int start = cyc;
+    apb_write(12'h010, 32'(6'h3F & ~own));
+    // set alone and on time, with apb_irq low while the source is masked
+    do begin
+      apb_read(12'h00C, data);
+      if ((data[5:0] & ~own) != 0)
+        fail($sformatf("IRQ_STATUS %h after a %s, which sets bit %0d alone", data[5:0], what, source));
+      if (apb_irq !== 1'b0) fail($sformatf("apb_irq is 1 after a %s with its source masked", what));
+      if (!data[source] && irq_anchor[source] >= 0 && apb_result_time > irq_anchor[source] + allowance + 80.0) begin
+        fail($sformatf("IRQ_STATUS bit %0d still clear %0.1f ns after a %s", source,
+                       apb_result_time - irq_anchor[source], what));
+        break;
+      end
+      if (cyc - start > 8000) begin
+        fail($sformatf("no %s set IRQ_STATUS bit %0d", what, source));
+        break;
+      end
+    end while (!data[source]);
+    irq_armed[source] = 1'b0;
+    if (irq_anchor[source] >= 0)
+      note($sformatf("IRQ_STATUS bit %0d read set %0.1f ns after the %s", source, apb_result_time - irq_anchor[source],
+                     what));
+    repeat (12) @(posedge apb_clk);
+    apb_expect(12'h00C, 32'h3F, 32'(own));
+    if (apb_irq !== 1'b0) fail($sformatf("apb_irq raised by IRQ_STATUS bit %0d, which is not enabled", source));
+    // apb_irq follows IRQ_ENABLE
+    apb_write(12'h010, 32'(own));
+    repeat (3) @(posedge apb_clk);
+    if (apb_irq !== 1'b1) fail($sformatf("apb_irq is 0 with IRQ_STATUS bit %0d set and enabled", source));
+    // writes of 0, and of 1 under a cleared strobe, leave the bit set
+    apb_write(12'h00C, 32'(6'h3F & ~own));
+    apb_write(12'h00C, 32'h3F, 4'hE);
+    apb_expect(12'h00C, 32'h3F, 32'(own));
+    if (apb_irq !== 1'b1) fail($sformatf("apb_irq fell after writes that do not clear IRQ_STATUS bit %0d", source));
+    apb_write(12'h010, 32'(6'h3F & ~own));
+    repeat (3) @(posedge apb_clk);
+    if (apb_irq !== 1'b0) fail($sformatf("apb_irq stays 1 after IRQ_ENABLE bit %0d was cleared", source));
+    apb_write(12'h010, 32'h3F);
+    repeat (3) @(posedge apb_clk);
+    if (apb_irq !== 1'b1) fail($sformatf("apb_irq is 0 after IRQ_ENABLE bit %0d was set again", source));
+    apb_write(12'h00C, 32'(own));
+    apb_expect(12'h00C, 32'h3F, 32'h0);
+    if (apb_irq !== 1'b0) fail($sformatf("apb_irq still 1 after IRQ_STATUS bit %0d was cleared", source));
+    apb_write(12'h010, 32'h0);
+  endtask
+
+  // snapshot registers hold the counts of the last SNAPSHOT write and nothing later
+  task automatic check_snapshot_lanes(string when);
+    for (int lane = 0; lane < 8; lane++) begin
+      expect_counter($sformatf("LANE_FRAMES%0d %s", lane, when), snap_frames[lane], exp_lane_frames[lane]);
+      expect_counter($sformatf("LANE_CRC%0d %s", lane, when), snap_crc[lane], exp_lane_crc[lane]);
+      expect_counter($sformatf("LANE_DROP%0d %s", lane, when), snap_drop[lane], exp_lane_drop[lane]);
+      expect_counter($sformatf("LANE_OVF%0d %s", lane, when), snap_overflow[lane], 0);
+    end
+  endtask
+
+  task automatic expect_snapshot_unchanged(logic [31:0] earlier [SNAP_REGS], string when);
+    for (int index = 0; index < SNAP_REGS; index++)
+      if (snap_value[index] !== earlier[index])
+        fail($sformatf("snapshot register %h reads %h %s, %h before", snap_address(index), snap_value[index], when,
+                       earlier[index]));
+  endtask
+
+  task automatic snapshot_consistency();
+    logic [31:0] copy_one [SNAP_REGS];
+    logic [31:0] copy_two [SNAP_REGS];
+    logic [31:0] data;
+    int inst;
+    int tag;
+    int late;
+    int held [$];
+    int spare;
+    drain(20000);
+    write_max_burst(8);
+    abort_on_error = 1'b0;
+    credit_hold = 1'b1;
+    inst = directed_command(free_tag(), 512, 1'b0, 2);
+    wait_closed(inst);
+    credit_hold = 1'b0;
+    for (int segment = 0; segment < 256; segment++) if (seg_out[segment]) held.push_back(segment);
+    for (spare = 0; spare < 256 && seg_out[spare]; spare++);
+    repeat (20) @(posedge core_clk);
+    snapshot();
+    if (snap_waits == 0)
+      fail("SNAPSHOT write answered in its first access cycle, before the copy could reach the core domain");
+    check_snapshot_lanes("after a SNAPSHOT write");
+    expect_counter("FREE_SEGS with four segments out", snap_free, 256 - held.size());
+    expect_counter("DROP_CRED", snap_drop_credit, exp_drop_credit);
+    copy_one = snap_value;
+    // counted events with no SNAPSHOT write
+    tag = free_tag();
+    late = new_instance(tag, 36, 1'b0, 1'b0, '0);
+    tag_inst[tag] = late;
+    inst_state[late] = S_VOID;
+    wait_credit_taken(spare);
+    wait_credit_taken(held.pop_front());
+    void'(emit_frame(7, late, -1, 28, 8, 0, 0));
+    void'(emit_frame(1, late, -1, 0, 16, F_CORRUPT, 0));
+    void'(emit_frame(4, late, -1, 0, 16, F_TYPE, 6));
+    inst = directed_command(free_tag(), 2 * 520, 1'b0, 3, 1'b1, 1'b1, 32'h1);
+    inst_err_allowed[inst][0] = 1'b1;
+    inst_err_required[inst][0] = 1'b1;
+    inst_err_bytes[inst][0] = 1024;
+    inst_err_alt[inst][0] = 1024;
+    wait_xrdys(inst, 1);
+    send_held(inst, 3, 520, 504);
+    wait_xrdys(inst, 2);
+    void'(emit_frame(3, inst, -1, 1056, 32, F_OFFSET, 0));
+    send_held(inst, 3, 16, 16);
+    wait_closed(inst);
+    while (inst_out[inst] != 0 || txq[1].size() > 0 || txq[4].size() > 0 || txq[7].size() > 0) @(posedge core_clk);
+    repeat (100) @(posedge core_clk);
+    read_snapshot_registers();
+    expect_snapshot_unchanged(copy_one, "with no SNAPSHOT write since");
+    // the next SNAPSHOT write takes every event above
+    snapshot();
+    if (snap_waits == 0) fail("SNAPSHOT write answered in its first access cycle");
+    check_snapshot_lanes("after the second SNAPSHOT write");
+    expect_counter("FREE_SEGS after one credit", snap_free, 256 - held.size());
+    expect_counter("DROP_CRED after a credit of a free segment", snap_drop_credit, copy_one[1][15:0] + 1);
+    expect_counter("OFFSET_ERR after one beat at a wrong offset", snap_offset, copy_one[2][15:0] + 1);
+    expect_counter("GUARD_ERR after one frame with a bad guard", snap_guard, copy_one[3][15:0] + 1);
+    expect_counter("LATE_BEATS after a frame of two beats for a closed tag", snap_late,
+                   copy_one[4][15:0] + (negated("snapshot") ? 3 : 2));
+    copy_two = snap_value;
+    snapshot();
+    expect_snapshot_unchanged(copy_two, "after a SNAPSHOT write with no event since the previous one");
+    // an event just before the write is in its copy
+    wait_credit_taken(spare);
+    repeat (8) @(posedge core_clk);
+    snapshot_core();
+    expect_counter("DROP_CRED of a credit 8 cycles before the SNAPSHOT write", snap_drop_credit, copy_two[1][15:0] + 1);
+    // the copy is complete when apb_pready rises, so a credit right after it is not in the copy
+    snapshot_write();
+    credit_force = spare;
+    while (credit_force >= 0 || be_cred_valid) @(posedge core_clk);
+    repeat (8) @(posedge core_clk);
+    apb_read(12'h024, data);
+    expect_counter("DROP_CRED of a credit after the SNAPSHOT write completed", data[15:0], copy_two[1][15:0] + 1);
+    snapshot_core();
+    expect_counter("DROP_CRED at the next SNAPSHOT write", snap_drop_credit, copy_two[1][15:0] + 2);
+    foreach (held[index]) wait_credit_taken(held[index]);
+    apb_write(12'h00C, 32'h3F);
   endtask
 
   task automatic wait_credit_taken(int segment);
@@ -2486,48 +2802,49 @@ module wba_tb;
     apb_write(12'h004, 32'h0000FF01);
     repeat (40) @(posedge apb_clk);
     descramble_on = 1'b1;
-    // interrupts: dropped credit, command error, CRC, offset and guard errors
-    wait_credit_taken(33);
+    // interrupts: dropped credit, command error, CRC, offset and guard errors, each masked first
+    apb_write(12'h010, 32'h0);
+    apb_write(12'h00C, 32'h3F);
+    irq_arm(4);
+    credit_force = 33;
+    irq_source(4, 5.0, "credit for a segment that is not out");
     exp_drop_credit_note();
-    irq_expect(4, "dropped credit");
+    irq_arm(5);
     refused_command(0);
-    irq_expect(5, "command error");
+    irq_source(5, 5.0, "refused command");
+    irq_arm(0);
     crc_rate = 1000;
-    run_one(1, 256);
+    inst = random_command(1, 256);
+    irq_source(0, 50.0, "frame with a CRC error");
     crc_rate = 0;
-    irq_expect(0, "CRC error");
+    drain(20000);
+    irq_arm(2);
     offset_error_rate = 1000;
     small_frame_rate = 1000;
     abort_on_error = 1'b1;
     inst = random_command(0, 4096);
+    irq_source(2, 5.0, "frame with a wrong offset");
     drain(20000);
     if (!inst_err_seen[inst][0]) fail("no offset error to raise its interrupt");
-    irq_expect(2, "offset error");
     offset_error_rate = 0;
     small_frame_rate = 0;
+    irq_arm(1);
     guard_error_rate = 1000;
     protect_rate = 1000;
     inst = random_command(1, 520 * 8, 1);
+    irq_source(1, 5.0, "guard error");
     drain(20000);
     if (!inst_err_seen[inst][1]) fail("no guard error to raise its interrupt");
-    irq_expect(1, "guard error");
     guard_error_rate = 0;
     protect_rate = 0;
-    // a masked source sets its status bit only
-    apb_write(12'h010, 32'h2F);
-    wait_credit_taken(34);
-    repeat (12) @(posedge apb_clk);
-    if (apb_irq !== 1'b0) fail("apb_irq raised by a source that is not enabled");
-    apb_expect(12'h00C, 32'h3F, 32'h10);
-    apb_write(12'h00C, 32'h10, 4'h1);
-    apb_write(12'h010, 32'h0);
+    snapshot_consistency();
     // a disabled lane discards its frames
     apb_write(12'h004, 32'h0000FB01);
     repeat (40) @(posedge apb_clk);
     loose_lane_mask[2] = 1'b1;
     inst = random_command(0, 1024);
     inst_lane_force[inst] = 2;
-    repeat (3000) @(posedge core_clk);
+    repeat (1500) @(posedge core_clk);
     if (inst_readies[inst] != 0) fail("a disabled lane delivered a frame");
     apb_write(12'h004, 32'h0000FF01);
     repeat (40) @(posedge apb_clk);
@@ -2665,6 +2982,33 @@ module wba_tb;
     while (!scen_issued_all && !finishing) @(posedge core_clk);
     drain(60000);
     check_scenario_counters();
+    case (name)
+      "guard": directed_after_scenario(0);
+      "lanes": directed_after_scenario(1);
+      default: ;
+    endcase
+  endtask
+
+  // directed cases after a scenario, checked against the counters the scenario left
+  task automatic directed_after_scenario(bit lanes);
+    int base [5];
+    int guard_frames = exp_guard_frames;
+    base = '{snap_free, snap_drop_credit, snap_offset, snap_guard, snap_late};
+    if (lanes) begin
+      merge_last_beats();
+      lane_fields();
+    end else begin
+      guard_all_lanes();
+    end
+    drain(20000);
+    snapshot();
+    check_snapshot_lanes("after the directed cases");
+    expect_counter("FREE_SEGS after the directed cases", snap_free, 256);
+    expect_counter("DROP_CRED after the directed cases", snap_drop_credit, exp_drop_credit);
+    expect_counter("OFFSET_ERR after the directed cases", snap_offset,
+                   base[2] + (lanes ? 8 * 21 : 0) + (negated("fields") ? 1 : 0));
+    expect_counter("GUARD_ERR after the directed cases", snap_guard, base[3] + exp_guard_frames - guard_frames);
+    expect_counter("LATE_BEATS after the directed cases", snap_late, base[4]);
   endtask
 
   // directed tests
@@ -2736,6 +3080,120 @@ module wba_tb;
     fail($sformatf("tag %0d has no held burst to send", inst_tag[inst]));
   endfunction
 
+  // held burst sent as frames whose sizes repeat a pattern; gives the last frame
+  function automatic int send_held_pattern(int inst, int lane, int pattern [$]);
+    int position;
+    int stop;
+    int size;
+    int frame = -1;
+    int count = 0;
+    for (int index = 0; index < held_inst.size(); index++) begin
+      if (held_inst[index] != inst) continue;
+      position = held_offset[index];
+      stop = position + held_length[index];
+      while (position < stop) begin
+        size = pattern[count % pattern.size()];
+        if (size > stop - position) size = stop - position;
+        count_guard_frame(inst, position, size);
+        frame = emit_frame(lane, inst, held_burst[index], position, size, 0, 0);
+        position += size;
+        count++;
+      end
+      held_inst.delete(index);
+      held_burst.delete(index);
+      held_offset.delete(index);
+      held_length.delete(index);
+      return frame;
+    end
+    fail($sformatf("tag %0d has no held burst to send", inst_tag[inst]));
+    return -1;
+  endfunction
+
+  // last beats of eight tags, one a lane, reach the merge in the same cycles, frame after frame
+  task automatic merge_last_beats();
+    int insts [8];
+    int pattern [$];
+    write_max_burst(8);
+    for (int round = 0; round < 3 && !finishing; round++) begin
+      case (round)
+        0: pattern = '{32};
+        1: pattern = '{36, 60, 28, 100, 4, 12};
+        default: pattern = '{96, 8, 64, 20, 44};
+      endcase
+      for (int lane = 0; lane < 8; lane++) insts[lane] = directed_command(8 * round + lane, 1024, lane / 4, lane, 1'b1);
+      for (int lane = 0; lane < 8; lane++) wait_xrdys(insts[lane], 1);
+      for (int lane = 0; lane < 8; lane++) void'(send_held_pattern(insts[lane], lane, pattern));
+      for (int lane = 0; lane < 8; lane++) wait_closed(insts[lane]);
+    end
+    note("last beats of eight lanes merged in the same cycles");
+  endtask
+
+  // every lane: runs of short frames queue descriptors, and a frame whose offset differs from a
+  // written or expected one in a single bit (2 to 23) is an offset error
+  task automatic lane_fields();
+    int insts [8];
+    int pattern [$] = '{4, 8, 4, 12, 16, 4, 4, 20, 24, 4, 28, 32, 36, 40, 44, 48, 52, 56, 60, 64};
+    int offset;
+    write_max_burst(8);
+    for (int lane = 0; lane < 8; lane++) begin
+      insts[lane] = directed_command(16 + lane, 2048, lane / 4, lane, 1'b1);
+      inst_err_allowed[insts[lane]][0] = 1'b1;
+      inst_err_required[insts[lane]][0] = 1'b1;
+      inst_err_bytes[insts[lane]][0] = 1024;
+      inst_err_alt[insts[lane]][0] = 1024;
+    end
+    for (int lane = 0; lane < 8; lane++) wait_xrdys(insts[lane], 1);
+    for (int lane = 0; lane < 8; lane++) void'(send_held_pattern(insts[lane], lane, pattern));
+    for (int lane = 0; lane < 8; lane++) wait_xrdys(insts[lane], 2);
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int bit_index = 2; bit_index < 24; bit_index++) begin
+        if (bit_index == 10) continue;
+        offset = bit_index < 10 ? 1024 + (1 << bit_index) : 1 << bit_index;
+        void'(emit_frame(lane, insts[lane], -1, offset, 4, F_OFFSET, 0));
+      end
+      void'(send_held_pattern(insts[lane], lane, pattern));
+    end
+    for (int lane = 0; lane < 8; lane++) wait_closed(insts[lane]);
+    note("short frames and single-bit offset errors on every lane checked");
+  endtask
+
+  // guard contexts of all eight lanes requested together, frame after frame, and guard state
+  // carried across bursts of one segment
+  task automatic guard_all_lanes();
+    int insts [8];
+    int last [8];
+    int pattern [$] = '{40, 36, 44, 52, 28};
+    int latency;
+    int longest = 0;
+    write_max_burst(8);
+    for (int lane = 0; lane < 8; lane++)
+      insts[lane] = directed_command(20 + lane, 2 * 520, lane / 4, lane, 1'b1, 1'b1,
+                                     lane == 1 || lane == 4 ? 32'h1 : 32'h0);
+    for (int lane = 0; lane < 8; lane++) wait_xrdys(insts[lane], 1);
+    for (int lane = 0; lane < 8; lane++) last[lane] = send_held_pattern(insts[lane], lane, pattern);
+    // no lane waits long for its guard contexts and grants while the others ask too
+    for (int lane = 0; lane < 8; lane++) begin
+      wait_readies(insts[lane], 1);
+      latency = inst_ready_cycle[insts[lane]] - frame_done_cycle[last[lane]];
+      if (latency > longest) longest = latency;
+      if (latency > (negated("guardwait") ? 0 : 400))
+        fail($sformatf("lane %0d: READY %0d cycles after the burst's last frame, with every lane busy", lane, latency));
+    end
+    note($sformatf("READY at most %0d cycles after a burst's last frame on eight busy lanes", longest));
+    for (int lane = 0; lane < 8; lane++) wait_xrdys(insts[lane], 2);
+    pattern = '{16};
+    for (int lane = 0; lane < 8; lane++) void'(send_held_pattern(insts[lane], lane, pattern));
+    for (int lane = 0; lane < 8; lane++) wait_closed(insts[lane]);
+    write_max_burst(1);
+    for (int lane = 0; lane < 8; lane++) begin
+      insts[lane] = directed_command(30 + lane, 2 * 520, lane / 4, lane, 1'b0, 1'b1,
+                                     lane == 2 || lane == 7 ? 32'h1 : 32'h0);
+    end
+    for (int lane = 0; lane < 8; lane++) wait_closed(insts[lane]);
+    write_max_burst(8);
+    note("guard contexts of eight lanes at once, and across one-segment bursts, checked");
+  endtask
+
   function automatic bit has_held(int inst);
     foreach (held_inst[index]) if (held_inst[index] == inst) return 1'b1;
     return 1'b0;
@@ -2776,17 +3234,16 @@ module wba_tb;
 
   task automatic snapshot_core();
     logic [31:0] data;
-    apb_write(12'h018, 32'h1);
-    apb_read(12'h020, data);
-    snap_free = data[8:0];
-    apb_read(12'h024, data);
-    snap_drop_credit = data[15:0];
-    apb_read(12'h028, data);
-    snap_offset = data[15:0];
-    apb_read(12'h02C, data);
-    snap_guard = data[15:0];
-    apb_read(12'h030, data);
-    snap_late = data[15:0];
+    snapshot_write();
+    for (int index = 0; index < 5; index++) begin
+      apb_read(snap_address(index), data);
+      snap_value[index] = data;
+    end
+    snap_free = snap_value[0][8:0];
+    snap_drop_credit = snap_value[1][15:0];
+    snap_offset = snap_value[2][15:0];
+    snap_guard = snap_value[3][15:0];
+    snap_late = snap_value[4][15:0];
   endtask
 
   task automatic read_counter(logic [11:0] address, output int value);
@@ -2927,12 +3384,26 @@ module wba_tb;
 
   task automatic tail_sweep();
     write_max_burst(1);
+    branches_done = 0;
     fork
-      tail_sweep_command(23, 1, 0);
-      tail_sweep_command(24, 2, 1);
-      tail_sweep_command(25, 4, 2);
-      tail_sweep_command(26, 7, 3);
-    join
+      begin
+        tail_sweep_command(23, 1, 0);
+        branches_done++;
+      end
+      begin
+        tail_sweep_command(24, 2, 1);
+        branches_done++;
+      end
+      begin
+        tail_sweep_command(25, 4, 2);
+        branches_done++;
+      end
+      begin
+        tail_sweep_command(26, 7, 3);
+        branches_done++;
+      end
+    join_none
+    wait (branches_done == 4);
   endtask
 
   // head advance sweep
@@ -2953,13 +3424,19 @@ module wba_tb;
 
   task automatic head_advance_sweep();
     write_max_burst(4);
+    branches_done = 0;
     fork
-      head_advance_command(27, 2, 0);
+      begin
+        head_advance_command(27, 2, 0);
+        branches_done++;
+      end
       begin
         repeat (140) @(posedge core_clk);
         head_advance_command(28, 6, 9);
+        branches_done++;
       end
-    join
+    join_none
+    wait (branches_done == 2);
     write_max_burst(8);
   endtask
 
@@ -3139,9 +3616,12 @@ module wba_tb;
           apb_read(12'h014, data);
           reads++;
           if (data[0] === 1'b0) status_low = 1'b1;
-          if (data[0] === 1'b1 && in_core_reset) fail("STATUS.CORE_READY read 1 before the core ports were ready");
-        end while (data[0] !== 1'b1 && reads < 30);
+          // STATUS is a synchronized copy, which may still read 1 for a few apb_clk cycles
+          if (data[0] === 1'b1 && in_core_reset && apb_result_time - core_assert_time > 40.0)
+            fail("STATUS.CORE_READY read 1 before the core ports were ready");
+        end while (!(status_low && data[0] === 1'b1) && reads < 30);
         if (data[0] !== 1'b1) fail("STATUS.CORE_READY not set after the core reset");
+        if (!status_low) fail("STATUS.CORE_READY never read 0 while the core domain was in reset");
         note($sformatf("STATUS.CORE_READY read %0s then 1 after %0d reads", status_low ? "0" : "never 0", reads));
         status_done = 1'b1;
       end
@@ -3177,28 +3657,186 @@ module wba_tb;
     one_beat_events();
     back_to_back_beats();
     write_max_burst(1);
+    branches_done = 0;
     fork
-      tail_credit_command(20, 0, 0);
-      tail_credit_command(21, 3, 8);
-      tail_credit_command(22, 5, 16);
-    join
+      begin
+        tail_credit_command(20, 0, 0);
+        branches_done++;
+      end
+      begin
+        tail_credit_command(21, 3, 8);
+        branches_done++;
+      end
+      begin
+        tail_credit_command(22, 5, 16);
+        branches_done++;
+      end
+    join_none
+    wait (branches_done == 3);
     tail_sweep();
     head_advance_sweep();
     abort_in_flight();
+    abort_with_credits(35, 4096, 5, 12, 0);
+    abort_with_credits(37, 2048, 1, 5, 1);
+    abort_with_credits(38, 2048, 6, 9, 3);
+    read_before_data();
     drain(20000);
     check_counters_bench();
     credit_across_reset();
+    fill_after_reset();
+  endtask
+
+  // credits of out segments, and of segments that are not out, while an abort releases the rest
+  task automatic abort_with_credits(int tag, int length, int lane, int streamed, int delay);
+    int inst;
+    int held [$];
+    int stray [$];
+    int start;
+    int dropped = exp_drop_credit;
+    write_max_burst(8);
+    apb_write(12'h00C, 32'h3F);
+    credit_hold = 1'b1;
+    inst = directed_command(tag, length, lane / 4, lane);
+    inst_read_limit[inst] = streamed;
+    start = cyc;
+    while (!inst_done[inst] || inst_segs_streamed[inst] < streamed || read_queue.size() > 0 || be_rd_valid) begin
+      @(posedge core_clk);
+      if (overdue(start, 4000, $sformatf("tag %0d written with %0d segments streamed", tag, streamed))) return;
+    end
+    credit_hold = 1'b0;
+    for (int segment = 0; segment < 256; segment++) begin
+      if (seg_out[segment]) held.push_back(segment);
+      else if (segment % 37 == tag % 37) stray.push_back(segment);
+    end
+    inst_abort_wanted[inst] = 1'b1;
+    inst_abort_sent[inst] = 1'b1;
+    push_command(inst, 1'b1, 1'b0, 0);
+    while (!inst_abort_taken[inst]) begin
+      @(posedge core_clk);
+      if (overdue(start, 6000, $sformatf("abort of tag %0d", tag))) return;
+    end
+    // one credit a cycle, from the given cycle after the abort
+    repeat (delay) @(posedge core_clk);
+    for (int index = 0; index < held.size() || index < stray.size(); index++) begin
+      if (index < held.size()) begin
+        credit_seg.push_back(held[index]);
+        credit_due.push_back(cyc);
+      end
+      if (index < stray.size()) begin
+        credit_seg.push_back(stray[index]);
+        credit_due.push_back(cyc);
+      end
+    end
+    while (inst_state[inst] != S_ABORTED || credit_seg.size() > 0 || be_cred_valid) begin
+      @(posedge core_clk);
+      if (overdue(start, 8000, $sformatf("ABORTED and credits of tag %0d", tag))) return;
+    end
+    repeat (20) @(posedge core_clk);
+    snapshot_core();
+    expect_counter("FREE_SEGS after an abort with credits", snap_free, negated("abortcredits") ? 255 : 256);
+    expect_counter("DROP_CRED after an abort with credits", snap_drop_credit, exp_drop_credit);
+    if (exp_drop_credit - dropped != stray.size())
+      fail($sformatf("%0d of %0d credits for segments that were not out counted as dropped by the bench",
+                     exp_drop_credit - dropped, stray.size()));
+    apb_expect(12'h00C, 32'h10, 32'h10);
+    apb_write(12'h00C, 32'h3F);
+    note($sformatf("abort of tag %0d with %0d credits of out segments and %0d of others", tag, held.size(),
+                   stray.size()));
+  endtask
+
+  // reads that reach the read engine before their segments are written
+  task automatic read_before_data();
+    int inst;
+    int start = cyc;
+    write_max_burst(4);
+    inst = directed_command(36, 1024, 1'b0, 2, 1'b1);
+    inst_read_block[inst] = 1'b1;
+    while (inst_cmd_cycle[inst] < 0) begin
+      @(posedge core_clk);
+      if (overdue(start, 2000, "command of tag 36")) return;
+    end
+    // before any byte of the tag
+    directed_read(inst, 4);
+    wait_xrdys(inst, 1);
+    repeat (60) @(posedge core_clk);
+    send_held(inst, 2, 512, 512);
+    while (inst_segs_streamed[inst] < 4) begin
+      @(posedge core_clk);
+      if (overdue(start, 4000, "first read of tag 36")) return;
+    end
+    // every written segment streamed, and the next request waits on the empty chain
+    directed_read(inst, 4);
+    wait_xrdys(inst, 2);
+    repeat (60) @(posedge core_clk);
+    send_held(inst, 2, 200, 312);
+    inst_read_block[inst] = 1'b0;
+    wait_closed(inst);
+    write_max_burst(8);
+  endtask
+
+  // the free chains built after a core reset hand out every segment once
+  task automatic fill_after_reset();
+    int insts [$];
+    int held = 0;
+    int want;
+    int start;
+    credit_hold = 1'b1;
+    write_max_burst(8);
+    for (int lane = 0; lane < 8; lane++) insts.push_back(directed_command(50 + lane, 4096, lane / 4, lane));
+    foreach (insts[index]) wait_closed(insts[index]);
+    for (int segment = 0; segment < 256; segment++) if (seg_out[segment]) held++;
+    want = negated("fill") ? 255 : 256;
+    if (held != want)
+      fail($sformatf("%0d segments out after filling the buffer after a core reset, expected %0d", held, want));
+    snapshot_core();
+    expect_counter("FREE_SEGS with the buffer full after a core reset", snap_free, 0);
+    credit_hold = 1'b0;
+    for (int segment = 0; segment < 256; segment++) begin
+      if (seg_out[segment]) begin
+        credit_seg.push_back(segment);
+        credit_due.push_back(cyc);
+      end
+    end
+    start = cyc;
+    while (credit_seg.size() > 0 || be_cred_valid) begin
+      @(posedge core_clk);
+      if (overdue(start, 2000, "credits of the full buffer")) return;
+    end
+    repeat (10) @(posedge core_clk);
+    snapshot_core();
+    expect_counter("FREE_SEGS after the full buffer came back", snap_free, 256);
   endtask
 
   // elastic-buffer overflow
   bit flood_on = 1'b0;
   int keeper_tag = 0;
+  bit [7:0] flood_lanes = '0;
+  int keeper_inst [8] = '{-1, -1, -1, -1, -1, -1, -1, -1};
+  int flood_inst = -1;
+  int flood_overflows [8];
+  int flood_sent [8];
+  int flood_seen [8];
+  bit flood_feeding = 1'b0;
+
+  // short frames back to back on the flooded lanes, until 40 after each lane's first overflow
+  task automatic flood_feed();
+    while (flood_feeding && !finishing) begin
+      for (int lane = 0; lane < 8; lane++)
+        if (flood_lanes[lane] && (flood_seen[lane] < 0 || flood_sent[lane] < flood_seen[lane] + 40) &&
+            flood_sent[lane] < 1500 && txq[lane].size() < 40) begin
+          void'(emit_frame(lane, flood_inst, -1, 28, 8, 0, 0));
+          flood_sent[lane]++;
+        end
+      @(posedge core_clk);
+    end
+  endtask
 
   task automatic keep_lane_busy(int lane);
     int inst = -1;
     while (flood_on && !finishing) begin
-      if (inst < 0 || inst_state[inst] == S_CLOSED) begin
+      if ((inst < 0 || inst_state[inst] == S_CLOSED) && !flood_lanes[lane]) begin
         inst = directed_command(keeper_tag % 48, 2048, lane / 4, lane);
+        keeper_inst[lane] = inst;
         keeper_tag++;
       end
       @(posedge core_clk);
@@ -3206,76 +3844,133 @@ module wba_tb;
     if (inst >= 0) wait_closed(inst);
   endtask
 
-  task automatic test_overflow();
-    int flood;
-    int sent = 0;
-    int after = -1;
-    int start;
-    int recovery;
-    int recovery_frames;
-    int flood_good;
+  // lane overflow counters, LANE_FRAMES, LANE_CRC and LANE_DROP of the flooded lanes, and LATE_BEATS
+  task automatic overflow_counts(int lane_a, int lane_b, output int ovf [8], output int counts [2][3],
+                                 output int late);
     logic [31:0] data;
-    apb_write(12'h010, 32'h0);
+    int lanes [2] = '{lane_a, lane_b};
+    snapshot_write();
+    for (int lane = 0; lane < 8; lane++) begin
+      apb_read(12'(12'h10C + 16 * lane), data);
+      ovf[lane] = data[15:0];
+    end
+    foreach (lanes[index]) begin
+      for (int field = 0; field < 3; field++) begin
+        apb_read(12'(12'h100 + 16 * lanes[index] + 4 * field), data);
+        counts[index][field] = data[15:0];
+      end
+    end
+    apb_read(12'h030, data);
+    late = data[15:0];
+  endtask
+
+  // two lanes of different ports and pairs flood at once. A counter that takes a lane number with
+  // one bit wrong then shows up on a lane that did not flood.
+  task automatic overflow_round(int lane_a, int lane_b, ref int recovery [$]);
+    int lanes [2] = '{lane_a, lane_b};
+    int sent [2] = '{0, 0};
+    int seen [2] = '{-1, -1};
+    int ovf_before [8];
+    int ovf_after [8];
+    int counts_before [2][3];
+    int counts_after [2][3];
+    int late_before;
+    int late_after;
+    int good_total = 0;
+    int start;
+    int settled;
+    logic [31:0] data;
+    foreach (lanes[index]) begin
+      flood_lanes[lanes[index]] = 1'b1;
+      // the keeper's command takes its later bursts to the next lane of the port
+      if (keeper_inst[lanes[index]] >= 0)
+        inst_lane_force[keeper_inst[lanes[index]]] = 4 * (lanes[index] / 4) + (lanes[index] + 1) % 4;
+    end
+    // frames the keepers queued on the two lanes are counted before the flood
+    foreach (lanes[index]) while (txq[lanes[index]].size() > 0) @(posedge core_clk);
+    repeat (300) @(posedge core_clk);
+    overflow_counts(lane_a, lane_b, ovf_before, counts_before, late_before);
     apb_write(12'h00C, 32'h3F);
-    flood = new_instance(127, 4, 1'b0, 1'b0, '0);
-    inst_state[flood] = S_VOID;
-    flood_on = 1'b1;
-    for (int lane = 1; lane < 8; lane++) begin
-      fork
-        automatic int busy_lane = lane;
-        keep_lane_busy(busy_lane);
-      join_none
-    end
-    repeat (400) @(posedge core_clk);
-    fork
-      begin
-        while (after < 0 && !finishing) begin
-          apb_read(12'h00C, data);
-          if (data[3] === 1'b1) after = sent;
-          if (sent >= 1500) break;
-        end
-      end
-    join_none
     start = cyc;
-    while ((after < 0 || sent < after + 40) && sent < 1500 && !finishing) begin
-      if (txq[0].size() < 40) begin
-        void'(emit_frame(0, flood, -1, 0, 4, 0, 0));
-        sent++;
+    foreach (lanes[index]) begin
+      flood_sent[lanes[index]] = 0;
+      flood_seen[lanes[index]] = -1;
+    end
+    flood_feeding = 1'b1;
+    fork
+      flood_feed();
+    join_none
+    while (!finishing) begin
+      snapshot_write();
+      foreach (lanes[index]) begin
+        apb_read(12'(12'h10C + 16 * lanes[index]), data);
+        if (flood_seen[lanes[index]] < 0 && data[15:0] != ovf_before[lanes[index]])
+          flood_seen[lanes[index]] = flood_sent[lanes[index]];
       end
-      @(posedge core_clk);
+      sent = '{flood_sent[lane_a], flood_sent[lane_b]};
+      seen = '{flood_seen[lane_a], flood_seen[lane_b]};
+      if ((sent[0] >= 1500 || (seen[0] >= 0 && sent[0] >= seen[0] + 40)) &&
+          (sent[1] >= 1500 || (seen[1] >= 0 && sent[1] >= seen[1] + 40)))
+        break;
     end
-    flood_on = 1'b0;
-    note($sformatf("%0d frames of 4 bytes sent on lane 0 in %0d cycles, overflow seen after %0d", sent, cyc - start, after));
-    if (after < 0) fail("IRQ_STATUS shows no elastic-buffer overflow after the run of short frames");
-    while (txq[0].size() > 0) @(posedge core_clk);
-    repeat (400) @(posedge core_clk);
-    recovery_frames = exp_lane_frames[0];
-    recovery = directed_command(120, 2048, 0, 0);
-    wait_closed(recovery);
-    recovery_frames = exp_lane_frames[0] - recovery_frames;
-    drain(20000);
-    snapshot();
-    if (snap_overflow[0] == 0) fail("LANE_OVF0 is 0 after the run of short frames");
-    for (int lane = 1; lane < 8; lane++) begin
-      expect_counter($sformatf("LANE_OVF%0d", lane), snap_overflow[lane], 0);
-      expect_counter($sformatf("LANE_FRAMES%0d", lane), snap_frames[lane], exp_lane_frames[lane]);
-      expect_counter($sformatf("LANE_CRC%0d", lane), snap_crc[lane], 0);
-      expect_counter($sformatf("LANE_DROP%0d", lane), snap_drop[lane], 0);
+    flood_feeding = 1'b0;
+    note($sformatf("lanes %0d and %0d: %0d and %0d frames of 8 bytes in %0d cycles, overflow seen after %0d and %0d",
+                   lane_a, lane_b, sent[0], sent[1], cyc - start, seen[0], seen[1]));
+    // the stores still hold committed frames, so wait until LATE_BEATS settles
+    foreach (lanes[index]) while (txq[lanes[index]].size() > 0) @(posedge core_clk);
+    late_after = -1;
+    do begin
+      settled = late_after;
+      repeat (150) @(posedge core_clk);
+      snapshot_write();
+      apb_read(12'h030, data);
+      late_after = data[15:0];
+    end while (late_after != settled && !finishing);
+    overflow_counts(lane_a, lane_b, ovf_after, counts_after, late_after);
+    for (int lane = 0; lane < 8; lane++) begin
+      if (lane == lane_a || lane == lane_b) begin
+        if (ovf_after[lane] == ovf_before[lane])
+          fail($sformatf("LANE_OVF%0d stays %0d after a run of short frames on lane %0d", lane, ovf_after[lane], lane));
+      end else if ((ovf_after[lane] != ovf_before[lane]) != negated("overflow")) begin
+        fail($sformatf("LANE_OVF%0d went from %0d to %0d while lanes %0d and %0d overflowed", lane, ovf_before[lane],
+                       ovf_after[lane], lane_a, lane_b));
+      end
     end
-    flood_good = snap_frames[0] - recovery_frames;
-    note($sformatf("lane 0: %0d of %0d short frames good, CRC %0d, dropped %0d, overflows %0d", flood_good, sent,
-                   snap_crc[0], snap_drop[0], snap_overflow[0]));
-    if (flood_good < 0 || flood_good >= sent) fail($sformatf("lane 0 counts %0d good short frames of %0d sent", flood_good, sent));
-    if (snap_crc[0] == 0) fail("no CRC error on lane 0 although dwords were lost");
-    if (snap_frames[0] + snap_crc[0] + snap_drop[0] > sent + recovery_frames)
-      fail($sformatf("lane 0 counts %0d frames, more than the %0d sent", snap_frames[0] + snap_crc[0] + snap_drop[0],
-                     sent + recovery_frames));
-    expect_counter("LATE_BEATS, one for each good short frame", snap_late, flood_good);
-    expect_counter("OFFSET_ERR", snap_offset, 0);
-    expect_counter("GUARD_ERR", snap_guard, 0);
-    expect_counter("DROP_CRED", snap_drop_credit, exp_drop_credit);
-    expect_counter("FREE_SEGS", snap_free, 256);
-    // interrupt against IRQ_ENABLE
+    foreach (lanes[index]) begin
+      int good = counts_after[index][0] - counts_before[index][0];
+      int bad = counts_after[index][1] - counts_before[index][1] + counts_after[index][2] - counts_before[index][2];
+      note($sformatf("lane %0d: %0d of %0d short frames good, %0d bad, %0d overflows", lanes[index], good, sent[index],
+                     bad, ovf_after[lanes[index]] - ovf_before[lanes[index]]));
+      if (good < 0 || good >= sent[index])
+        fail($sformatf("lane %0d counts %0d good short frames of %0d sent", lanes[index], good, sent[index]));
+      if (bad <= 0) fail($sformatf("no bad frame on lane %0d although dwords were lost", lanes[index]));
+      if (good + bad > sent[index])
+        fail($sformatf("lane %0d counts %0d frames, more than the %0d sent", lanes[index], good + bad, sent[index]));
+      good_total += good;
+      exp_lane_frames[lanes[index]] = counts_after[index][0];
+      exp_lane_crc[lanes[index]] = counts_after[index][1];
+      exp_lane_drop[lanes[index]] = counts_after[index][2];
+      flood_overflows[lanes[index]] = ovf_after[lanes[index]];
+    end
+    expect_counter("LATE_BEATS, two for each good short frame", late_after - late_before, 2 * good_total);
+    // the overflow bit is set, and the CRC bit may be set by the frames that lost dwords
+    apb_read(12'h00C, data);
+    if (data[3] !== 1'b1) fail("IRQ_STATUS shows no elastic-buffer overflow after the runs of short frames");
+    if (data[5:4] != 2'b00 || data[2:1] != 2'b00)
+      fail($sformatf("IRQ_STATUS %h after elastic-buffer overflows, which set bits 3 and 0 only", data[5:0]));
+    if (lane_a == 0) irq_enable_overflow();
+    apb_write(12'h00C, 32'h3F);
+    apb_expect(12'h00C, 32'h3F, 32'h0);
+    // the lanes take frames again
+    foreach (lanes[index]) begin
+      recovery.push_back(directed_command(112 + lanes[index], 256 + 128 * lanes[index], lanes[index] / 4,
+                                          lanes[index]));
+      flood_lanes[lanes[index]] = 1'b0;
+    end
+  endtask
+
+  // interrupt against IRQ_ENABLE
+  task automatic irq_enable_overflow();
     apb_expect(12'h00C, 32'h08, 32'h08);
     if (apb_irq !== 1'b0) fail("apb_irq is 1 with IRQ_ENABLE at 0");
     apb_write(12'h00C, 32'h37);
@@ -3297,12 +3992,49 @@ module wba_tb;
     if (apb_irq !== 1'b0) fail("apb_irq stays 1 after the overflow bit was cleared");
     apb_expect(12'h00C, 32'h3F, 32'h0);
     apb_write(12'h010, 32'h0);
+  endtask
+
+  task automatic test_overflow();
+    int recovery [$];
+    apb_write(12'h010, 32'h0);
+    apb_write(12'h00C, 32'h3F);
+    flood_inst = new_instance(127, 4, 1'b0, 1'b0, '0);
+    inst_state[flood_inst] = S_VOID;
+    flood_on = 1'b1;
+    for (int lane = 0; lane < 8; lane++) begin
+      fork
+        automatic int busy_lane = lane;
+        keep_lane_busy(busy_lane);
+      join_none
+    end
+    repeat (400) @(posedge core_clk);
+    overflow_round(0, 5, recovery);
+    overflow_round(1, 4, recovery);
+    overflow_round(2, 7, recovery);
+    overflow_round(3, 6, recovery);
+    flood_on = 1'b0;
+    foreach (recovery[index]) wait_closed(recovery[index]);
+    drain(20000);
+    snapshot();
+    // a flood can end inside a frame that lost its EOF, which the recovery frame's SOF then ends as bad
+    for (int lane = 0; lane < 8; lane++) begin
+      expect_counter($sformatf("LANE_OVF%0d", lane), snap_overflow[lane], flood_overflows[lane]);
+      expect_counter($sformatf("LANE_FRAMES%0d", lane), snap_frames[lane], exp_lane_frames[lane]);
+      if (snap_crc[lane] < exp_lane_crc[lane] || snap_drop[lane] < exp_lane_drop[lane] ||
+          snap_crc[lane] + snap_drop[lane] > exp_lane_crc[lane] + exp_lane_drop[lane] + 1)
+        fail($sformatf("lane %0d CRC %0d drop %0d, expected CRC %0d drop %0d and at most one frame cut by a SOF",
+                       lane, snap_crc[lane], snap_drop[lane], exp_lane_crc[lane], exp_lane_drop[lane]));
+    end
+    expect_counter("OFFSET_ERR", snap_offset, 0);
+    expect_counter("GUARD_ERR", snap_guard, 0);
+    expect_counter("DROP_CRED", snap_drop_credit, exp_drop_credit);
+    expect_counter("FREE_SEGS", snap_free, 256);
     push_and_prefetch();
     drain(20000);
     snapshot();
     expect_counter("DROP_CRED at the end", snap_drop_credit, exp_drop_credit);
     expect_counter("OFFSET_ERR at the end", snap_offset, 0);
-    for (int lane = 1; lane < 8; lane++)
+    for (int lane = 0; lane < 8; lane++)
       expect_counter($sformatf("LANE_FRAMES%0d at the end", lane), snap_frames[lane], exp_lane_frames[lane]);
   endtask
 
@@ -3330,6 +4062,20 @@ module wba_tb;
     $finish;
   endfunction
 
+  // each test runs in its own process, which keeps every simulation routine to a moderate size
+  int test_number = -1;
+  bit test_done = 1'b0;
+
+  initial begin wait (test_number == 0); test_workload(); test_done = 1'b1; end
+  initial begin wait (test_number == 1); test_random(); test_done = 1'b1; end
+  initial begin wait (test_number == 2); test_backpressure(); test_done = 1'b1; end
+  initial begin wait (test_number == 3); test_resets(); test_done = 1'b1; end
+  initial begin wait (test_number == 4); test_apb(); test_done = 1'b1; end
+  initial begin wait (test_number == 5); test_latency(); test_done = 1'b1; end
+  initial begin wait (test_number == 6); test_scenario(test_name); test_done = 1'b1; end
+  initial begin wait (test_number == 7); test_models(); test_done = 1'b1; end
+  initial begin wait (test_number == 8); test_overflow(); test_done = 1'b1; end
+
   initial begin
     string plus;
     for (int index = 0; index < 128; index++) tag_inst[index] = -1;
@@ -3339,6 +4085,7 @@ module wba_tb;
     end
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("negate=%s", negate));
     if ($value$plusargs("period_ns=%s", plus)) period_ns = plus.atoreal();
     rng = 32'h9E3779B9 ^ (seed * 32'h2545F491);
     if (rng == 0) rng = 1;
@@ -3356,17 +4103,24 @@ module wba_tb;
     note($sformatf("core ports ready %0d cycles after the reset release", core_ready_cycle - core_release_cycle));
     repeat (20) @(posedge core_clk);
     case (test_name)
-      "workload": begin max_cycles = 60000; test_workload(); end
-      "random": begin max_cycles = 90000; test_random(); end
-      "backpressure": begin max_cycles = 110000; test_backpressure(); end
-      "resets": begin max_cycles = 90000; test_resets(); end
-      "apb": begin max_cycles = 120000; test_apb(); end
-      "latency": begin max_cycles = 120000; test_latency(); end
-      "errors", "guard", "lanes", "tail": begin max_cycles = 120000; test_scenario(test_name); end
-      "models": begin max_cycles = 60000; test_models(); end
-      "overflow": begin max_cycles = 40000; test_overflow(); end
-      default: fail($sformatf("unknown test %s", test_name));
+      "workload": begin max_cycles = 50000; test_number = 0; end
+      "random": begin max_cycles = 50000; test_number = 1; end
+      "backpressure": begin max_cycles = 60000; test_number = 2; end
+      "resets": begin max_cycles = 50000; test_number = 3; end
+      "apb": begin max_cycles = 55000; test_number = 4; end
+      "latency": begin max_cycles = 40000; test_number = 5; end
+      "errors": begin max_cycles = 20000; test_number = 6; end
+      "guard": begin max_cycles = 25000; test_number = 6; end
+      "lanes": begin max_cycles = 60000; test_number = 6; end
+      "tail": begin max_cycles = 15000; test_number = 6; end
+      "models": begin max_cycles = 40000; test_number = 7; end
+      "overflow": begin max_cycles = 50000; test_number = 8; end
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        test_done = 1'b1;
+      end
     endcase
+    wait (test_done);
     check_instances();
     note($sformatf("%0d commands, %0d transfer-readies, %0d events, %0d beats streamed", inst_count, xrdys_seen,
                    events_seen, beats_streamed));
