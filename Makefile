@@ -22,9 +22,9 @@ TOP_WORK_HOME ?= build/top
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/wba_top/config.mk WORK_HOME=$(TOP_WORK_HOME)
 TOP_RESULTS = $(TOP_WORK_HOME)/results/asap7/wba_top/base
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final \
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-eco lane-final \
         lane-report lane-check lane-early check-floorplan top-synth top-early \
-        signoff-validate signoff-ci-lane signoff-ci-top model bench ci clean-lane
+        signoff-validate signoff-ci-lane signoff-ci-top model bench ci signoff clean-lane
 
 # lane flow
 lane-synth:
@@ -43,7 +43,15 @@ lane-cts: lane-place
 lane-route: lane-cts
 	$(LANE_ORFS) route
 
-lane-final: lane-route
+# timing ECO on the routed lane, ahead of fill and the final reports
+lane-eco: lane-route
+	$(MAKE) --no-print-directory $(LANE_RESULTS)/5_4_eco.odb
+
+$(LANE_RESULTS)/5_4_eco.odb: $(LANE_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
+	$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(LANE_RESULTS)/5_4_eco.odb $(LANE_RESULTS)/5_route.odb
+
+lane-final: lane-eco
 	$(LANE_ORFS) finish
 
 # timing and utilization of the placed lane, at SS with scan in
@@ -75,6 +83,10 @@ clean-lane:
 # top level
 -include flow/wba_top/top.mk
 
+# the project's own checks
+include flow/scan_checks.mk
+-include flow/own_checks.mk
+
 top-synth:
 	$(TOP_ORFS) synth
 
@@ -103,3 +115,7 @@ bench:
 
 ci:
 	scripts/ci_steps.sh
+
+# both levels to GDS, sign-off of each and the project's own checks; hours
+signoff:
+	scripts/signoff_all.sh

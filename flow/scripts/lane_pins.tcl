@@ -39,18 +39,22 @@ proc spread_pins {ports side layers from to} {
   }
 }
 
-# the frame store and its keep-out fill the north-east corner from about
-# 25 um. The beat bus takes the north edge west of the centre, on M3 and M5,
-# and the few other north ports lie over the memory on M5, which it leaves
-# free.
+# the frame store fills the north-east corner from about 30 um, with no
+# horizontal routing over it below M5. Every north port lies west of it, so
+# that no net has to cross the memory to reach its logic. The beat bus takes
+# the edge west of the centre and the other ports the stretch between the
+# centre and the memory, both on M5 and M3.
 set centre [expr {$die_width / 2.0}]
+set core [$block getCoreArea]
+set memory_width [expr {[[[ord::get_db] findMaster fakeram_256x64] getWidth] / double($dbu)}]
+set memory_west [expr {[$core xMax] / double($dbu) - $memory_width}]
 
 # north edge
 place_edge_pin core_clk M5 north $centre
 spread_pins {beat_data[*] beat_mask[*] beat_valid beat_ready beat_first beat_last beat_tag[*] beat_block[*] beat_gcrc[*] beat_gerr} \
   north {M5 M3} 1.5 [expr {$centre - 0.5}]
 spread_pins {gctx_req gctx_tag[*] gctx_ack gctx_protect gctx_crc[*] lsts_* lcfg_* core_rst_n scan_mode scan_en scan_in[*] scan_out[*]} \
-  north {M5} [expr {$centre + 0.5}] [expr {$die_width - 1.5}]
+  north {M5 M3} [expr {$centre + 0.5}] [expr {$memory_west - 0.5}]
 
 # south edge
 # rx_clk sits at the centre with the PHY bus split on both sides, next to

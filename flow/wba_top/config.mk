@@ -69,6 +69,14 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/resize.tcl
 
+# clock tree
+# The project's own core_clk trunk from the band's centre, with a tap at each
+# lane's pin and register taps above each lane, balanced against the lanes'
+# insertion that the lane's slow view gives. The memories are hung on the
+# register tree after it is built.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,242 @@
+proc pin_xy {pin} {
+  lassign [sta::pin_location $pin] x y
+  return [list [expr {$x * 1e6}] [expr {$y * 1e6}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# insert_buffer appends a number to the names it is given, so the buffer and
+# its net are renamed to exactly the name asked for.
+proc clock_buffer {name cell loads location} {
+  set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+                -buffer_name $name -net_name ${name}_net]
+  set inst [sta::sta_to_db_inst $buffer]
+  $inst rename $name
+  [[$inst findITerm Y] getNet] rename ${name}_net
+  return [get_pins $name/A]
+}
+
+proc output_pin {cell} {
+  return [get_pins -of_objects $cell -filter "direction == output"]
+}
+
+proc loads {driver} {
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net eq ""} {
+    return {}
+  }
+  return [get_pins -of_objects $net -filter "direction == input"]
+}
+
+# The buffers below a driver, and the clock pins that they and it reach. A
+# clock gate is a sink.
+proc clock_tree {driver} {
+  set buffers {}
+  set sinks {}
+  set pending [list $driver]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending driver]
+    foreach pin [loads $driver] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match BUF* [get_property $cell ref_name]]} {
+        lappend buffers $cell
+        lappend pending [output_pin $cell]
+      } else {
+        lappend sinks $pin
+      }
+    }
+  }
+  return [list $buffers $sinks]
+}
+
+# Both corners are loaded, and every late arrival here is the slow corner's.
+proc late {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc mean_late {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [late $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc is_gate {pin} {
+  return [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]
+}
+
+proc gated_sinks {gate_clock_pin} {
+  return [lindex [clock_tree [output_pin [get_cells -of_objects $gate_clock_pin]]] 1]
+}
+
+# lane insertion
+# The lane's flops sit behind its core_clk pin by the view's clock tree path.
+# A placement-stage view has no tree, and its path is the bare net's, so
+# WBA_LANE_CLOCK_INSERTION (ps at SS) stands in for it until the routed
+# view exists.
+if {[info exists ::env(WBA_LANE_CLOCK_INSERTION)]} {
+  set lane_insertion $::env(WBA_LANE_CLOCK_INSERTION)
+  puts "wba: lane core_clk insertion $lane_insertion ps from WBA_LANE_CLOCK_INSERTION"
+} else {
+  set view_file $::env(LANE_VIEW_DIR)/wba_lane_slow.lib
+  set view [open $view_file]
+  set text [read $view]
+  close $view
+  if {![regexp {pin\("core_clk"\)(.*?)\n    pin\(} $text -> pin_text]
+      || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $pin_text -> lane_insertion]} {
+    error "no max_clock_tree_path on core_clk in $view_file"
+  }
+  puts "wba: lane core_clk insertion $lane_insertion ps from $view_file"
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(WBA_SDC)
+estimate_parasitics -placement
+
+# one delay stage, as built in the chains
+set delay_cell BUFx4f_ASAP7_75t_L
+set stage_delays {}
+foreach stage [get_cells clk_core_delay*_3] {
+  lappend stage_delays [expr {[late [output_pin $stage]] - [late [get_pins -of_objects $stage -filter "direction == input"]]}]
+}
+set stage_delay [expr {[tcl::mathop::+ {*}$stage_delays] / [llength $stage_delays]}]
+
+proc group_arrivals {lane_insertion} {
+  set arrivals {}
+  foreach tap [get_cells clk_core_lane_tap*] {
+    set lane_pin [lindex [loads [output_pin $tap]] 0]
+    dict set arrivals [get_full_name $tap] [expr {[late $lane_pin] + $lane_insertion}]
+  }
+  foreach tap [get_cells clk_core_register_tap*] {
+    set registers {}
+    foreach pin [lindex [clock_tree [output_pin $tap]] 1] {
+      if {![is_gate $pin] && ![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+        lappend registers $pin
+      }
+    }
+    dict set arrivals [get_full_name $tap] [mean_late $registers]
+  }
+  foreach tap [get_cells clk_core_gate_tap*] {
+    set registers {}
+    foreach pin [lindex [clock_tree [output_pin $tap]] 1] {
+      set registers [concat $registers [gated_sinks $pin]]
+    }
+    dict set arrivals [get_full_name $tap] [mean_late $registers]
+  }
+  return $arrivals
+}
+
+# balance
+# The lanes' and the registers' latest mean arrival is the target. Every tap
+# whose registers come earlier, lanes and clock gates included, gets delay
+# buffers in front of it, in two rounds. A tap that needs more than eight
+# stages points at a wrong lane view or insertion, and stops the step.
+set max_stages 8
+set arrivals [group_arrivals $lane_insertion]
+set target 0.0
+dict for {tap arrival} $arrivals {
+  if {![string match clk_core_gate_tap* $tap]} {
+    set target [expr {max($target, $arrival)}]
+  }
+}
+for {set round 1} {$round <= 2} {incr round} {
+  dict for {tap arrival} $arrivals {
+    set stages [expr {round(($target - $arrival) / $stage_delay)}]
+    if {$stages > $max_stages} {
+      error [format "%s at %.1f ps needs %d delay stages to reach %.1f ps" $tap $arrival $stages $target]
+    }
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set tap_input [get_pins $tap/A]
+      clock_buffer [string map {clk_core_ clk_core_balance_} $tap]_${round}_$stage $delay_cell $tap_input [pin_xy $tap_input]
+    }
+    if {$stages > 0} {
+      puts [format "wba: %s at %.1f ps, %d delay stages" $tap $arrival $stages]
+    }
+  }
+  estimate_parasitics -placement
+  set arrivals [group_arrivals $lane_insertion]
+}
+puts [format "wba: core_clk target %.1f ps at SS, one delay stage %.1f ps" $target $stage_delay]
+
+# memories
+# Each memory clock pin that the common hook took off is driven by a
+# BUFx12f of its own from the input net of the nearest leaf buffer of a
+# register tap, so it sees about the arrival of the registers around it. The
+# buffer sits by the pin, outside the macro, since a memory's clock pin is a
+# heavy load at the end of a long wire.
+set leaves {}
+foreach tap [get_cells clk_core_register_tap*] {
+  foreach buffer [lindex [clock_tree [output_pin $tap]] 0] {
+    set leaf 1
+    foreach pin [loads [output_pin $buffer]] {
+      if {[string match BUF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        set leaf 0
+      }
+    }
+    if {$leaf} {
+      lappend leaves $buffer
+    }
+  }
+}
+set block [ord::get_db_block]
+set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+foreach entry $::wba_hung_clock_pins {
+  lassign $entry inst_name pin_name
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set pin_location [list [expr {$pin_x / 1000.0}] [expr {$pin_y / 1000.0}]]
+  set nearest ""
+  set nearest_distance 1e9
+  foreach leaf $leaves {
+    set leaf_input [get_pins -of_objects $leaf -filter "direction == input"]
+    set leaf_distance [distance [pin_xy $leaf_input] $pin_location]
+    if {$leaf_distance < $nearest_distance} {
+      set nearest $leaf_input
+      set nearest_distance $leaf_distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "no register leaf buffer for $inst_name/$pin_name"
+  }
+  set name clkbuf_macro_[string map {. _ / _ [ _ ] _ \\ {}} $inst_name]_$pin_name
+  set buffer [odb::dbInst_create $block $macro_buffer $name]
+  set buffer_net [odb::dbNet_create $block ${name}_net]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect [[sta::sta_to_db_pin $nearest] getNet]
+  [$buffer findITerm Y] connect $buffer_net
+  $iterm connect $buffer_net
+  set box [$inst getBBox]
+  set side [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -3000 : 1000}]
+  $buffer setLocation [expr {int($pin_x) + $side}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+}
+puts "wba: [llength $::wba_hung_clock_pins] memory clock pins hung on register leaf nets"
+set ::wba_hung_clock_pins {}
+estimate_parasitics -placement
+
+# result
+# Every tap should end within one delay stage of the target.
+set arrivals [group_arrivals $lane_insertion]
+set worst 0.0
+dict for {tap arrival} $arrivals {
+  puts [format "wba: %-26s %.1f ps" $tap $arrival]
+  set worst [expr {max($worst, abs($arrival - $target))}]
+}
+set macro_arrivals {}
+foreach cell [get_cells clkbuf_macro_*] {
+  foreach pin [loads [output_pin $cell]] {
+    lappend macro_arrivals [late $pin]
+  }
+}
+puts [format "wba: %d memory clock pins %.1f to %.1f ps" [llength $macro_arrivals] [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
+# A miss is reported and left to the skew checks of sign-off and flat
+# timing, which judge the built tree.
+if {$worst > $stage_delay} {
+  puts [format "wba: balance miss, core_clk taps up to %.1f ps off the target of %.1f ps" $worst $target]
+}
+
+source $::env(FLOW_SCRIPTS)/post_cts.tcl

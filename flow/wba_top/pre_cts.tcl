@@ -1,0 +1,195 @@
+source $::env(FLOW_SCRIPTS)/pre_cts.tcl
+
+# lanes back on their clocks
+# The common hook takes every hardened block's clock pins off the tree, the
+# lanes' too. Only the memories are to be hung later, so the lanes' pins are
+# connected again and dropped from the list.
+set block [ord::get_db_block]
+set hung {}
+foreach entry $::wba_hung_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  set inst [$block findInst $inst_name]
+  if {[[$inst getMaster] getName] eq "wba_lane"} {
+    [$inst findITerm $pin_name] connect [$block findNet $net_name]
+  } else {
+    lappend hung $entry
+  }
+}
+set ::wba_hung_clock_pins $hung
+puts "wba: [llength $hung] memory clock pins stay off the tree"
+
+proc pin_xy {pin} {
+  lassign [sta::pin_location $pin] x y
+  return [list [expr {$x * 1e6}] [expr {$y * 1e6}]]
+}
+
+proc compare_pin_x {a b} {
+  return [expr {[lindex [pin_xy $a] 0] < [lindex [pin_xy $b] 0] ? -1 : 1}]
+}
+
+proc centroid {pins} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [pin_xy $pin] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+}
+
+# insert_buffer appends a number to the names it is given, so the buffer and
+# its net are renamed to exactly the name asked for.
+proc clock_buffer {name cell loads location} {
+  set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+                -buffer_name $name -net_name ${name}_net]
+  set inst [sta::sta_to_db_inst $buffer]
+  $inst rename $name
+  [[$inst findITerm Y] getNet] rename ${name}_net
+  return [get_pins $name/A]
+}
+
+# core_clk sinks
+set lanes [get_cells -filter "ref_name == wba_lane" *]
+set lane_pins [lsort -command compare_pin_x [get_pins -of_objects $lanes -filter "name == core_clk"]]
+set clock_net [get_nets -of_objects [lindex $lane_pins 0]]
+set clock_driver [get_pins -of_objects $clock_net -filter "direction == output"]
+set sinks {}
+foreach pin [get_pins -of_objects $clock_net -filter "direction == input"] {
+  if {[lsearch -exact $lane_pins $pin] < 0} {
+    lappend sinks $pin
+  }
+}
+puts "wba: [get_full_name $clock_net] drives [llength $lane_pins] lanes and [llength $sinks] registers and gates"
+
+# logic band
+# The band lies between the top of the lanes and the foot of the macro row.
+set band_bottom 0.0
+foreach lane $lanes {
+  set band_bottom [expr {max($band_bottom, [[[sta::sta_to_db_inst $lane] getBBox] yMax] / 1000.0)}]
+}
+set band_top 1e9
+foreach macro [get_cells -filter "ref_name =~ fake*" *] {
+  set band_top [expr {min($band_top, [[[sta::sta_to_db_inst $macro] getBBox] yMin] / 1000.0)}]
+}
+set band_middle [expr {($band_bottom + $band_top) / 2}]
+
+# columns
+# Column i is the strip of the band above lane i, split halfway between
+# neighbouring lane pins. Its registers and its clock gates go on two taps.
+set lane_x {}
+foreach pin $lane_pins {
+  lappend lane_x [lindex [pin_xy $pin] 0]
+}
+set columns [llength $lane_pins]
+set large_gate 60
+for {set column 0} {$column < $columns} {incr column} {
+  set registers($column) {}
+  set gates($column) {}
+  set large_gates($column) {}
+}
+foreach pin $sinks {
+  set x [lindex [pin_xy $pin] 0]
+  set column 0
+  while {$column < $columns - 1 && $x > ([lindex $lane_x $column] + [lindex $lane_x [expr {$column + 1}]]) / 2} {
+    incr column
+  }
+  set cell [get_cells -of_objects $pin]
+  if {![string match ICG* [get_property $cell ref_name]]} {
+    lappend registers($column) $pin
+  } elseif {[llength [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "name == GCLK"]] -filter "direction == input"]] > $large_gate} {
+    lappend large_gates($column) $pin
+  } else {
+    lappend gates($column) $pin
+  }
+}
+
+# taps
+# A lane's flops sit about 230 ps behind its pin, while the band's registers
+# get only the tree that the tool builds under their tap. Each lane tap
+# therefore hangs on its pair node, and the register tap is the last stage of
+# a chain of delay buffers. The clock gates take their own tap off the chain
+# four stages earlier, since a gate adds about 95 ps for a dozen registers.
+# A gate of more than 60 registers adds 170 to 220 ps, and each such gate
+# gets a tap of its own on the pair node.
+# The taps are small buffers that are not on the tree builder's list, which
+# would skip a net driven by one of its own buffers.
+set trunk_cell BUFx16f_ASAP7_75t_L
+set delay_cell BUFx4f_ASAP7_75t_L
+set delay_stages 6
+set gate_lead 4
+for {set column 0} {$column < $columns} {incr column} {
+  set pin [lindex $lane_pins $column]
+  lassign [pin_xy $pin] x y
+  set pair_loads($column) [clock_buffer clk_core_lane_tap$column $trunk_cell $pin [list $x [expr {$band_bottom + 1.5}]]]
+  set gate 0
+  foreach gate_pin $large_gates($column) {
+    lappend pair_loads($column) [clock_buffer clk_core_gate_tap${column}_$gate $delay_cell $gate_pin [pin_xy $gate_pin]]
+    incr gate
+  }
+
+  # the chain runs up from the pair node's row towards the registers
+  set chain_y [expr {$band_bottom + 6.0}]
+  set step [expr {([lindex [centroid $registers($column)] 1] - $chain_y) / $delay_stages}]
+  set loads $registers($column)
+  for {set stage $delay_stages} {$stage > 0} {incr stage -1} {
+    if {$stage == $delay_stages - $gate_lead && [llength $gates($column)] > 0} {
+      lappend loads [clock_buffer clk_core_gate_tap$column $delay_cell $gates($column) [centroid $gates($column)]]
+    }
+    set name clk_core_delay${column}_$stage
+    if {$stage == $delay_stages} {
+      set name clk_core_register_tap$column
+    }
+    set loads [clock_buffer $name $delay_cell $loads [list $x [expr {$chain_y + $step * ($stage - 1)}]]]
+  }
+  lappend pair_loads($column) $loads
+}
+
+# H-tree
+# The root at the centre of the band drives two halves, each half two pairs
+# of columns.
+set node_y [expr {$band_bottom + 4.0}]
+for {set pair 0} {$pair < $columns / 2} {incr pair} {
+  set left [expr {2 * $pair}]
+  set right [expr {$left + 1}]
+  set x [expr {([lindex $lane_x $left] + [lindex $lane_x $right]) / 2}]
+  set pair_x($pair) $x
+  set loads [concat $pair_loads($left) $pair_loads($right)]
+  lappend half_loads([expr {$pair / 2}]) [clock_buffer clk_core_pair$pair $trunk_cell $loads [list $x $node_y]]
+}
+set root_loads {}
+for {set half 0} {$half < $columns / 4} {incr half} {
+  set x [expr {($pair_x([expr {2 * $half}]) + $pair_x([expr {2 * $half + 1}])) / 2}]
+  lappend root_loads [clock_buffer clk_core_half$half $trunk_cell $half_loads($half) [list $x $band_middle]]
+}
+set centre_x [expr {([lindex $lane_x 0] + [lindex $lane_x end]) / 2}]
+clock_buffer clk_core_root $trunk_cell $root_loads [list $centre_x $band_middle]
+
+# The scan clock mux by the port drives the 60 um down to the root. A
+# buffer beside the mux measured no faster than the wire, and the mux is
+# sized up instead.
+replace_cell [get_cells -of_objects $clock_driver] AO21x2_ASAP7_75t_L
+
+# tree below the taps
+# Given a list of nets, the tree builder leaves every other net alone, which
+# keeps the trunk as built. The list is every net that reaches a register, a
+# clock gate or a lane's rx_clk, in every clock domain: a net behind a clock
+# gate gets no tree unless it is named. The lane taps and the taps of large
+# gates drive a single pin and are left out.
+set gate_cells [get_cells -filter "ref_name =~ ICG*" *]
+set tree_pins [concat [all_registers -clock_pins] [get_pins -of_objects $gate_cells -filter "name == CLK || name == GCLK"]]
+set tree_nets {}
+foreach pin $tree_pins {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  if {![string match clk_core_lane_tap* $name] && ![string match clk_core_gate_tap*_*_net $name]} {
+    dict set tree_nets $name 1
+  }
+}
+puts "wba: [dict size $tree_nets] clock nets get a tree"
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 \
+                      -sink_clustering_max_diameter 60 -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+                      -clk_nets [join [dict keys $tree_nets]]]
