@@ -713,9 +713,11 @@ take less than 40 s together.
        in mid-traffic, with an access offered in the first cycle after each
        reset ends and a credit held across the core reset.
    * - ``apb +seed=5``
-     - Every register, byte strobes, unlisted addresses, snapshot, interrupts,
-       lane enables, descrambling off, and accesses while the core domain is in
-       reset.
+     - Every register, byte strobes, unlisted addresses, lane enables,
+       descrambling off, and accesses while the core domain is in reset. Each
+       IRQ_STATUS bit is raised alone by its event, cleared by a write of 1 and
+       masked by IRQ_ENABLE. A SNAPSHOT write adds wait states, and its copy
+       matches the counts at that write.
    * - ``latency +seed=6``
      - The first transfer-ready within 6 cycles, a ninth command on a port with
        eight open bursts, and a credit that becomes available within 3 cycles.
@@ -725,21 +727,24 @@ take less than 40 s together.
        and counters of the reference model.
    * - ``guard``
      - Protected and unprotected tags on one lane, intervals across frames,
-       bursts and lanes, one burst as frames of 1,000 and 24 bytes, and
-       injected guard errors.
+       bursts and lanes, one burst as frames of 1,000 and 24 bytes, injected
+       guard errors, and guard-context requests from all eight lanes at once.
    * - ``lanes``
      - One lane busy and the others idle, back-to-back beats of one tag, frame
-       ends on every dword position from different lanes, and a 1 KB, a
-       16-byte and a 1 KB frame back to back on one lane.
+       ends on every dword position from different lanes, a 1 KB, a 16-byte
+       and a 1 KB frame back to back on one lane, last beats on all eight
+       lanes in the same cycles, runs of short frames on every lane, and
+       offsets one bit away from a valid one.
    * - ``tail``
      - 128-byte bursts whose tails are read and credited before the next burst
        starts, over a sweep of host and read delays.
    * - ``models``
-     - The protocol models' counterexamples (``doc/models.rst``).
+     - The protocol models' counterexamples (``doc/models.rst``), and reads
+       that arrive before any data or wait on an empty chain.
    * - ``overflow``
-     - A flood of 4-byte frames on one lane until its elastic buffer
-       overflows, with the counters, the interrupt, the other lanes and the
-       lane's recovery checked.
+     - Floods of 4-byte frames on every lane, two lanes at a time, until their
+       elastic buffers overflow, with the counters, the interrupt, the other
+       lanes and each lane's recovery checked.
 
 Two Murphi models, run by ``make model`` outside CI, check segment ownership,
 data, order and deadlock before the allocator's RTL is written.
@@ -752,7 +757,7 @@ chain reads and the chain-empty flag. Every counterexample becomes a test case
 in ``tests/cases/``.
 
 Mutant testing starts with the first landing whose testbench passes, and
-coverage is measured from RTL freeze. The project's own scripts add a scan
+coverage is measured from RTL freeze, both in CI. The project's own scripts add a scan
 shift simulation through every chain, a four-state simulation in Icarus in
 which no control output is unknown after reset, flat timing across the
 hierarchy with the per-lane ``rx_clk`` skew and ``core_clk`` insertion, and a
@@ -776,3 +781,12 @@ the project's run records.
   height, the logic band and the macro row, as derived above.
 * Every timing, power and IR figure that rests on the macros' typical-only
   views stays an estimate.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 249020d, the last change to ``rtl/``. Every later
+change to the RTL needs a reason from a report, a review or a failing test,
+named in its commit message. Coverage runs in CI from the freeze: the twelve
+runs reach 98.9% of the lines and 98.4% of the branches of the top, with no
+exclusion.

@@ -6,9 +6,6 @@ set ::clock_tree_built 1
 read_sdc $::env(WBA_SDC)
 set block [ord::get_db_block]
 
-# fillers out, so new cells have room
-remove_fillers
-
 # routed parasitics, read once for every corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -17,11 +14,22 @@ write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
-
 puts "eco before"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# a clean database is passed on as it is
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+if {$setup_slack >= 0 && $hold_slack >= 0} {
+  puts "eco: no setup or hold miss, nothing to repair"
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  exit
+}
+
+# fillers out, so new cells have room
+remove_fillers
 
 # placement and connections before repair
 set before [dict create]

@@ -3,6 +3,9 @@ export DESIGN_NICKNAME = wba_top
 export WBA_MEMORIES = fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# the top's runs take eight threads, fixed so that they repeat exactly
+export NUM_CORES = 8
 export TOP_FLOW_DIR = $(REPO_DIR)/flow/wba_top
 
 # lane views
