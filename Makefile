@@ -23,7 +23,7 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/wba_top/config.mk WORK_HOME=$(TO
 TOP_RESULTS = $(TOP_WORK_HOME)/results/asap7/wba_top/base
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-eco lane-final \
-        lane-report lane-check lane-early check-floorplan top-synth top-early \
+        lane-report lane-image lane-check lane-early check-floorplan top-synth top-early \
         signoff-validate signoff-ci-lane signoff-ci-top model bench ci signoff clean-lane
 
 # lane flow
@@ -76,6 +76,12 @@ check-floorplan: lane-place
 EARLY_OUT ?= build/signoff_lane_early
 lane-early: lane-place
 	$(SIGNOFF) run signoff/wba_lane.toml --early $(LANE_RESULTS)/3_place.odb --out $(EARLY_OUT)
+
+# layout picture of the final lane
+lane-image: lane-final
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -rd gds=$(LANE_RESULTS)/6_final.gds \
+	  -rd out=build/wba_lane_final.png -rd width=600 -rd height=1700 -r flow/scripts/gds_image.py
+	test -s build/wba_lane_final.png
 
 clean-lane:
 	rm -rf build/lane

@@ -29,6 +29,12 @@ function_top() {
   step signoff_top signoff run signoff/wba_top.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci_top
 }
 
+# four-state reset check of the RTL, and its check on a reset removed
+reset_check() {
+  step reset_xcheck make reset-xcheck
+  step reset_xcheck_selftest make reset-xcheck-selftest
+}
+
 # the lane through placement with its checks, then the top's early sign-off
 physical() {
   step lane_place make lane-place || return 1
@@ -41,16 +47,18 @@ physical() {
 # the three groups share the machine's cores
 function_lane &
 lane_job=$!
+reset_check &
+reset_job=$!
 physical &
 physical_job=$!
 sleep 60
 function_top &
 top_job=$!
-wait $lane_job $physical_job $top_job
+wait $lane_job $reset_job $physical_job $top_job
 
 passed=0
 failed=0
-for name in signoff_lane signoff_top lane_place lane_check check_floorplan lane_early top_early; do
+for name in signoff_lane signoff_top reset_xcheck reset_xcheck_selftest lane_place lane_check check_floorplan lane_early top_early; do
   if [ -f "build/ci/$name.result" ]; then
     cat "build/ci/$name.result"
     if grep -q '^pass' "build/ci/$name.result"; then

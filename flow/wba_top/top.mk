@@ -25,7 +25,7 @@ LANE_FLOW = $(TOP_ORFS_RUN) DESIGN_CONFIG=$(TOP_ROOT)/flow/wba_lane/config.mk \
 # activity (0.1 at the inputs), clock tree not yet built.
 LANE_LOGIC_MW ?= 16
 
-.PHONY: top-views top-floorplan top-place top-cts top-route top-final top-place-report top-ir top-image top-cells
+.PHONY: top-views top-floorplan top-place top-cts top-route top-final top-final-image top-place-report top-ir top-image top-cells
 
 # lane abstract, one session a corner
 top-views: $(LANE_VIEW_DIR)/$(LANE_VIEW_STAGE).stamp
@@ -80,3 +80,9 @@ top-image: top-place
 	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -rd boxes=$(TOP_BUILD)/place_boxes.txt \
 	  -rd out=$(TOP_BUILD)/wba_top_place.png -rd width=2400 -rd height=1160 -r $(TOP_FLOW_DIR)/image.py
 	test -s $(TOP_BUILD)/wba_top_place.png
+
+# layout picture of the final top
+top-final-image: top-final
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -rd gds=$(TOP_WORK)/6_final.gds \
+	  -rd out=$(TOP_BUILD)/wba_top_final.png -rd width=2400 -rd height=1200 -r $(TOP_ROOT)/flow/scripts/gds_image.py
+	test -s $(TOP_BUILD)/wba_top_final.png
