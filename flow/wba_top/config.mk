@@ -80,6 +80,16 @@ export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/resize.tcl
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 
+# reports
+# With the port budgets' reference pins behind the clock muxes, the flow's
+# metrics report never ended at global route (report_checks in
+# findFilteredArrivals for over 15 minutes). Timing is reported by the
+# project's own scripts and by sign-off.
+export SKIP_REPORT_METRICS = 1
+
 # routing
+# Repair at global route took 32 minutes here. It is left to the ECO stage,
+# which repairs with extracted parasitics on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
