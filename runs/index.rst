@@ -72,3 +72,66 @@ hold; they rest on the memories' typical-only views and are estimates.
      - not run
      - 109,640 die
      - ``top_place.rst``
+   * - lane, clock tree variants on the placed lane, scratch runs
+     - clock tree
+     - +236.6 to +257.2
+     - 0
+     - -58.1 to -112.5 before repair
+     - not routed
+     - not run
+     - 6,636 die
+     - ``lane_cts.rst``
+   * - lane, north ports over the frame store, f7fa889
+     - global route
+     - no setup miss after the tree
+     - 0
+     - 0 after repair (1,040 hold buffers)
+     - 16 gcells, one net
+     - not run
+     - 6,636 die
+     - ``lane_route.rst``
+   * - lane, every north port west of the frame store, 9041732
+     - detailed route, not ended
+     - no setup miss after the tree
+     - 0
+     - 0 after repair (1,025 and 395 hold buffers)
+     - 0
+     - 7,060, 938, 855, 42, 16, 6, 6, 10, 3 by iteration
+     - 6,636 die
+     - ``lane_route.rst``
+   * - top, lane views from the lane's placement, 9041732
+     - detailed placement
+     - -25.3
+     - -25.3
+     - -9.3
+     - not routed
+     - not run
+     - 109,640 die
+     - ``top_place.rst``
+   * - top, own trunk, lane views from the lane's tree stage, a434306
+     - clock tree
+     - -77.7 after repair
+     - -77.7
+     - 0 after repair (6,071 hold buffers)
+     - not routed
+     - not run
+     - 109,640 die
+     - ``top_cts.rst``
+   * - top, global route with repair, a434306
+     - global route, stopped in the metrics report
+     - -24.9
+     - -3,106.7
+     - not read
+     - 0
+     - not run
+     - 109,640 die
+     - ``top_cts.rst``
+   * - top, global route without repair, 7c171af
+     - detailed route, stopped in its first iteration
+     - not read
+     - not read
+     - not read
+     - 0
+     - 6,943 at 40% of iteration 0
+     - 109,640 die
+     - ``top_cts.rst``

@@ -49,3 +49,26 @@ Repair after the tree inserted 6,071 hold buffers for 4,107 endpoints (the
 development run with placement-stage views needed 23,971) and left one
 setup miss of -77.7 ps at SS, into ``u_release.be_cred_ready`` from its
 port; global routing's repair took the worst setup to -24.9 ps.
+
+Global routing
+--------------
+
+Global routing of the top ended with no overflow (usage 15.9%, M4 the
+fullest at 28.1%). Its repair took 32 minutes and brought the worst setup
+slack to -24.9 ps (TNS -3,106.7 ps). The flow's metrics report that follows
+then ran for over 15 minutes in one call, on six cores, before the run was
+stopped::
+
+  #2  sta::Search::findFilteredArrivals(bool) ()
+  #3  sta::Search::findPathEnds(sta::ExceptionFrom*, ...)
+
+This is the filtered path search that does not end when an input selects
+the clock ahead of a port budget's reference pin (the scan clock muxes).
+The top now skips the flow's metrics reports, and its repair at global route
+is left to the ECO stage on the routed database. Global routing then took
+8 minutes, and detailed routing followed on eight threads.
+
+Detailed routing of the top was stopped 17 minutes into its first iteration,
+at 40% with 6,943 violations and 18 GB, when the machine ran short of memory
+beside the lane's routing and the CI run. The top has no routed database
+from this pass.

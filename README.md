@@ -10,10 +10,13 @@ at 800 MHz with OpenROAD-flow-scripts in two levels: the lane partition
 `wba_lane`, hardened once and placed eight times, and the top `wba_top` with 21
 SRAM macros.
 
-![Placed top level](runs/wba_top_place.png)
+![Top level after its clock tree](runs/wba_top_cts.png)
 
-The design is not signed off. Both levels are placed; clock trees, routing,
-GDS and the whole sign-off run have not been made yet.
+The design is not signed off. Both levels have their clock trees; the lane's
+detailed routing had not converged and the top's was stopped in its first
+iteration, so neither level has GDS yet, and the whole sign-off run of
+`make signoff` has not been made. The RTL is frozen at 249020d (see the
+plan's section RTL freeze).
 
 ## Targets and results
 
@@ -22,46 +25,61 @@ Figures that rest on the SRAM macros' typical-only views are estimates.
 
 | Target | Limit | Result | Run, commit | State |
 |---|---|---|---|---|
-| Line throughput, `FIGURE line_bytes_per_cycle` | 23.9 or more | 23.942 | `signoff run --only bench`, top, 9f458ba | met |
-| Testbench, twelve runs | all pass | 12 of 12 | `signoff run --only bench`, both levels, 9f458ba | met |
-| Mutants, lane | 85% and 70% | passed | `signoff run --only mutants`, lane, 9f458ba | met |
-| Mutants, top | 85% and 70% | 80% (24 of 30) over all modules; control set passed | `signoff run --only mutants`, top, 9f458ba | open, in `signoff/pending` |
+| Line throughput, `FIGURE line_bytes_per_cycle` | 23.9 or more | 23.93 | `signoff run --only bench,mutants`, top, 13a29e3 | met |
+| Testbench, twelve runs | all pass, under 40 s | 12 of 12 at both levels; 37.4 s of simulation on a loaded machine | CI dry run of 7c171af | met |
+| Mutants, top | 26 of 30 and 14 of 20 | 26 of 30, 17 of 20 | `signoff run --only bench,mutants`, top, 13a29e3 | met |
+| Mutants, lane | 26 of 30 and 14 of 20 | 28 of 30, 18 of 20 | CI dry run of 7c171af | met |
+| Coverage, lines and branches | 90% | top 98.9% and 98.4% (3fb8654's bench); lane 99.6% and 99.5% (7c171af) | `signoff run --only coverage` | met, in CI |
+| Four-state reset check (own) | no control output unknown | pass; a removed reset fails it | `make reset-xcheck`, CI dry run of 7c171af | met, in CI |
+| Scan shift simulation (own) | every chain shifts | 41 of 41 chains at placement; a broken chain fails it | `make scan-sim SCAN_STAGE=3_place`, 9041732 | met at placement, final netlists not run |
 | Protocol models | no error, under 5 min | no error, 74 s and 142 s | `make model`, e5065d7 | met |
 | Lane cells (plan) | about 20,000 | 15,893 at `EB_DEPTH` 48 | `make lane-synth`, 249020d | under the estimate |
-| Lane utilization | 53% | 52.9% at 48.0 x 138.2 um | `make lane-report`, 249020d | met |
-| Lane setup at placement, SS | within 5% of the period | core_clk +261 ps, rx_clk +456 ps, TNS 0 | `make lane-report`, 249020d | met |
-| Lane early sign-off | no failure | PARTIAL, 5 groups pass | `make lane-early`, 249020d | met |
+| Lane utilization | 53% | 52.9% at 48.0 x 138.2 um at placement | `make lane-report`, 249020d | met at placement, final not measured |
+| Lane `core_clk` insertion (plan) | 180 ps at SS | 200.9 to 252.2 ps at SS, 127.8 to 167.2 ps at FF | lane view from the tree stage, 9041732 | over the plan's share |
+| Top setup at placement, SS | within 5% of the period (-62 ps) | core_clk -25.3 ps, TNS -25.3 ps; rx_clk +794 ps; apb_clk +4,137 ps | `make top-place-report`, 9041732 | met |
+| Top hold at placement, FF | | -9.3 ps (TNS -19.8 ps) | `make top-place-report`, 9041732 | repaired after the tree |
+| Top `core_clk` insertion | 595 ps at SS | tap groups 580 to 607 ps, memories 596 to 623 ps, placement parasitics | `make top-cts`, a434306 | missed, in `signoff/pending` |
 | Top own cells (plan) | about 18,000 | 60,080 (54,840 without buffers and ties) | `signoff run --only size`, top, f32c201 | over the estimate and the size bar, in `signoff/pending` |
-| Top setup at placement, SS | within 5% of the period (-62 ps) | core_clk -39.2 ps, TNS -266.5 ps; rx_clk +624 ps; apb_clk +4,184 ps | top placed end to end with the scripts of ff3f0f5, timed with the SDC of 80b9bb2 | met |
-| Top early sign-off | no failure | PARTIAL, 4 groups pass | `make top-early`, 80b9bb2 | met |
 | Static IR, top grid at TT | 2.6% | 2.47% VDD, 2.56% VSS | `make top-ir`, f32c201 | met, estimate |
-| SLVT share | 32% at most | lane 4.4%, top 6.2% of placed cells | placement reports, 249020d and f32c201 | met |
-| Sign-off, both levels | SIGNOFF PASS | not run whole | | open |
+| SLVT share | 32% at most | lane 4.4% (249020d), top 6.3% (9041732) of placed cells | placement reports | met at placement |
+| Routing, GDS, sign-off of both levels | SIGNOFF PASS | not reached | `runs/lane_route.rst`, `runs/top_cts.rst` | open |
 
-`signoff/pending` lists every miss with its figure. Open items that no
-sign-off check has judged yet:
+`signoff/pending` lists every miss with its figure. Open items:
 
-- The top's worst setup paths run from the write path's stage-4 registers
-  through long buffered wires along the 410 um macro row to the bank slices'
-  write data; a copy of those registers at each slice group would shorten
-  them before the clock tree and routing add their share.
-- At FF before the clock tree, the lanes' timing views put the ``gctx_tag``
-  outputs 582 ps before the clock edge, which gives -594 ps of hold at the
-  top. The cause is not found.
-- The shift-mode bounds between the ``rx_clk`` and ``core_clk`` registers
-  (and ``apb_clk`` and ``core_clk`` at the top) are false paths for hold
-  inside the one scan clock. Their argument is written in the SDC, but no
-  proof or testbench assertion exists yet.
-- The bench's runs take 46 to 87 s together on a loaded machine, over the
-  40 s that the sign-off command advises, and its Verilator build takes 10
-  minutes or more.
+- Lane routing. Detailed routing went from 7,060 violations to 3 in nine
+  iterations over two and a half hours and had not ended. The cells stand in
+  a column packed to the placement density of 0.70, and the last markers sit
+  next to the grid's M2 to M5 via stacks. The next run spreads the cells
+  over the core and pads them by a site.
+- Top routing. Global routing is clean; detailed routing was stopped in its
+  first iteration for memory. Repair at global route is left to the ECO stage
+  (`flow/scripts/eco.tcl`, written for the lane and not yet run).
+- Flat timing, rx_clk skew at the capture flops, core_clk insertion and skew
+  from flat timing, final SLVT share, final lane utilization, channel widths
+  and routing layers: the scripts exist (`flow/own_checks.mk`) and have not
+  run on final data.
+- The lane takes 201 to 252 ps of the flat insertion against the plan's
+  180, so the top's trunk brings the lanes' pins to about 340 ps and the
+  latest top registers and memories come after 595 ps.
+- The bench's three loosened checks are stated in `tb/wba_tb.sv`: STATUS may
+  read 1 for 40 ns after a core reset, since it is a synchronized copy; an
+  overflow run may count one more CRC or drop error when a flood ends inside
+  a frame; and the overflow interrupt is checked to set but not timed, since
+  the moment of an overflow is not visible at the ports.
+- xrdy_port and be_axis_tlast are unknown after reset until the first
+  transfer of their interface; the reset check counts them with the data
+  fields, which their valids qualify.
+- The locked limits give planned cells of 40,000 (lane) and 36,000 (top),
+  twice the 20,000 and 18,000 of the statement of work; they were kept
+  unchanged.
 
 ## Tools
 
 The project needs the machine's `signoff` command (sign-off of every level;
 `signoff help`), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform in
-`$FLOW_HOME`, Yosys with its built-in `read_slang`, Verilator, Python 3, and
-rumur for the protocol models (`apt-get install rumur`).
+`$FLOW_HOME`, Yosys with its built-in `read_slang`, Verilator, Icarus Verilog
+13 (the reset check), KLayout (layout pictures), Python 3, and rumur for the
+protocol models (`apt-get install rumur`).
 
 ## Use
 
@@ -71,6 +89,9 @@ rumur for the protocol models (`apt-get install rumur`).
 | `make model` | Both protocol models under rumur (about 4 minutes; not in CI). |
 | `make lane-place`, `make lane-report` | The lane from RTL through detailed placement, and its timing and utilization. |
 | `make top-views`, `make top-place`, `make top-place-report`, `make top-ir`, `make top-image` | The lane's abstract, the top through placement, its timing, IR drop and picture. |
+| `make lane-final`, `make top-final` | Each level to GDS (`LANE_VIEW_STAGE=6_final` builds the top with the routed lane's views). |
+| `make signoff` | Both levels to GDS, `signoff run` at each level, and the project's own checks; hours. |
+| `make scan-sim`, `make reset-xcheck` | Scan shift through all 41 chains of the flat netlist; four-state reset check of the RTL. Each has a `-selftest` target that must fail its check. |
 | `tests/lane/run.sh`, `tests/core/run.sh`, `tests/shell/run.sh` | Unit tests of the lane, the top's core and its shell. |
 | `python3 tests/model/test_wba_ref.py` | Self-test of the reference model. |
 
