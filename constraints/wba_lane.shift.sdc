@@ -50,8 +50,8 @@ set_output_delay {*}$scan_arrival -min 0 [get_ports {scan_out[*]}]
 # they keep their functional windows on scan_clk, so the hold repair done
 # for function mode covers them here too.
 set phy_inputs [get_ports {phy_data[*] phy_prim phy_valid}]
-set_input_delay -clock scan_clk -max 750 $phy_inputs
-set_input_delay -clock scan_clk -min 200 $phy_inputs
+set_input_delay {*}$scan_arrival -max 750 $phy_inputs
+set_input_delay {*}$scan_arrival -min 200 $phy_inputs
 
 set core_outside [expr {0.6 * $period_core}]
 set core_inputs [get_ports {core_rst_n beat_ready gctx_ack gctx_protect gctx_crc[*] lcfg_enable lcfg_descramble}]
@@ -79,8 +79,12 @@ proc clock_pin_registers {port} {
         continue
       }
       set outputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==output"]
+      # the tree's dummy loads drive nothing
       if {[llength $outputs] == 1} {
-        lappend next [get_nets -of_objects $outputs]
+        set net [get_nets -quiet -of_objects $outputs]
+        if {[llength $net] == 1 && $net ne "NULL"} {
+          lappend next $net
+        }
       }
     }
     set nets $next

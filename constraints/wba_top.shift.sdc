@@ -89,8 +89,12 @@ proc clock_pin_registers {port} {
         continue
       }
       set outputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==output"]
+      # the tree's dummy loads drive nothing
       if {[llength $outputs] == 1} {
-        lappend next [get_nets -of_objects $outputs]
+        set net [get_nets -quiet -of_objects $outputs]
+        if {[llength $net] == 1 && $net ne "NULL"} {
+          lappend next $net
+        }
       }
     }
     set nets $next

@@ -67,7 +67,7 @@ reason = "Gray-coded pointers of the elastic buffer, one bit changing a step, an
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_elastic_buffer.storage*"]
+from = ["u_elastic_buffer.g_entry[*].value*"]
 reason = "elastic buffer entries, read only behind the synchronized write pointer"
 
 # the receive reset follows rx_rst_n and the lane's core reset, and the core
@@ -75,7 +75,7 @@ reason = "elastic buffer entries, read only behind the synchronized write pointe
 # asynchronous flops of a wba_reset_sync.
 [[crossing]]
 scheme = "reset"
-from = ["rx_rst_n", "core_reset_n*", "u_rx_reset_sync.retime2_n*"]
+from = ["rx_rst_n", "core_reset_n*", "u_rx_reset_sync.rst_n*"]
 modes = ["func"]
 reason = "rx_rst_n is asynchronous; the core and receive resets reach the other domain only through reset synchronizers"
 

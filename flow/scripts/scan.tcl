@@ -189,26 +189,35 @@ proc scan_stitch {{end_near_ports 0}} {
         set chain [end_near_port $chain "scan_out\[$bit\]"]
       }
 
-      set net [port_net "scan_in\[$bit\]"]
+      # each scan port meets a cell of its own, never a flop's pin
+      set input_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_$bit"]
+      lassign [[lindex $chain 0] getLocation] x y
+      $input_buffer setLocation $x $y
+      $input_buffer setPlacementStatus PLACED
+      [$input_buffer findITerm A] connect [port_net "scan_in\[$bit\]"]
+      set net [odb::dbNet_create $block "scan_in_$bit"]
+      [$input_buffer findITerm Y] connect $net
       foreach inst $chain {
         [$inst findITerm SI] connect $net
         set net [output_net $inst QN]
       }
 
       # each SDFH stage inverts. An odd chain ends in an inverter, so that
-      # scan_out follows scan_in.
+      # scan_out follows scan_in, and an even one in a buffer.
       set inverted [expr {[llength $chain] % 2}]
       release_port "scan_out\[$bit\]"
       set output [$block findBTerm "scan_out\[$bit\]"]
       if {$inverted} {
-        set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_L] "scan_out_inverter_$bit"]
-        lassign [[lindex $chain end] getLocation] x y
-        $inverter setLocation $x $y
-        $inverter setPlacementStatus PLACED
-        [$inverter findITerm A] connect $net
-        set net [odb::dbNet_create $block "scan_out_$bit"]
-        [$inverter findITerm Y] connect $net
+        set driver [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_L] "scan_out_inverter_$bit"]
+      } else {
+        set driver [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$bit"]
       }
+      lassign [[lindex $chain end] getLocation] x y
+      $driver setLocation $x $y
+      $driver setPlacementStatus PLACED
+      [$driver findITerm A] connect $net
+      set net [odb::dbNet_create $block "scan_out_$bit"]
+      [$driver findITerm Y] connect $net
       $output connect $net
 
       puts $report "chain $bit clock $clock flops [llength $chain] end_inverter $inverted"
