@@ -12,11 +12,13 @@ SRAM macros.
 
 ![Top level after its clock tree](runs/wba_top_cts.png)
 
-The design is not signed off. Both levels have their clock trees; the lane's
-detailed routing had not converged and the top's was stopped in its first
-iteration, so neither level has GDS yet, and the whole sign-off run of
-`make signoff` has not been made. The RTL is frozen at 249020d (see the
-plan's section RTL freeze).
+The design is not signed off. The lane has been routed to GDS and signed off
+once, with three failing checks (below); the top has its clock tree and a
+clean global route, but its detailed routing was stopped in its first
+iteration, so it has no GDS and no whole sign-off run yet. The RTL is frozen
+at 249020d (see the plan's section RTL freeze).
+
+![Routed lane](runs/wba_lane_final.png)
 
 ## Targets and results
 
@@ -42,22 +44,29 @@ Figures that rest on the SRAM macros' typical-only views are estimates.
 | Top own cells (plan) | about 18,000 | 60,080 (54,840 without buffers and ties) | `signoff run --only size`, top, f32c201 | over the estimate and the size bar, in `signoff/pending` |
 | Static IR, top grid at TT | 2.6% | 2.47% VDD, 2.56% VSS | `make top-ir`, f32c201 | met, estimate |
 | SLVT share | 32% at most | lane 4.4% (249020d), top 6.3% (9041732) of placed cells | placement reports | met at placement |
-| Routing, GDS, sign-off of both levels | SIGNOFF PASS | not reached | `runs/lane_route.rst`, `runs/top_cts.rst` | open |
+| Lane sign-off, whole | SIGNOFF PASS | FAIL: 24 checks pass (DRC, LVS, routing, IR, power, equivalence, crossings, sdc, clocks among them); gatesim, slack (hold -10.8 ps at FF) and electrical fail | `signoff run signoff/wba_lane.toml --record`, configuration of af0b96b on the layout of 9041732's flow | open, in `signoff/pending` |
+| Lane setup after routing, SS | 0 or more | +260.1 ps | same run | met |
+| Lane power at TT, workload | | 10.97 mW | same run | estimate |
+| Top routing, GDS and sign-off | SIGNOFF PASS | not reached | `runs/top_cts.rst` | open |
 
 `signoff/pending` lists every miss with its figure. Open items:
 
-- Lane routing. Detailed routing went from 7,060 violations to 3 in nine
-  iterations over two and a half hours and had not ended. The cells stand in
-  a column packed to the placement density of 0.70, and the last markers sit
-  next to the grid's M2 to M5 via stacks. The next run spreads the cells
-  over the core and pads them by a site.
+- Lane routing took three hours: detailed routing went from 7,060
+  violations to 0 in ten iterations. The cells stand in a column packed to
+  the placement density of 0.70, and the last markers sat next to the grid's
+  M2 to M5 via stacks. The next run spreads the cells over the core and pads
+  them by a site. Its GDS comes from the routed database before the ECO
+  stage, which found 202 hold endpoints and was stopped in its routing.
+- Gate simulation from all-ones flops: the ports still transfer at the third
+  `core_clk` edge after `core_rst_n` falls, one edge later than the reset
+  section of the interface specification allows. The RTL and bench agree
+  with each other only because no run offered a transfer at that edge.
 - Top routing. Global routing is clean; detailed routing was stopped in its
   first iteration for memory. Repair at global route is left to the ECO stage
   (`flow/scripts/eco.tcl`, written for the lane and not yet run).
 - Flat timing, rx_clk skew at the capture flops, core_clk insertion and skew
   from flat timing, final SLVT share, final lane utilization, channel widths
-  and routing layers: the scripts exist (`flow/own_checks.mk`) and have not
-  run on final data.
+  and routing layers have not been run on final data; the top has none.
 - The lane takes 201 to 252 ps of the flat insertion against the plan's
   180, so the top's trunk brings the lanes' pins to about 340 ps and the
   latest top registers and memories come after 595 ps.
