@@ -91,12 +91,12 @@ hold; they rest on the memories' typical-only views and are estimates.
      - 6,636 die
      - ``lane_route.rst``
    * - lane, every north port west of the frame store, 9041732
-     - detailed route, not ended
-     - no setup miss after the tree
+     - GDS, before the ECO; sign-off FAIL (3 checks)
+     - +260.1
      - 0
-     - 0 after repair (1,025 and 395 hold buffers)
+     - -10.8 (FF, shift)
      - 0
-     - 7,060, 938, 855, 42, 16, 6, 6, 10, 3 by iteration
+     - 7,060 at the first iteration, 0 at the tenth; sign-off DRC passes
      - 6,636 die
      - ``lane_route.rst``
    * - top, lane views from the lane's placement, 9041732

@@ -39,7 +39,9 @@ Iteration  Violations   Elapsed (min)
 4          16           8
 5          6            about 8
 6          6            about 25
-7          10           about 25
+7          10           34
+8          3            1
+9          0            23
 ========== ============ ==============
 
 The report at iteration 5 places the remaining markers on M3 and M4 next
@@ -58,10 +60,48 @@ other cause: at a placement density of 0.70 the cells stand in a column
 packed to that density, which leaves the west side at the bottom and the
 east side below the memory empty while the column's M2 and M3 fill up.
 
-The run had not ended when this record was written; the lane has no GDS
-from this pass yet. A variant with one site of padding beside every cell,
+Detailed routing ended with no violation after ten iterations, about three
+hours after it started.
+
+A variant with one site of padding beside every cell,
 two at global placement and a placement density of 0.60 started its first
 iteration with 5,559 violations against 7,060, and was stopped to give its
 cores to the others. The next lane run should spread the cells over the whole core (a density
 near the 53% utilization), take that padding, and thin the grid's M2 to M5
 via stacks where signal wires cross them.
+
+ECO stage
+---------
+
+``flow/scripts/eco.tcl`` read the routed lane, extracted it and found::
+
+  worst slack max 260.89
+  worst slack min -5.52
+  [INFO RSZ-0046] Found 202 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 202 hold buffers.
+  eco: 1501 nets to route again
+
+Its detailed routing was stopped in the first iteration, to leave time for
+the lane's sign-off run, and the GDS of this pass comes from the routed
+database before the ECO (``make lane-final``'s finish stage on a copy).
+
+Sign-off
+--------
+
+``signoff run signoff/wba_lane.toml --record`` (configuration of af0b96b)
+passed 24 checks, DRC, LVS, routing, IR drop, power, equivalence, clocks,
+crossings and sdc among them, and failed three::
+
+  FAIL  electrical   fail port_buffers: 3 ports meet logic with no buffer or pad between: scan_in[0], scan_out[2], scan_out[3]
+  FAIL  slack        fail hold/func/FF: -0.005162 ns ... 203 of 9884 endpoints miss
+                     fail hold/shift/FF: -0.010789 ns ... 216 of 9884 endpoints miss
+  FAIL  gatesim      fails from ones: ERROR: cycle 3: transfer 3 cycles after core_rst_n was asserted: valid 010 ready 011
+  figures: setup_slack_ns=0.26013 hold_slack_ns=-0.010789 power_mw=10.969 cell_area_um2=3070.5 wire_length_um=80481
+
+The first run had also failed crossings (entries named by RTL names that
+synthesis had changed) and sdc (the shift mode's phy windows set against the
+clock source instead of the mean arrival, and the clock walk stopped on the
+tree's dummy loads); both were mended in af0b96b and pass. The stitch script
+now buffers every scan port. The hold misses are the ECO's work. The gate
+simulation from all ones shows the ports transferring at the third edge
+after the core reset falls, an edge later than the specification allows.
