@@ -91,7 +91,7 @@ clean-lane:
 
 # the project's own checks
 include flow/scan_checks.mk
--include flow/own_checks.mk
+include flow/own_checks.mk
 
 top-synth:
 	$(TOP_ORFS) synth

@@ -96,6 +96,9 @@ proc clock_pin_registers {port} {
 # and qualified buffer data. In shift mode no scan flop takes those data
 # inputs and the synchronizers' first stages are outside the chains, so the
 # paths keep the functional bound and have no hold check.
+# make check-shift-paths proves this on the layout: every endpoint of these
+# paths is a scan flop's D pin whose SE follows scan_en through buffers, or
+# a synchronizer's first stage that drives only such pins.
 set rx_registers [clock_pin_registers rx_clk]
 set core_registers [clock_pin_registers core_clk]
 set_max_delay -ignore_clock_latency $period_core -from $rx_registers -to $core_registers

@@ -106,6 +106,9 @@ proc clock_pin_registers {port} {
 # and the handshake data they qualify. In shift mode no scan flop takes those
 # data inputs and the synchronizers' first stages are outside the chains, so
 # the paths keep the functional bound and have no hold check.
+# make check-shift-paths proves this on the layout: every endpoint of these
+# paths is a scan flop's D pin whose SE follows scan_en through buffers, or
+# a synchronizer's first stage that drives only such pins.
 set apb_registers [clock_pin_registers apb_clk]
 set core_registers [clock_pin_registers core_clk]
 set_max_delay -ignore_clock_latency $period_core -from $apb_registers -to $core_registers

@@ -1,0 +1,229 @@
+# run by sta, one mode and corner a session, with FLAT_MODE, FLAT_CORNER,
+# FLAT_LIBS and the netlists and SPEF files of both levels in the
+# environment. FLAT_SELFTEST delays the clock of one capture flop in lane 3.
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set constraints [file normalize [file join [file dirname [info script]] .. constraints]]
+if {$mode ni {func shift} || $corner ni {slow fast}} {
+  puts "FLAT_MODE must be func or shift, FLAT_CORNER slow or fast"
+  exit 1
+}
+sta::set_thread_count 4
+
+# design
+suppress_msg 1212
+foreach file $::env(FLAT_LIBS) {
+  read_liberty $file
+}
+read_verilog $::env(FLAT_TOP_NETLIST)
+read_verilog $::env(FLAT_LANE_NETLIST)
+link_design wba_top
+
+set lanes {}
+foreach cell [get_cells u_lane*] {
+  if {[get_property $cell ref_name] eq "wba_lane"} {
+    lappend lanes [get_full_name $cell]
+  }
+}
+set lanes [lsort -dictionary $lanes]
+if {[llength $lanes] != 8} {
+  puts "expected 8 wba_lane instances, found [llength $lanes]"
+  exit 1
+}
+
+# negative test
+# four buffers before the clock pin of one capture flop in lane 3.
+if {[info exists ::env(FLAT_SELFTEST)]} {
+  set flop [lindex [get_cells {u_lane3/u_capture.capture_data*}] 0]
+  set clock_pin [get_pins [get_full_name $flop]/CLK]
+  set net [get_nets -of_objects $clock_pin]
+  disconnect_pin $net $clock_pin
+  set buffer [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+  for {set index 0} {$index < 4} {incr index} {
+    make_instance u_lane3/selftest_delay$index $buffer
+    connect_pin $net u_lane3/selftest_delay$index/A
+    set net [make_net u_lane3/selftest_delay_net$index]
+    connect_pin $net u_lane3/selftest_delay$index/Y
+  }
+  connect_pin $net $clock_pin
+  puts "selftest: [get_full_name $clock_pin] behind four BUFx2"
+}
+
+# parasitics
+read_spef $::env(FLAT_TOP_SPEF)
+foreach lane $lanes {
+  read_spef -path $lane $::env(FLAT_LANE_SPEF)
+}
+
+# constraints
+# the top's SDC with the clock tree built, then the lanes' own crossings.
+# The top's SPEF is read again because its port loads are set after it.
+unset -nocomplain ::env(WBA_SCAN_FREE) ::env(WBA_VIEWS)
+set ::clock_tree_built 1
+read_sdc [file join $constraints wba_top.$mode.sdc]
+read_sdc [file join $constraints wba_flat.$mode.sdc]
+
+# OpenSTA passes no clock edge through a clock gate whose test enable is held
+# at 1, which leaves every gated register unclocked in shift mode. The run
+# frees scan_en there, as the flow does.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+read_spef $::env(FLAT_TOP_SPEF)
+
+set failures {}
+proc fail {message} {
+  lappend ::failures $message
+}
+
+# slack
+# worst and total negative slack by the capture clock, over every path group
+# that ends at it (its own and the set_max_delay group).
+puts [format "\n%-10s %-6s %-6s %-6s %10s %12s %9s" clock mode corner check "worst ps" "total ps" failing]
+set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+foreach {side check} {max setup min hold} {
+  foreach clock $clocks {
+    set worst {}
+    foreach path [find_timing_paths -to [get_clocks $clock] -path_delay $side -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst eq ""} {
+      puts [format "%-10s %-6s %-6s %-6s %10s" $clock $mode $corner $check "no paths"]
+      fail "$clock: no $check paths"
+      continue
+    }
+    set total 0.0
+    set count 0
+    foreach path [find_timing_paths -to [get_clocks $clock] -path_delay $side -group_path_count 1000000 \
+                    -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max -1e-15] {
+      set total [expr {$total + [get_property $path slack]}]
+      incr count
+    }
+    puts [format "%-10s %-6s %-6s %-6s %10.1f %12.1f %9d" $clock $mode $corner $check $worst $total $count]
+    if {$worst < 0} {
+      fail "$clock $check worst slack [format %.1f $worst] ps"
+    }
+  }
+}
+
+# clock arrival
+# the latest rising arrival at each clock pin, which carries the 5% late
+# derate. Skew is the spread of those arrivals over a set of pins.
+proc arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    return {}
+  }
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+proc spread {pins} {
+  set times {}
+  foreach pin $pins {
+    set time [arrival $pin]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  if {![llength $times]} {
+    return {}
+  }
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  return [list [llength $pins] [llength $times] $low $high [expr {$high - $low}]]
+}
+
+# every register clock pin must see a clock edge.
+sta::worst_slack_cmd max
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  if {[arrival $pin] eq ""} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+if {[llength $unclocked]} {
+  fail "[llength $unclocked] register clock pins without a clock edge [lrange $unclocked 0 2]"
+}
+
+# the budgets hold at SS, so the fast corner's figures are shown only.
+set binding [expr {$corner eq "slow"}]
+if {$mode eq "func"} {
+  # capture flops
+  # the flops that first sample lane N's PHY inputs, found from the top's
+  # phyN ports.
+  puts [format "\n%-8s %-8s %6s %10s %10s %9s" lane clock flops "min ps" "max ps" "skew ps"]
+  for {set index 0} {$index < 8} {incr index} {
+    set lane u_lane$index
+    set flops [get_fanout -from [get_ports "phy${index}_data* phy${index}_prim phy${index}_valid"] -endpoints_only -only_cells -flat]
+    set clock_pins {}
+    foreach flop $flops {
+      if {![string match "$lane/*u_capture.capture_*" [get_full_name $flop]]} {
+        fail "$lane: [get_full_name $flop] samples the PHY inputs but is no capture flop"
+      }
+      lappend clock_pins [get_pins [get_full_name $flop]/CLK]
+    }
+    set figures [spread $clock_pins]
+    if {$figures eq "" || [lindex $figures 0] != [lindex $figures 1] || ![llength $flops]} {
+      fail "$lane: no rx_clk$index arrival at some capture flops"
+      continue
+    }
+    lassign $figures pins timed low high skew
+    puts [format "%-8s %-8s %6d %10.1f %10.1f %9.1f%s" $lane rx_clk$index $pins $low $high $skew \
+      [expr {$skew > 40.0 ? "  over 40 ps" : ""}]]
+    if {$binding && $skew > 40.0} {
+      fail "$lane: rx_clk$index skew [format %.1f $skew] ps at the capture flops"
+    }
+  }
+
+  # core_clk insertion
+  # every flop and macro clock pin on core_clk, at the top and in the lanes.
+  puts [format "\n%-12s %6s %10s %10s %9s" group pins "min ps" "max ps" "skew ps"]
+  set all_pins [all_registers -clock core_clk -clock_pins]
+  set groups [list top {}]
+  foreach lane $lanes {
+    dict set groups $lane {}
+  }
+  foreach pin $all_pins {
+    set name [get_full_name $pin]
+    set group top
+    foreach lane $lanes {
+      if {[string match $lane/* $name]} {
+        set group $lane
+      }
+    }
+    dict lappend groups $group $pin
+  }
+  dict set groups all $all_pins
+  dict for {group pins} $groups {
+    set figures [spread $pins]
+    if {$figures eq "" || [lindex $figures 0] != [lindex $figures 1]} {
+      fail "core_clk: $group has clock pins without an arrival"
+      continue
+    }
+    lassign $figures count timed low high skew
+    puts [format "%-12s %6d %10.1f %10.1f %9.1f" $group $count $low $high $skew]
+  }
+  set figures [spread $all_pins]
+  if {$figures ne "" && $binding} {
+    lassign $figures count timed low high skew
+    if {$high > 595.0} {
+      fail "core_clk insertion [format %.1f $high] ps, over 595 ps"
+    }
+    if {$skew > 100.0} {
+      fail "core_clk skew [format %.1f $skew] ps, over 100 ps"
+    }
+  }
+}
+
+puts ""
+foreach message $failures {
+  puts "FAIL: $message"
+}
+if {[llength $failures]} {
+  puts "FLAT FAIL ($mode, $corner)"
+  exit 1
+}
+puts "FLAT PASS ($mode, $corner)"
