@@ -36,14 +36,17 @@ Figures that rest on the SRAM macros' typical-only views are estimates.
 | Scan shift simulation (own) | every chain shifts | 41 of 41 chains at placement; a broken chain fails it | `make scan-sim SCAN_STAGE=3_place`, 9041732 | met at placement, final netlists not run |
 | Protocol models | no error, under 5 min | no error, 74 s and 142 s | `make model`, e5065d7 | met |
 | Lane cells (plan) | about 20,000 | 15,893 at `EB_DEPTH` 48 | `make lane-synth`, 249020d | under the estimate |
-| Lane utilization | 53% | 52.9% at 48.0 x 138.2 um at placement | `make lane-report`, 249020d | met at placement, final not measured |
+| Lane utilization | 53% | 52.9% at 48.0 x 138.2 um at placement; 58.6% routed | `make lane-report`, 249020d; `make check-layout`, 83bf9e0 | missed when routed, in `signoff/pending` |
+| Top channels (own) | 12 um at most | macro row 0.01 to 10.01 um, lanes 9.88 um | `make check-layout` on the top's tree stage, 83bf9e0 | met |
+| Routing layers (own) | lane M1 to M5, top to M7 | lane: no signal net above M5 | `make check-layout`, 83bf9e0 | lane met, top not routed |
+| Shift-mode hold false paths (own proof) | every endpoint proved | PROOF PASS, lane 48 endpoints, top 49 | `make check-shift-paths`, 83bf9e0 | met |
 | Lane `core_clk` insertion (plan) | 180 ps at SS | 200.9 to 252.2 ps at SS, 127.8 to 167.2 ps at FF | lane view from the tree stage, 9041732 | over the plan's share |
 | Top setup at placement, SS | within 5% of the period (-62 ps) | core_clk -25.3 ps, TNS -25.3 ps; rx_clk +794 ps; apb_clk +4,137 ps | `make top-place-report`, 9041732 | met |
 | Top hold at placement, FF | | -9.3 ps (TNS -19.8 ps) | `make top-place-report`, 9041732 | repaired after the tree |
 | Top `core_clk` insertion | 595 ps at SS | tap groups 580 to 607 ps, memories 596 to 623 ps, placement parasitics | `make top-cts`, a434306 | missed, in `signoff/pending` |
 | Top own cells (plan) | about 18,000 | 60,080 (54,840 without buffers and ties) | `signoff run --only size`, top, f32c201 | over the estimate and the size bar, in `signoff/pending` |
 | Static IR, top grid at TT | 2.6% | 2.47% VDD, 2.56% VSS | `make top-ir`, f32c201 | met, estimate |
-| SLVT share | 32% at most | lane 4.4% (249020d), top 6.3% (9041732) of placed cells | placement reports | met at placement |
+| SLVT share (own) | 32% at most | lane 4.9% routed, top 6.4% at its tree stage, whole block 5.4% (fill, taps and decap left out) | `check_slvt.py`, 83bf9e0 | met, top not final |
 | Lane sign-off, whole | SIGNOFF PASS | FAIL: 24 checks pass (DRC, LVS, routing, IR, power, equivalence, crossings, sdc, clocks among them); gatesim, slack (hold -10.8 ps at FF) and electrical fail | `signoff run signoff/wba_lane.toml --record`, configuration of af0b96b on the layout of 9041732's flow | open, in `signoff/pending` |
 | Lane setup after routing, SS | 0 or more | +260.1 ps | same run | met |
 | Lane power at TT, workload | | 10.97 mW | same run | estimate |
@@ -100,6 +103,7 @@ protocol models (`apt-get install rumur`).
 | `make top-views`, `make top-place`, `make top-place-report`, `make top-ir`, `make top-image` | The lane's abstract, the top through placement, its timing, IR drop and picture. |
 | `make lane-final`, `make top-final` | Each level to GDS (`LANE_VIEW_STAGE=6_final` builds the top with the routed lane's views). |
 | `make signoff` | Both levels to GDS, `signoff run` at each level, and the project's own checks; hours. |
+| `make check-flat`, `make check-slvt`, `make check-layout`, `make check-shift-paths` | Flat timing of the whole block in both modes at SS and FF with rx_clk capture skew and core_clk insertion, SLVT share, utilization, channels and layers, and the proof of the shift-mode hold false paths. Each has a `-selftest` target that must fail its check. |
 | `make scan-sim`, `make reset-xcheck` | Scan shift through all 41 chains of the flat netlist; four-state reset check of the RTL. Each has a `-selftest` target that must fail its check. |
 | `tests/lane/run.sh`, `tests/core/run.sh`, `tests/shell/run.sh` | Unit tests of the lane, the top's core and its shell. |
 | `python3 tests/model/test_wba_ref.py` | Self-test of the reference model. |
