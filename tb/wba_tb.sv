@@ -49,11 +49,21 @@ module wba_tb;
   logic apb_clk = 1'b0;
   logic scan_clk = 1'b0;
   logic [7:0] rx_clk = '0;
-  logic core_rst_n = 1'b0;
-  logic apb_rst_n = 1'b0;
-  logic [7:0] rx_rst_n = '0;
+  logic core_rst_n = 1'b1;
+  logic apb_rst_n = 1'b1;
+  logic [7:0] rx_rst_n = '1;
   logic [40:0] scan_in = '0;
   logic [40:0] scan_out;
+
+  // every reset falls at 100 ps, ahead of the first clock edge. A level held
+  // from time zero is no event, so a synchronizer's asynchronous clear would
+  // wait for its first clock edge and the reset would act one edge late.
+  initial begin
+    #0.1;
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    rx_rst_n = '0;
+  end
 
   always #0.625 core_clk = ~core_clk;
   always #5 apb_clk = ~apb_clk;
