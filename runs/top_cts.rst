@@ -72,3 +72,47 @@ Detailed routing of the top was stopped 17 minutes into its first iteration,
 at 40% with 6,943 violations and 18 GB, when the machine ran short of memory
 beside the lane's routing and the CI run. The top has no routed database
 from this pass.
+
+Second tree: lanes balanced at their mean
+-----------------------------------------
+
+The tree was built again on the same placement with the lane's views from
+its routed database (the first routed lane, before its ECO), which give the
+lane's ``core_clk`` tree paths as 180.5 to 227.0 ps at SS. The balancing
+now counts each lane at the midpoint of that range (203.8 ps) instead of its
+longest path, so the lanes' flops straddle the top's registers::
+
+  wba: lane core_clk insertion 180.5 to 227.0 ps from .../wba_lane_slow.lib, balanced at 203.8 ps
+  wba: core_clk target 560.2 ps at SS, one delay stage 22.3 ps
+  wba: clk_core_lane_tap3         552.9 ps
+  wba: clk_core_lane_tap2         563.6 ps
+  wba: clk_core_register_tap7     572.0 ps
+  wba: clk_core_register_tap1     551.4 ps
+  wba: clk_core_gate_tap5_0       586.6 ps
+  wba: 26 memory clock pins 561.1 to 588.2 ps
+  wba: balance miss, core_clk taps up to 26.9 ps off the target of 560.2 ps
+
+The target fell from 595.0 to 560.2 ps, and the latest memory from 622.9 to
+588.2 ps (placement parasitics, SS). The three taps of the largest clock
+gate under tap 5 were not in the first balancing round and end 26.9 ps late.
+Hold repair after the tree needed 5,491 buffers (6,071 before).
+
+The setup miss into ``u_release.be_cred_ready`` stayed (-75.4 ps, the only
+failing endpoint). Its path::
+
+  625.0 1181.1 v input external delay
+         1229.5 v be_cred_valid (in)
+   31.3  1260.8 v input627/Y (BUFx12f_ASAP7_75t_SL)       at x = 381 um
+   52.0  1359.5 v rebuffer7016/Y (BUFx6f_ASAP7_75t_SL)    at x = 296 um
+   71.2  1430.6 v rebuffer7008/Y (BUFx12f_ASAP7_75t_SL)   at x = 186 um
+   59.7  1490.4 ^ _102482_/Y (AOI21x1_ASAP7_75t_SL)       at x = 76 um
+  180.3  1721.6 ^ u_release.be_cred_ready$_SDFF_PN0_/D    at x = 376 um
+                -72.8 slack (VIOLATED)
+
+The register's D cone sits with the release unit's control, about 300 um
+west of the back-end ports, while its output pulls the register to its port,
+so the input crosses the core twice. ``flow/wba_top/register_moves.tcl`` now
+moves the register next to its D driver: in the tree's hook before the tree,
+and in the ECO stage on a routed database, where it takes the nearest
+register leaf's clock. The input then crosses once, and the crossing that is
+left is a register path with a whole cycle.

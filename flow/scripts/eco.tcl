@@ -1,5 +1,6 @@
-# Timing ECO on the routed database: repair with extracted parasitics, then
-# route only the nets whose pins were added or moved.
+# Timing ECO on the routed database: repair slew, capacitance and timing
+# with extracted parasitics, then route only the nets whose pins were added
+# or moved.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set ::clock_tree_built 1
@@ -22,8 +23,10 @@ report_tns
 # a clean database is passed on as it is
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
-  puts "eco: no setup or hold miss, nothing to repair"
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $electrical slew and capacitance misses"
+if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && ![info exists ::env(WBA_ECO_TCL)]} {
+  puts "eco: no setup, hold or electrical miss, nothing to repair"
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
   exit
 }
@@ -37,9 +40,31 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# the level's own moves ahead of repair
+set ::wba_eco_nets {}
+if {[info exists ::env(WBA_ECO_TCL)]} {
+  source $::env(WBA_ECO_TCL)
+}
+
 global_route -start_incremental
+repair_design_helper
 repair_timing_helper -max_buffer_percent 40
+
+# Cells that repair left alone are locked while the new and resized ones are
+# legalized, so that no routed net moves without a reason.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # nets whose pins were added, moved or resized are routed again
 set touched [dict create]
@@ -55,6 +80,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $::wba_eco_nets {
+  dict set touched [$net getName] $net
 }
 foreach net [dict values $touched] {
   set wire [$net getWire]

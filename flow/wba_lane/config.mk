@@ -31,7 +31,13 @@ export MACRO_ROWS_HALO_X = 5
 export MACRO_ROWS_HALO_Y = 1.08
 
 # place
-export PLACE_DENSITY = 0.70
+# One site of padding on each side of every cell leaves the router room for
+# pin access between neighbours. At 0.70 and no padding the cells packed
+# into clumps, and detailed routing took ten iterations and three hours with
+# global usage under 40% on every layer.
+export PLACE_DENSITY = 0.65
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # power grid
 export PDN_TCL = $(FLOW_SCRIPTS)/lane_pdn.tcl

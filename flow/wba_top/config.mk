@@ -9,9 +9,9 @@ export NUM_CORES = 8
 export TOP_FLOW_DIR = $(REPO_DIR)/flow/wba_top
 
 # lane views
-# The lane is a hardened block. Its abstract comes from the lane's placed
-# database, one corner a session (flow/wba_top/lane_views.tcl), and is read
-# from the floorplan on.
+# The lane is a hardened block. Its abstract comes from the lane's final
+# database (its placed one for the early checks), one corner a session
+# (flow/wba_top/lane_views.tcl), and is read from the floorplan on.
 export LANE_VIEW_DIR ?= $(REPO_DIR)/build/top/lane_views
 export ADDITIONAL_LEFS = $(MEMORY_LEFS) $(LANE_VIEW_DIR)/wba_lane.lef
 export ADDITIONAL_LIBS = $(MEMORY_LIBS)
@@ -89,7 +89,12 @@ export SKIP_REPORT_METRICS = 1
 
 # routing
 # Repair at global route took 32 minutes here. It is left to the ECO stage,
-# which repairs with extracted parasitics on the routed database.
+# which repairs with extracted parasitics on the routed database, after the
+# register moves that the tree's hook makes (flow/wba_top/register_moves.tcl).
+export WBA_ECO_TCL = $(TOP_FLOW_DIR)/register_moves.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# final
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/pre_final_report.tcl

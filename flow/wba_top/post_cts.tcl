@@ -85,11 +85,17 @@ if {[info exists ::env(WBA_LANE_CLOCK_INSERTION)]} {
   set view [open $view_file]
   set text [read $view]
   close $view
+  # The lanes are balanced at the midpoint of their shortest and longest
+  # tree paths, so that their flops straddle the top's registers rather than
+  # all coming before them.
   if {![regexp {pin\("core_clk"\)(.*?)\n    pin\(} $text -> pin_text]
-      || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $pin_text -> lane_insertion]} {
-    error "no max_clock_tree_path on core_clk in $view_file"
+      || ![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $pin_text -> lane_shortest]
+      || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $pin_text -> lane_longest]} {
+    error "no min_clock_tree_path and max_clock_tree_path on core_clk in $view_file"
   }
-  puts "wba: lane core_clk insertion $lane_insertion ps from $view_file"
+  set lane_insertion [expr {($lane_shortest + $lane_longest) / 2.0}]
+  puts [format "wba: lane core_clk insertion %.1f to %.1f ps from %s, balanced at %.1f ps" \
+          $lane_shortest $lane_longest $view_file $lane_insertion]
 }
 
 set ::clock_tree_built 1
@@ -130,7 +136,7 @@ proc group_arrivals {lane_insertion} {
 }
 
 # balance
-# The lanes' and the registers' latest mean arrival is the target. Every tap
+# The latest of the lanes' and the registers' mean arrivals is the target. Every tap
 # whose registers come earlier, lanes and clock gates included, gets delay
 # buffers in front of it, in two rounds. A tap that needs more than eight
 # stages points at a wrong lane view or insertion, and stops the step.

@@ -18,6 +18,8 @@ foreach entry $::wba_hung_clock_pins {
 set ::wba_hung_clock_pins $hung
 puts "wba: [llength $hung] memory clock pins stay off the tree"
 
+source $::env(TOP_FLOW_DIR)/register_moves.tcl
+
 proc pin_xy {pin} {
   lassign [sta::pin_location $pin] x y
   return [list [expr {$x * 1e6}] [expr {$y * 1e6}]]

@@ -25,7 +25,7 @@ LANE_FLOW = $(TOP_ORFS_RUN) DESIGN_CONFIG=$(TOP_ROOT)/flow/wba_lane/config.mk \
 # activity (0.1 at the inputs), clock tree not yet built.
 LANE_LOGIC_MW ?= 16
 
-.PHONY: top-views top-floorplan top-place top-cts top-route top-final top-final-image top-place-report top-ir top-image top-cells
+.PHONY: top-views top-floorplan top-place top-cts top-route top-eco top-final top-final-image top-place-report top-ir top-image top-cells
 
 # lane abstract, one session a corner
 top-views: $(LANE_VIEW_DIR)/$(LANE_VIEW_STAGE).stamp
@@ -57,7 +57,15 @@ top-cts: top-place
 top-route: top-cts
 	$(TOP_FLOW) route
 
-top-final: top-route
+# timing ECO on the routed top, with the lanes' final views
+top-eco: top-route
+	$(MAKE) --no-print-directory -f $(TOP_ROOT)/Makefile $(TOP_WORK)/5_4_eco.odb
+
+$(TOP_WORK)/5_4_eco.odb: $(TOP_WORK)/5_3_fillcell.odb $(TOP_ROOT)/flow/scripts/eco.tcl
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(TOP_WORK)/5_4_eco.odb $(TOP_WORK)/5_route.odb
+
+top-final: top-eco
 	$(TOP_FLOW) finish
 
 # timing at placement, setup at SS and hold at FF, per clock
