@@ -1,6 +1,5 @@
 # Timing ECO on the routed database: repair slew, capacitance and timing
-# with extracted parasitics, then route only the nets whose pins were added
-# or moved.
+# with extracted parasitics, then route again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set ::clock_tree_built 1
@@ -66,7 +65,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# nets whose pins were added, moved or resized are routed again
+# nets whose pins were added, moved or resized
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -84,14 +83,22 @@ foreach inst [$block getInsts] {
 foreach net $::wba_eco_nets {
   dict set touched [$net getName] $net
 }
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+puts "eco: [dict size $touched] nets changed"
+global_route -end_incremental
+
+# The router does not take up a routed database in a session of its own.
+# With only the changed nets' wires destroyed, its first iteration on the
+# lane counted 191,108 markers half way through, and 419,807 at 90% with the
+# other nets' guides cleared. Every signal wire is destroyed, and every net
+# is routed again along its global route.
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
 }
-puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if {[info exists ::env(OR_SEED)]} {
