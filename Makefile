@@ -43,15 +43,16 @@ lane-cts: lane-place
 lane-route: lane-cts
 	$(LANE_ORFS) route
 
-# timing ECO on the routed lane, ahead of fill and the final reports
+# Timing ECO on the routed lane, into 5_4_eco.odb. It is kept out of the
+# chain to GDS: its routing, in a session of its own, left corner-spacing
+# and via-enclosure errors that the router did not report (runs/lane_route.rst).
 lane-eco: lane-route
 	$(MAKE) --no-print-directory $(LANE_RESULTS)/5_4_eco.odb
 
 $(LANE_RESULTS)/5_4_eco.odb: $(LANE_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
 	$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(LANE_RESULTS)/5_4_eco.odb $(LANE_RESULTS)/5_route.odb
 
-lane-final: lane-eco
+lane-final: lane-route
 	$(LANE_ORFS) finish
 
 # timing and utilization of the placed lane, at SS with scan in

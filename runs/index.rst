@@ -1,9 +1,12 @@
 Runs
 ====
 
-Each row is a run that decided something. Slack figures are at placement with
-ideal clocks, SS with 5% OCV and the specified uncertainty for setup, FF for
-hold; they rest on the memories' typical-only views and are estimates.
+Each row is a run that decided something. Slack figures belong to the stage
+reached: at placement with ideal clocks, after the tree with placement
+parasitics, after routing from sign-off's extraction unless the row names
+another. Setup is at SS and hold at FF unless named, with 5% OCV and the
+specified uncertainty; they rest on the memories' typical-only views and are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -135,3 +138,48 @@ hold; they rest on the memories' typical-only views and are estimates.
      - 6,943 at 40% of iteration 0
      - 109,640 die
      - ``top_cts.rst``
+   * - lane, padded placement, 1f14df9
+     - GDS, the lane of this pass; sign-off slack OPEN, every other check passes
+     - +291.5
+     - 0
+     - -14.1 (FF, shift)
+     - 0
+     - 5,657 at the first iteration, 0 at the seventh; sign-off DRC passes
+     - 6,636 die
+     - ``lane_route.rst``
+   * - lane, ECO stage routing only the changed nets, 1f14df9
+     - ECO, stopped in its first iteration (twice)
+     - +291.2 before repair
+     - 0
+     - -9.01 before repair (23 hold buffers)
+     - 0
+     - 191,108 at half the first iteration; 419,807 at 90% with other guides cleared
+     - 6,636 die
+     - ``lane_route.rst``
+   * - lane, ECO stage routing the whole lane again, bf3d095
+     - GDS, not used; sign-off slack OPEN, routing, drc and lvs FAIL
+     - +147.2 (stage's own extraction)
+     - 0
+     - -5.8 (FF, shift), -2.2 (FF, func)
+     - 0
+     - 5,626 at the first iteration, 0 at the seventh; sign-off finds 767 M3 corner-spacing and 8,282 V1 enclosure errors
+     - 6,636 die
+     - ``lane_route.rst``
+   * - top, second tree, lanes balanced at their mean, 1f14df9
+     - clock tree
+     - -75.4 after repair
+     - -75.4
+     - 0 after repair (5,491 hold buffers)
+     - not routed
+     - not run
+     - 109,640 die
+     - ``top_cts.rst``
+   * - top, routed without repair after global route, 1f14df9
+     - GDS; sign-off FAIL
+     - -267.7
+     - -92,720
+     - -43.9 (SS, func), -503.3 (SS, shift)
+     - 0
+     - 30,159 at the first iteration, 0 at the sixth
+     - 109,640 die
+     - ``top_route.rst``

@@ -105,3 +105,75 @@ tree's dummy loads); both were mended in af0b96b and pass. The stitch script
 now buffers every scan port. The hold misses are the ECO's work. The gate
 simulation from all ones shows the ports transferring at the third edge
 after the core reset falls, an edge later than the specification allows.
+
+Second run: padded placement
+----------------------------
+
+The lane was placed again with one site of padding beside every cell, at
+global and at detailed placement, and a density of 0.65 (1f14df9). The
+scan stitch of af0b96b put a buffer at every scan port. The tree needed
+1,094 hold buffers and global routing's repair 300 more. Global routing
+ended without overflow (M2 33.8%, M3 41.7%). Detailed routing took seven
+iterations and 90 minutes on four threads, about half the first run's time:
+
+========== ============ ==============
+Iteration  Violations   Elapsed (min)
+========== ============ ==============
+0          5,657        19.5
+1          672          32.9
+2          379          18.9
+3          30           10.7
+4          11           4.9
+5          11           0.1
+6          0            3.2
+========== ============ ==============
+
+Iteration 1 shared the machine with the CI run and the top's routing. The
+grid's M2 to M5 via stacks, one pair of straps every 2.976 um, remain the
+likely cause of the slow first iterations; the grid was not changed in this
+run, since the top's lane straps are built on it.
+
+Sign-off on this database before the ECO (``signoff run
+signoff/wba_lane.toml``, no record): 24 checks pass, and gate simulation
+and the port buffers now pass as well, so their pending rows were removed.
+Setup is +291.5 ps at SS. Hold misses by 14.1 ps at FF in shift mode (148
+endpoints) and 7.6 ps in function mode (142), the worst from ``scan_in[1]``
+into ``u_elastic_buffer.read_addr[3]``'s scan input::
+
+  OPEN  slack  fail hold/shift/FF: -0.014089 ns (at least 0), scan_in[1] to u_elastic_buffer.read_addr[3]$_SDFFE_PN0P_/SI; 148 of 9884 endpoints miss
+  figures: cell_area_um2=3069.2 wire_length_um=88928 power_mw=11.007 setup_slack_ns=0.29154 hold_slack_ns=-0.014089
+
+ECO routing
+-----------
+
+The ECO stage found the same misses on its own extraction (hold -9.01 ps,
+143 endpoints) and mended them with 23 buffers. Its detailed routing,
+which destroyed only the wires of the 282 changed nets, counted 191,108
+markers half way through its first iteration. With every other net's guides
+cleared, so that only the changed nets had guides, it counted 419,807 at
+90%, as slowly as a whole first iteration; both were stopped. The router
+does not take up the routed database in a new session. The stage now
+destroys every signal wire and routes again along the global routes, which
+costs a whole detailed route.
+
+The routed ECO database reached sign-off (``signoff run
+signoff/wba_lane.toml --record`` on bf3d095's GDS) and failed where the
+database before it had passed. Hold improved to -2.2 ps (function mode, 37
+endpoints) and -5.8 ps (shift mode, 44), but the router, whose own count
+ended at zero, had left rule errors that the routing check and the deck
+both find::
+
+  FAIL  routing  fail rules/Corner_Spacing/M3: 767 ... _00002_ and _01480_ at 24.039 64.593 um
+                 fail rules/Corner_Spacing/M2: 100, M4: 111, Lef58EolKeepOut/M4: 3
+  FAIL  drc      fail rule/V1.M2.EN.2: 8282 of 'enclosure of V1 by M2 on one side : 5nm'
+                 fail rule/M3.S.6: 430, M2.S.6: 64, V1.S.3: 3
+                 fail gds/wires: 5 wires, vias or pins of the database are missing from the GDS: on M2 at 2.856 28.503 um ...
+  FAIL  lvs      fail gds/wires (the same five M2 wires; the DEF reader joined paths with short-edged ends)
+
+The flow's own routing of the same lane left none of these, so the ECO's
+routing in a session of its own differs from the flow's in a way not yet
+found (the flow runs ``pin_access`` before global routing; the stage does
+not). The lane of this pass is therefore the routed database before the
+ECO, finished again from ``5_3_fillcell.odb``, and the ECO stage was taken
+out of the chain to GDS (``make lane-eco`` still runs it into
+``5_4_eco.odb``).

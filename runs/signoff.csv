@@ -1,15 +1,15 @@
 name,figure,value
 wba_lane,bench_line_bytes_per_cycle,23.93
-wba_lane,cell_area_um2,3070.48
+wba_lane,cell_area_um2,3069.22
 wba_lane,core_area_um2,6238.72
 wba_lane,die_area_um2,6636.35
 wba_lane,excepted_endpoints,216
 wba_lane,exceptions,16
-wba_lane,hold_slack_ns,-0.010789
+wba_lane,hold_slack_ns,-0.014089
 wba_lane,max_delays_ns,1.25
 wba_lane,period_ns,1.25
-wba_lane,power_mw,10.9686
-wba_lane,setup_slack_ns,0.260134
+wba_lane,power_mw,11.0069
+wba_lane,setup_slack_ns,0.291543
 wba_lane,synth_cells,15892
 wba_lane,timed_endpoints,20506
-wba_lane,wire_length_um,80481.4
+wba_lane,wire_length_um,88927.6

@@ -2,6 +2,10 @@
 include = ["signoff/wba_top.limits.toml", "signoff/wba_top.sources.toml"]
 design = "designs/wba_top.json"
 
+# the top holds eight lanes and 21 memories in about 70 times the lane's
+# area, so every tool gets three times its time-out.
+patience = 3
+
 [[mode]]
 name = "func"
 sdc = ["constraints/wba_top.func.sdc"]
@@ -80,7 +84,7 @@ lib = { slow = "build/top/lane_views/wba_lane_slow.lib", typical = "build/top/la
 # configuration and snapshot handshakes between apb_clk and core_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.cfg_request*", "u_regs.snap_request*", "u_stats.cfg_ack_q*", "u_stats.snap_ack_q*", "u_core.core_ready*"]
+from = ["u_regs.cfg_request", "u_regs.snap_request", "u_stats.cfg_acknowledge", "u_stats.snap_acknowledge", "u_stats.ready_flag"]
 reason = "request and acknowledge levels of the configuration and snapshot handshakes, and the core's ready flag"
 
 [[crossing]]
@@ -90,16 +94,34 @@ reason = "configuration word and snapshot counters, held while their request or 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_event_sync.toggle_q*", "u_event_sync.g_bit*.u_sync_toggle.stage2*"]
+from = ["u_event_sync.toggle_q*", "u_event_sync.g_bit[*].u_sync_toggle.q"]
 reason = "interrupt event toggles to apb_clk and their return to core_clk"
+
+# each lane's receive reset enters the hardened lane, whose own sign-off
+# checks the synchronizer behind its pin
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n*"]
+reason = "rx_rst_nN goes straight to lane N's rx_rst_n pin and only to its reset synchronizer inside the lane"
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "apb_rst_n", "rx_rst_n*"]
-reason = "asynchronous resets, each entering only reset synchronizers (rx_rst_nN inside lane N)"
+from = ["core_rst_n", "apb_rst_n"]
+reason = "asynchronous resets, each entering only reset synchronizers"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's flops are swapped for scan flops and stitched after placement; the RTL ties its own scan outputs low"
+
+# register interface bits that no register uses
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[16]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[27]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "every register but ID is 16 bits wide or less, and these are the zero bits of ID's 57424101h"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot", "apb_pstrb[2]", "apb_pstrb[3]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "apb_pwdata[7]"]
+reason = "apb_pprot is not used, and every writable field lies in bits 15:0 with none in bit 7 (CTRL 0 and 15:8, MAX_BURST 6:0, IRQ 5:0)"

@@ -57,15 +57,15 @@ top-cts: top-place
 top-route: top-cts
 	$(TOP_FLOW) route
 
-# timing ECO on the routed top, with the lanes' final views
+# timing ECO on the routed top, with the lanes' final views, into
+# 5_4_eco.odb; kept out of the chain to GDS like the lane's
 top-eco: top-route
 	$(MAKE) --no-print-directory -f $(TOP_ROOT)/Makefile $(TOP_WORK)/5_4_eco.odb
 
 $(TOP_WORK)/5_4_eco.odb: $(TOP_WORK)/5_3_fillcell.odb $(TOP_ROOT)/flow/scripts/eco.tcl
 	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(TOP_WORK)/5_4_eco.odb $(TOP_WORK)/5_route.odb
 
-top-final: top-eco
+top-final: top-route
 	$(TOP_FLOW) finish
 
 # timing at placement, setup at SS and hold at FF, per clock

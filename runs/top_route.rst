@@ -1,0 +1,125 @@
+Top routing
+===========
+
+The top was routed on eight threads from the second tree of
+``top_cts.rst`` (1f14df9's flow on the placement of 9041732), with the
+views of the first routed lane. Global routing ended without overflow::
+
+  M2  1276064  294090  23.05%  0 / 0 / 0
+  M4  1240368  350135  28.23%  0 / 0 / 0
+  M6  1332383  290935  21.84%  0 / 0 / 0
+  [INFO GRT-0018] Total wirelength: 898093 um
+  [INFO ANT-0002] Found 0 net violations.
+
+Repair at global route is skipped (``top_cts.rst``), so the database
+carries the tree stage's one setup miss into ``be_cred_ready`` and whatever
+routing changed.
+
+Detailed routing
+----------------
+
+Detailed routing ended with no violation after six iterations, in 2 h 59
+min, with a peak of 24.1 GB:
+
+========== ============ ==============
+Iteration  Violations   Elapsed (min)
+========== ============ ==============
+0          30,159       44.7
+1          4,654        52.1
+2          3,010        45.4
+3          142          25.3
+4          20           8.1
+5          0            3.4
+========== ============ ==============
+
+The first attempt of the last session was stopped at 40% of its first
+iteration for memory, with the lane's routing and a CI run beside it. This
+run shared the machine with the lane's second routing, its ECO and a CI
+run, and the memory in use stayed under 32 GB.
+
+Finish
+------
+
+Fill, the final report and the GDS merge took 12 minutes. The final
+report's drop analysis ran with M8 and M9 given the extraction rules'
+resistance (``pre_final_report.tcl``); it feeds the whole M9 grid, so its
+4.4 mV (VDD) and 4.9 mV (VSS) say little, and the sign-off's drop with the
+bump sources is the figure that counts. Cells of the routed top::
+
+  Macro                                    29   65543.85
+  Clock buffer                           1378     419.35
+  Timing Repair Buffer                  11919    1577.57
+  Sequential cell                       13203    4815.31
+  Multi-Input combinational cell        33806    3453.24
+
+The GDS holds the lane's layout of its second run, before its ECO; the ECO
+was not run at the top, since the stage now routes the whole level again,
+about three hours here.
+
+Sign-off
+--------
+
+``signoff run signoff/wba_top.toml`` (1f14df9, ``patience = 3``) ran whole
+in 43 minutes of DRC and about 20 of the rest. Nineteen checks pass: DRC
+(231 of the die's 1,152 windows), routing, grid, equivalence, rtl, bench,
+gate simulation, coverage, mutants, power (163.7 mW at TT), placement, sdc,
+clocks' structure and exceptions among them. It failed::
+
+  FAIL  slack       setup/func/SS: -0.26766 ns, u_merge_center.u_queue.in_grant[1] to ...out_beat[215]; 1394 of 28488 endpoints miss
+                    hold/shift/SS: -0.50327 ns, phy7_data[11] to u_lane7/phy_data[11]; 438 endpoints miss
+  FAIL  electrical  slew/func/SS: 673 pins over; worst _099712_/A1 2.518 ns (at most 0.32)
+  FAIL  clocks      slew/func/TT: 77.62 ps (at most 60), u_core.u_read_engine.g_skid[0].entry[237]/CLK; 102 of 13203 pins over
+  FAIL  ir          drop/VSS: 3.5921 % (at most 2.6), 25.1 mV at u_core.g_bank[0].u_link.u_macro
+  FAIL  lvs         shorts: 3 shorts: net1374 to u_merge_pair2.odd_data[8], ...
+  FAIL  macros      lef/wba_lane: 11 differences from the LEF that the layout was made with
+  FAIL  structure   9 constant outputs and 22 unread inputs not listed under [[allow]]
+  FAIL  crossings   8 crossings with no [[crossing]] entry ...
+  FAIL  levels      wba_lane: no run of its own has judged this GDS
+  ERROR record      runs/signoff.csv has no row for wba_top
+
+Structure and crossings were configuration faults. The nine constant
+outputs are the zero bits of ID's upper half (every other register is 16
+bits wide or less), and the 22 unread inputs are ``apb_pprot``, the upper
+write strobes and data bits, and ``apb_pwdata[7]``; they are listed under
+``[[allow]]`` with those reasons. The crossing entries named RTL names that
+synthesis had changed, and the lanes' receive resets, which enter the
+hardened lane, were listed as resets into flops; they now have an entry of
+scheme other. A re-run of both (``--only structure,crossings``) passes.
+
+The slew failures and the shift-mode misses come from ``scan_clk``, which
+reaches the clock muxes across the die on one unbuffered net (2.5 ns of
+slew). The setup misses and the function-mode hold misses are the repair
+that the flow skipped after global routing. The three shorts, the drop at
+the macro row and the read engine's clock slew are not yet diagnosed. The
+top's database carries the lane abstract of the lane's placement, so the
+macros check fails until the top is built again from its floorplan.
+
+Flat timing
+-----------
+
+``make check-flat`` on the final top and lane netlists and parasitics::
+
+  group          pins     min ps     max ps   skew ps
+  top           13129      499.9      604.3     104.4
+  u_lane2        3179      569.2      600.7      31.4
+  u_lane7        3179      509.0      540.4      31.4
+  u_lane0  rx_clk0      34      240.7      246.1       5.5
+  FAIL: core_clk setup worst slack -267.7 ps
+  FAIL: core_clk insertion 604.3 ps, over 595 ps
+  FAIL: core_clk skew 104.4 ps, over 100 ps
+  FLAT FAIL (func, slow)
+  FAIL: core_clk hold worst slack -53.2 ps
+  FAIL: rx_clk0 hold worst slack -2.8 ps
+  FLAT FAIL (func, fast)
+  FAIL: scan_clk setup worst slack -421.0 ps
+  FAIL: scan_clk hold worst slack -564.0 ps
+  FLAT FAIL (shift, slow)
+
+The second tree brought the latest flop from 666 to 604.3 ps and the skew
+from 138.6 to 104.4 ps (the first routed lane with the first tree's
+placement parasitics, against both routed levels now). The rx_clk capture
+skew is 5.5 ps in every lane. The other own checks on the final databases
+pass: SLVT (lane 4.9%, top 6.5%, block 5.4%), layout at the top (channels
+0.01 to 10.01 um and 9.88 um, no signal above M7), the shift-mode proof on
+both levels, and the scan shift simulation through all 41 chains. The lane
+fails only its utilization (58.6% against 53%).
