@@ -177,3 +177,14 @@ not). The lane of this pass is therefore the routed database before the
 ECO, finished again from ``5_3_fillcell.odb``, and the ECO stage was taken
 out of the chain to GDS (``make lane-eco`` still runs it into
 ``5_4_eco.odb``).
+
+Sign-off of the lane of this pass
+---------------------------------
+
+The lane was finished again from ``5_3_fillcell.odb`` (the same database,
+netlist and DEF as before the ECO) and signed off with ``--record``::
+
+  OPEN  slack  fail hold/shift/FF: -0.014089 ns (at least 0), scan_in[1] to u_elastic_buffer.read_addr[3]$_SDFFE_PN0P_/SI; 148 of 9884 endpoints miss
+  SIGNOFF OPEN wba_lane (not signed off): 26 passed; open: slack
+
+runs/signoff.csv holds this run's figures.

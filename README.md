@@ -13,13 +13,13 @@ SRAM macros.
 ![Routed top level](runs/wba_top_final.png)
 
 The design is not signed off. Both levels have been routed to GDS and run
-through a whole sign-off once. The lane passes every check but slack: hold
-at FF misses by 7.6 ps (function mode) and 14.1 ps (shift mode). Its ECO
-stage mends most of that, but the stage's routing breaks corner-spacing and
+through a whole sign-off once. The lane passes every check but slack: hold at
+FF misses by 7.6 ps (function mode) and 14.1 ps (shift mode). Its ECO stage
+mends most of that, but the stage's routing breaks corner-spacing and
 via-enclosure rules, so it is kept out of the chain to GDS. The top, routed
 with no repair after global routing and no ECO yet, fails timing, slew, IR
-drop and LVS (three shorts), among others (below and in `signoff/pending`). The RTL is frozen at 249020d (see the
-plan's section RTL freeze).
+drop and LVS (three shorts), among others (below and in `signoff/pending`).
+The RTL is frozen at 249020d (see the plan's section RTL freeze).
 
 ![Routed lane](runs/wba_lane_final.png)
 
@@ -52,7 +52,7 @@ the placement of 9041732 (the top). Own checks ran on those databases.
 | rx_clk skew at each lane's capture flops (own, flat) | 40 ps | 5.5 ps in all eight lanes, SS | `make check-flat`, final databases of 1f14df9 | met |
 | core_clk insertion and skew (own, flat) | 595 ps, 100 ps skew at SS | 499.9 to 604.3 ps, 104.4 ps skew | same run | missed, in `signoff/pending` |
 | Flat timing, both modes, SS and FF (own) | no miss | core_clk setup -267.7 ps, hold -53.2 ps; shift -564.0 ps | same run | missed, in `signoff/pending` |
-| Lane sign-off, whole | SIGNOFF PASS | 26 checks pass (DRC, LVS, routing, IR, power, equivalence, gate simulation, electrical among them); slack OPEN (hold -14.1 ps at FF, shift mode) | `signoff run signoff/wba_lane.toml --record`, 1f14df9's lane | open, in `signoff/pending` |
+| Lane sign-off, whole | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass (DRC, LVS, routing, IR, power, equivalence, gate simulation, electrical among them); slack open (hold -14.1 ps at FF, shift mode) | `signoff run signoff/wba_lane.toml --record`, 1f14df9's lane | open, in `signoff/pending` |
 | Lane setup after routing, SS | 0 or more | +291.5 ps | same run | met |
 | Lane hold after the ECO stage, FF | 0 or more | -2.2 ps (function), -5.8 ps (shift), with routing and deck errors (767 M3 corner-spacing, 8,282 V1 enclosure among them) | `signoff run`, `make lane-eco` of bf3d095 | not used, see open items |
 | Lane power at TT, workload | | 11.0 mW | same run | estimate |
@@ -70,12 +70,12 @@ the placement of 9041732 (the top). Own checks ran on those databases.
 - `scan_clk` reaches the top's clock muxes on one unbuffered net (2.5 ns of
   slew), which is behind the shift-mode setup and hold misses and the slew
   failures. It needs its own buffer tree.
-- The router does not take up a routed database in a session of its own:
-  the ECO stage's detailed routing counted hundreds of thousands of markers
-  when only the changed nets were unrouted. The stage now routes the whole
-  level again; on the lane that left hold at -2.2 and -5.8 ps, but also
-  corner-spacing errors in the routing check (767 on M3 alone) and deck
-  errors (8,282 of V1 enclosure among them) that the router did not report. The stage is
+- The router does not take up a routed database in a session of its own: the
+  ECO stage's detailed routing counted hundreds of thousands of markers when
+  only the changed nets were unrouted. The stage now routes the whole level
+  again; on the lane that left hold at -2.2 and -5.8 ps, but also corner-
+  spacing errors in the routing check (767 on M3 alone) and deck errors (8,282
+  of V1 enclosure among them) that the router did not report. The stage is
   kept out of the chain to GDS (`make lane-eco` runs it alone) until that is
   understood.
 - Lane detailed routing takes 90 minutes on four threads with 5,657 markers
@@ -100,8 +100,11 @@ the placement of 9041732 (the top). Own checks ran on those databases.
 - The locked limits give planned cells of 40,000 (lane) and 36,000 (top),
   twice the 20,000 and 18,000 of the statement of work; they were kept
   unchanged.
-- `make signoff` has not yet been run whole from a clean checkout; each of
-  its steps has run on this pass's databases.
+- `make signoff` has not yet been run whole from a clean checkout. The top
+  of this pass was built by the flow's own steps run without their
+  dependency checks (its floorplan and placement are older than the final
+  lane abstract), and the sign-off and own-check steps ran on the
+  resulting databases.
 
 ## Tools
 
