@@ -123,3 +123,16 @@ pass: SLVT (lane 4.9%, top 6.5%, block 5.4%), layout at the top (channels
 0.01 to 10.01 um and 9.88 um, no signal above M7), the shift-mode proof on
 both levels, and the scan shift simulation through all 41 chains. The lane
 fails only its utilization (58.6% against 53%).
+
+A second whole run with the corrected structure and crossing entries, the
+top's GDS merged again with the lane of this pass, and ``--record``::
+
+  PASS  structure    7 of 7 items passed
+  PASS  crossings    7 of 7 items passed
+  PASS  drc          3 of 3 items passed, 2453 s
+  OPEN  levels       fail wba_lane: build/signoff/wba_lane/report.json says OPEN
+  figures: synth_cells=60080 cell_area_um2=10748 wire_length_um=7.6624e+05 power_mw=251.78 setup_slack_ns=-0.26766 hold_slack_ns=-0.50327
+  SIGNOFF OPEN wba_top (not signed off): 21 passed; open: size, macros, ir, lvs, slack, clocks, electrical, levels
+
+The power now counts each lane with its own run's 11.0 mW (88.1 mW of the
+251.8); the first run, with no lane run judging that GDS, gave 163.7 mW.

@@ -17,7 +17,7 @@ through a whole sign-off once. The lane passes every check but slack: hold at
 FF misses by 7.6 ps (function mode) and 14.1 ps (shift mode). Its ECO stage
 mends most of that, but the stage's routing breaks corner-spacing and
 via-enclosure rules, so it is kept out of the chain to GDS. The top, routed
-with no repair after global routing and no ECO yet, fails timing, slew, IR
+with no repair after global routing and no ECO yet, misses timing, slew, IR
 drop and LVS (three shorts), among others (below and in `signoff/pending`).
 The RTL is frozen at 249020d (see the plan's section RTL freeze).
 
@@ -57,7 +57,8 @@ the placement of 9041732 (the top). Own checks ran on those databases.
 | Lane hold after the ECO stage, FF | 0 or more | -2.2 ps (function), -5.8 ps (shift), with routing and deck errors (767 M3 corner-spacing, 8,282 V1 enclosure among them) | `signoff run`, `make lane-eco` of bf3d095 | not used, see open items |
 | Lane power at TT, workload | | 11.0 mW | same run | estimate |
 | Top own cells (plan) | about 18,000 | 60,080 (54,840 without buffers and ties) | `signoff run --only size`, top, f32c201 | over the estimate and the size bar, in `signoff/pending` |
-| Top sign-off, whole | SIGNOFF PASS | FAIL, 19 checks pass (DRC on 231 of 1,152 windows, routing, equivalence, gate simulation, power 163.7 mW among them); slack, electrical, clocks, ir (3.59%), lvs (three shorts), macros, levels and record fail; structure and crossings pass on a re-run with corrected entries | `signoff run signoff/wba_top.toml`, 1f14df9; `--only structure,crossings` after it | open, in `signoff/pending` |
+| Top sign-off, whole | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass (DRC on 231 of 1,152 windows, routing, structure, crossings, equivalence, gate simulation among them); size, macros, ir (3.59%), lvs (three shorts), slack, clocks, electrical and levels open | `signoff run signoff/wba_top.toml --record`, 1f14df9's top with 3f15975's configuration | open, in `signoff/pending` |
+| Block power at TT, workload | | 251.8 mW, the eight lanes' 88.1 mW included | same run | estimate |
 
 `signoff/pending` lists every miss with its figure. Open items:
 
