@@ -43,16 +43,21 @@ lane-cts: lane-place
 lane-route: lane-cts
 	$(LANE_ORFS) route
 
-# Timing ECO on the routed lane, into 5_4_eco.odb. It is kept out of the
-# chain to GDS: its routing, in a session of its own, left corner-spacing
-# and via-enclosure errors that the router did not report (runs/lane_route.rst).
+# Timing ECO on the routed lane, by threshold-voltage swaps that move no
+# wire (flow/scripts/eco.tcl), into 5_4_eco.odb. The result stands in for the
+# flow's 5_route.odb, which the final stage reads.
 lane-eco: lane-route
 	$(MAKE) --no-print-directory $(LANE_RESULTS)/5_4_eco.odb
 
 $(LANE_RESULTS)/5_4_eco.odb: $(LANE_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
+	rm -f $(LANE_RESULTS)/5_4_eco.spef
+	WBA_ECO_PHASE=extract $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	test -s $(LANE_RESULTS)/5_4_eco.spef
 	$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $@
+	cp $@ $(LANE_RESULTS)/5_route.odb
 
-lane-final: lane-route
+lane-final: lane-eco
 	$(LANE_ORFS) finish
 
 # timing and utilization of the placed lane, at SS with scan in

@@ -63,7 +63,23 @@ set core_inputs [get_ports {core_rst_n gctx_ack gctx_protect gctx_crc[*] lcfg_en
 set core_outputs [get_ports {beat_valid beat_data[*] beat_mask[*] beat_tag[*] beat_block[*] beat_first beat_last beat_gcrc[*] beat_gerr gctx_req gctx_tag[*] lsts_frame lsts_crc_err lsts_drop lsts_eb_ovf scan_out[3] scan_out[2] scan_out[1]}]
 set core_arrival [at_mean_arrival core_clk]
 set_input_delay {*}$core_arrival -max $core_outside $core_inputs
-set_input_delay {*}$core_arrival -min 0 $core_inputs
+# In shift mode these inputs are timed against the mean arrival of scan_clk
+# over every register, rx_clk's too, which lies earlier than core_clk's
+# mean: the first routed lane missed shift hold by up to 10.4 ps at FF there
+# and not in function mode. With scan_en free (the flow's own reading) the
+# hold budget is moved by that difference, so that the flow's hold repair
+# covers shift mode too. Sign-off reads the plain budget.
+set core_min 0
+if {[info exists ::env(WBA_SCAN_FREE)] && [info exists ::clock_tree_built] && $::clock_tree_built} {
+  set core_count [llength [all_registers -clock core_clk]]
+  set rx_count [llength [all_registers -clock rx_clk]]
+  set core_mean [mean_clock_arrival core_clk fast]
+  set rx_mean [mean_clock_arrival rx_clk fast]
+  set all_mean [expr {($core_count * $core_mean + $rx_count * $rx_mean) / double($core_count + $rx_count)}]
+  set core_min [expr {min(0.0, $all_mean - $core_mean)}]
+  puts "wba: core inputs' hold budget moved by $core_min ps for shift mode"
+}
+set_input_delay {*}$core_arrival -min $core_min $core_inputs
 set_output_delay {*}$core_arrival -max $core_outside $core_outputs
 set_output_delay {*}$core_arrival -min 0 $core_outputs
 

@@ -1,123 +1,166 @@
-# Timing ECO on the routed database: repair slew, capacitance and timing
-# with extracted parasitics, then route again.
+# Timing ECO on the routed database, by threshold-voltage swaps alone.
+#
+# Each of the kit's cells comes in three flavours (SLVT, LVT and RVT, in
+# order of speed) with the same footprint and the same pins, so a swap moves
+# no wire, via or pin, and the routing stays as the router left it. Hold
+# misses take a slower flavour on their data path, setup misses a faster
+# one. A routing ECO was tried first and set aside: in a session of its own
+# the router either stalled (191,108 markers half way through its first
+# iteration on the lane) or, with every wire rerouted, left corner-spacing
+# and via-enclosure errors that it did not report.
+#
+# Timing is read with parasitics extracted from the routed database, setup
+# at the slow corner and hold at the fast one, with the flow's SDC (the
+# functional one, scan enable left free, so that shift paths are repaired
+# too). A swap for hold is made only where every path through the cell keeps
+# WBA_ECO_SETUP_GUARD ps of setup slack, and a swap for setup only where
+# every path through it keeps WBA_ECO_HOLD_GUARD ps of hold slack.
+#
+# The stage runs twice. The first session (WBA_ECO_PHASE = extract) writes
+# the routed parasitics and exits without writing the database: extraction
+# rewrites wires in memory, and a database written after it lost four M2
+# shapes that the GDS then lacked. The second session reads those parasitics
+# into the untouched database and makes the swaps.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
+set spef $::env(RESULTS_DIR)/5_4_eco.spef
+if {[info exists ::env(WBA_ECO_PHASE)] && $::env(WBA_ECO_PHASE) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  exit
+}
 set ::clock_tree_built 1
 read_sdc $::env(WBA_SDC)
-set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
 
-# routed parasitics, read once for every corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-write_spef $spef
+set hold_margin [expr {[info exists ::env(WBA_ECO_HOLD_MARGIN)] ? $::env(WBA_ECO_HOLD_MARGIN) : 5.0}]
+set setup_margin [expr {[info exists ::env(WBA_ECO_SETUP_MARGIN)] ? $::env(WBA_ECO_SETUP_MARGIN) : 0.0}]
+set setup_guard [expr {[info exists ::env(WBA_ECO_SETUP_GUARD)] ? $::env(WBA_ECO_SETUP_GUARD) : 50.0}]
+set hold_guard [expr {[info exists ::env(WBA_ECO_HOLD_GUARD)] ? $::env(WBA_ECO_HOLD_GUARD) : 10.0}]
+set rounds [expr {[info exists ::env(WBA_ECO_ROUNDS)] ? $::env(WBA_ECO_ROUNDS) : 12}]
+
+# routed parasitics, one extraction read for both corners
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
-puts "eco before"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
 
-# a clean database is passed on as it is
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack [sta::worst_slack_cmd min]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "eco: $electrical slew and capacitance misses"
-if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && ![info exists ::env(WBA_ECO_TCL)]} {
-  puts "eco: no setup, hold or electrical miss, nothing to repair"
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-  exit
-}
-
-# fillers out, so new cells have room
-remove_fillers
-
-# placement and connections before repair
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-# the level's own moves ahead of repair
-set ::wba_eco_nets {}
-if {[info exists ::env(WBA_ECO_TCL)]} {
-  source $::env(WBA_ECO_TCL)
-}
-
-global_route -start_incremental
-repair_design_helper
-repair_timing_helper -max_buffer_percent 40
-
-# Cells that repair left alone are locked while the new and resized ones are
-# legalized, so that no routed net moves without a reason.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc misses {kind margin} {
+  if {$kind eq "hold"} {
+    return [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
+              -endpoint_path_count 1 -slack_max $margin]
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+  return [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
+            -endpoint_path_count 1 -slack_max $margin]
 }
 
-# nets whose pins were added, moved or resized
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
+# Path ends are freed by the next search, so each is read at once.
+proc summary {kind} {
+  set ends [misses $kind 0]
+  set worst "none"
+  if {[llength $ends]} {
+    set worst [format %.2f [expr {[[lindex $ends 0] slack] * 1e12}]]
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  return [list [llength $ends] $worst]
+}
+
+proc report_state {label} {
+  lassign [summary setup] setup_count setup_worst
+  lassign [summary hold] hold_count hold_worst
+  puts "eco $label: $setup_count setup misses (worst $setup_worst ps at SS),\
+        $hold_count hold misses (worst $hold_worst ps at FF)"
+}
+
+# the flavour one step slower or faster, empty at the end of the range
+proc flavour {master direction} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem vt]} {
+    return ""
+  }
+  set order {SL L R}
+  set index [expr {[lsearch -exact $order $vt] + ($direction eq "slower" ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  set name $stem[lindex $order $index]
+  if {[[ord::get_db] findMaster $name] eq "NULL"} {
+    return ""
+  }
+  return $name
+}
+
+# the worst slack of the other kind through any output of a cell
+proc output_slack {inst kind} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    set slack [get_property $pin [expr {$kind eq "setup" ? "slack_max" : "slack_min"}]]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
     }
   }
+  return $worst
 }
-foreach net $::wba_eco_nets {
-  dict set touched [$net getName] $net
-}
-puts "eco: [dict size $touched] nets changed"
-global_route -end_incremental
 
-# The router does not take up a routed database in a session of its own.
-# With only the changed nets' wires destroyed, its first iteration on the
-# lane counted 191,108 markers half way through, and 419,807 at 90% with the
-# other nets' guides cleared. Every signal wire is destroyed, and every net
-# is routed again along its global route.
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+# One round: for each missing endpoint, the first cell on its data path,
+# from the endpoint back to the startpoint, that has a flavour to go to and
+# keeps its guard on the other check.
+proc swap_round {kind margin guard} {
+  set direction [expr {$kind eq "hold" ? "slower" : "faster"}]
+  set other [expr {$kind eq "hold" ? "setup" : "hold"}]
+  set done [dict create]
+  set swaps 0
+  # the data paths' cells, before any swap changes the timing
+  set paths {}
+  foreach path_end [misses $kind $margin] {
+    set cells {}
+    foreach pin [lrange [[$path_end path] pins] 1 end] {
+      if {![$pin is_top_level_port]} {
+        lappend cells [$pin instance]
+      }
+    }
+    lappend paths $cells
+  }
+  foreach cells $paths {
+    foreach inst $cells {
+      set name [get_full_name $inst]
+      if {[dict exists $done $name]} {
+        continue
+      }
+      set db_inst [sta::sta_to_db_inst $inst]
+      if {[[$db_inst getMaster] isBlock]} {
+        continue
+      }
+      set target [flavour [[$db_inst getMaster] getName] $direction]
+      if {$target eq ""} {
+        continue
+      }
+      if {[output_slack $inst $other] < $guard} {
+        continue
+      }
+      replace_cell $inst $target
+      dict set done $name 1
+      incr swaps
+      break
     }
   }
+  return $swaps
 }
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-if {[info exists ::env(OR_SEED)]} {
-  lappend route_args -or_seed $::env(OR_SEED)
+report_state before
+set total_hold 0
+set total_setup 0
+for {set round 1} {$round <= $rounds} {incr round} {
+  set setup_swaps [swap_round setup $setup_margin $hold_guard]
+  set hold_swaps [swap_round hold $hold_margin $setup_guard]
+  incr total_setup $setup_swaps
+  incr total_hold $hold_swaps
+  puts "eco round $round: $setup_swaps swaps for setup, $hold_swaps for hold"
+  if {$setup_swaps == 0 && $hold_swaps == 0} {
+    break
+  }
 }
-detailed_route {*}$route_args
+puts "eco: $total_setup swaps for setup and $total_hold for hold in all"
+report_state after
 
-filler_placement $::env(FILL_CELLS)
+# the swapped cells keep their supply connections
 global_connect
-check_placement
-
-# the repaired timing, from fresh extraction
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
-}
-puts "eco after"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

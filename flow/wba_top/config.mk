@@ -88,11 +88,12 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export SKIP_REPORT_METRICS = 1
 
 # routing
-# Repair at global route took 32 minutes here. It is left to the ECO stage,
-# which repairs with extracted parasitics on the routed database, after the
-# register moves that the tree's hook makes (flow/wba_top/register_moves.tcl).
-export WBA_ECO_TCL = $(TOP_FLOW_DIR)/register_moves.tcl
-export SKIP_INCREMENTAL_REPAIR = 1
+# Setup and hold are repaired at global route. Without that repair the
+# first routed top went from one setup miss at placement (-30.9 ps) to 1,394
+# (-267.7 ps): long nets buffered as chains of BUFx16f, such as the merge
+# queue's grant, came out slower once routed.
+export SKIP_INCREMENTAL_REPAIR = 0
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_detail_route.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

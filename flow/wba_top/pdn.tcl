@@ -79,10 +79,17 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # memories
-# Their supply pins are M4 straps, which the core grid's M5 straps cross.
+# Their supply pins are M4 straps. The core grid's M5 straps, one pair every
+# 5.4 um, cross a link memory (8.36 um wide) only once or twice a rail, and
+# the first routed top's sign-off found its worst drop at those memories
+# (3.59% on VSS, 25.1 mV at the bank 0 link memory, against 4.4 mV in the
+# logic band). Each memory therefore gets M5 straps of its own, one pair
+# every 1.08 um, joined to its M4 pins below and to the core's M6 above.
 define_pdn_grid -name memories -voltage_domains CORE -macro \
   -cells {fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64} -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 # lanes
 # Their supply pins are M5 straps, which the core grid's M6 straps cross.

@@ -172,6 +172,55 @@ clock_buffer clk_core_root $trunk_cell $root_loads [list $centre_x $band_middle]
 # sized up instead.
 replace_cell [get_cells -of_objects $clock_driver] AO21x2_ASAP7_75t_L
 
+# scan_clk distribution
+# In function mode scan_clk is no clock, so neither the tree builder nor
+# repair buffers the net from its gate by the port to the ten clock muxes.
+# The first routed top drove that net, 106 fF across the die, from one
+# AND2x2: 2.5 ns of slew at the muxes, and in shift mode the lanes' rx_clk
+# pins 0.86 ns behind the core muxes, which failed shift hold by up to
+# 503 ps. Each mux now gets a buffer beside it; the buffers hang in groups of
+# three or four, by x, on a group buffer at their centre, and the groups on a
+# root buffer beside the gate. The rx muxes are sized up like the core one.
+proc scan_clock_distribution {} {
+  set net [get_nets [[[[ord::get_db_block] findBTerm scan_clk] getNet] getName]]
+  # walk forward through single-load cells to the net that fans out
+  for {set level 0} {$level < 4} {incr level} {
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads] > 4} {
+      break
+    }
+    set cell [get_cells -of_objects [lindex $loads 0]]
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  }
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if {[llength $loads] != 10} {
+    error "wba: scan_clk fans out to [llength $loads] pins, not the ten clock muxes"
+  }
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  foreach pin $loads {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq "AO21x1_ASAP7_75t_R"} {
+      replace_cell $cell AO21x2_ASAP7_75t_L
+    }
+  }
+  set leaves {}
+  set index 0
+  foreach pin [lsort -command compare_pin_x $loads] {
+    lappend leaves [clock_buffer scan_clk_leaf$index BUFx4f_ASAP7_75t_L $pin [pin_xy $pin]]
+    incr index
+  }
+  set groups {}
+  set group 0
+  foreach first {0 3 7} last {2 6 9} {
+    set members [lrange $leaves $first $last]
+    lappend groups [clock_buffer scan_clk_group$group BUFx12f_ASAP7_75t_L $members [centroid $members]]
+    incr group
+  }
+  clock_buffer scan_clk_root BUFx16f_ASAP7_75t_L $groups [pin_xy $driver]
+  puts "wba: scan_clk reaches its ten clock muxes through [expr {[llength $leaves] + [llength $groups] + 1}] buffers"
+}
+scan_clock_distribution
+
 # tree below the taps
 # Given a list of nets, the tree builder leaves every other net alone, which
 # keeps the trunk as built. The list is every net that reaches a register, a
@@ -192,6 +241,9 @@ foreach pin $tree_pins {
   }
 }
 puts "wba: [dict size $tree_nets] clock nets get a tree"
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 \
-                      -sink_clustering_max_diameter 60 -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+# Leaf clusters are smaller than the lane's: with 30 sinks within 60 um, one
+# leaf of the read engine's skid registers spanned 88 um and gave 77.6 ps of
+# clock slew at TT against 60 ps.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -sink_clustering_size 20 \
+                      -sink_clustering_max_diameter 40 -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
                       -clk_nets [join [dict keys $tree_nets]]]

@@ -8,9 +8,9 @@ TOP_WORK = $(TOP_BUILD)/results/asap7/wba_top/base
 TOP_LOGS = $(TOP_BUILD)/logs/asap7/wba_top/base
 TOP_REPORTS = $(TOP_BUILD)/reports/asap7/wba_top/base
 LANE_VIEW_DIR = $(TOP_BUILD)/lane_views
-# the lane database that the views come from: placed for the early checks,
-# final for the top's layout
-LANE_VIEW_STAGE ?= 3_place
+# the lane database that the views come from: final for the top's layout,
+# placed (LANE_VIEW_STAGE=3_place) for the early checks
+LANE_VIEW_STAGE ?= 6_final
 LANE_VIEW_DB = $(TOP_ROOT)/build/lane/results/asap7/wba_lane/base/$(LANE_VIEW_STAGE).odb
 
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
@@ -57,15 +57,21 @@ top-cts: top-place
 top-route: top-cts
 	$(TOP_FLOW) route
 
-# timing ECO on the routed top, with the lanes' final views, into
-# 5_4_eco.odb; kept out of the chain to GDS like the lane's
+# timing ECO on the routed top, with the lanes' final views, by
+# threshold-voltage swaps that move no wire, into 5_4_eco.odb, which stands
+# in for the flow's 5_route.odb
 top-eco: top-route
 	$(MAKE) --no-print-directory -f $(TOP_ROOT)/Makefile $(TOP_WORK)/5_4_eco.odb
 
 $(TOP_WORK)/5_4_eco.odb: $(TOP_WORK)/5_3_fillcell.odb $(TOP_ROOT)/flow/scripts/eco.tcl
+	rm -f $(TOP_WORK)/5_4_eco.spef
+	WBA_ECO_PHASE=extract $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	test -s $(TOP_WORK)/5_4_eco.spef
 	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $@
+	cp $@ $(TOP_WORK)/5_route.odb
 
-top-final: top-route
+top-final: top-eco
 	$(TOP_FLOW) finish
 
 # timing at placement, setup at SS and hold at FF, per clock
