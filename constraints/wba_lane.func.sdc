@@ -63,10 +63,10 @@ set core_inputs [get_ports {core_rst_n gctx_ack gctx_protect gctx_crc[*] lcfg_en
 set core_outputs [get_ports {beat_valid beat_data[*] beat_mask[*] beat_tag[*] beat_block[*] beat_first beat_last beat_gcrc[*] beat_gerr gctx_req gctx_tag[*] lsts_frame lsts_crc_err lsts_drop lsts_eb_ovf scan_out[3] scan_out[2] scan_out[1]}]
 set core_arrival [at_mean_arrival core_clk]
 set_input_delay {*}$core_arrival -max $core_outside $core_inputs
-# In shift mode these inputs are timed against the mean arrival of scan_clk
-# over every register, rx_clk's too, which lies earlier than core_clk's
-# mean: the first routed lane missed shift hold by up to 10.4 ps at FF there
-# and not in function mode. With scan_en free (the flow's own reading) the
+# In shift mode these inputs and beat_ready are timed against the mean
+# arrival of scan_clk over every register, rx_clk's too, which lies earlier
+# than core_clk's mean: the first routed lane missed shift hold by up to
+# 10.4 ps at FF there and not in function mode. With scan_en free (the flow's own reading) the
 # hold budget is moved by that difference, so that the flow's hold repair
 # covers shift mode too. Sign-off reads the plain budget.
 set core_min 0
@@ -89,7 +89,7 @@ set_output_delay {*}$core_arrival -min 0 $core_outputs
 # route over the lane row, and 750 ps are inside for the load enable's
 # fan-out to the beat registers.
 set_input_delay {*}$core_arrival -max 500 [get_ports beat_ready]
-set_input_delay {*}$core_arrival -min 0 [get_ports beat_ready]
+set_input_delay {*}$core_arrival -min $core_min [get_ports beat_ready]
 
 # rx chain ports
 # scan chain 0 runs on rx_clk, so its ports take the rx_clk budget.
