@@ -1,6 +1,70 @@
 Top routing
 ===========
 
+Second routed top (bdb54ee)
+---------------------------
+
+The top was built again from its floorplan with the routed lane's abstract
+(``make top-views LANE_VIEW_STAGE=6_final``, now the default), by the flow's
+own steps run without their dependency checks, since its synthesis was
+unchanged. What changed against the first routed top (below):
+
+- a denser grid over the memories: M5 straps of their own, one pair every
+  1.08 um, joined to their M4 pins and to the core's M6
+  (``flow/wba_top/pdn.tcl``);
+- a buffered ``scan_clk`` distribution to the ten clock muxes (14 buffers)
+  and the rx muxes sized up (``flow/wba_top/pre_cts.tcl``);
+- leaf clusters of 20 sinks within 40 um, against 30 within 60;
+- repair at global route;
+- detailed routing on eleven threads;
+- the ECO stage of threshold-voltage swaps (``flow/scripts/eco.tcl``) ahead
+  of the final stage.
+
+Placement repair left one setup miss, as before (``be_cred_ready``, -30.9
+ps; ``register_moves.tcl`` then moves its register at the tree stage). The
+tree's hook balanced the taps at 562.8 ps (SS), with taps up to 31.2 ps off
+that target and the 26 memory clock pins at 571.0 to 593.0 ps; repair after
+the tree added 5,276 hold buffers and left no setup miss (+0.77 ps).
+
+Global routing ended without overflow (usage 16.1%, M7 0.35%). Its repair
+found 1,240 setup misses (-69.9 ps at first) and left none (+0.2 ps), then
+put 1,470 hold buffers on 1,777 hold misses; the step took 28.7 minutes.
+
+Detailed routing ended with no violation in seven iterations and 2 h 28 min
+(peak 26.6 GB), against 2 h 59 min on eight threads for the first top:
+
+========== ============ ==============
+Iteration  Violations   Elapsed (min)
+========== ============ ==============
+0          30,546       29.1
+1          4,609        42.4
+2          3,189        35.9
+3          133          20.9
+4          4            6.3
+5          3            0.8
+6          3            0.9
+7          0            5.8
+========== ============ ==============
+
+ECO
+~~~
+
+With parasitics extracted from the routed top, setup at SS and hold at FF
+read, in the flow's view (functional SDC, scan enable free)::
+
+  eco before: 627 setup misses (worst -91.80 ps at SS), 640 hold misses (worst -12.63 ps at FF)
+  eco: 1365 swaps for setup and 5514 for hold in all
+  eco after: 10 setup misses (worst -32.75 ps at SS), 314 hold misses (worst -24.25 ps at FF)
+
+The swaps for setup made hold worse where a cell is on both a long and a
+short path: its output kept 10 ps of hold slack (the guard) before each
+swap, and the faster flavour took more than that. Most of the remaining hold
+misses lie behind cells that are setup-critical (under the 50 ps guard) or
+already RVT.
+
+First routed top (1f14df9)
+--------------------------
+
 The top was routed on eight threads from the second tree of
 ``top_cts.rst`` (1f14df9's flow on the placement of 9041732), with the
 views of the first routed lane. Global routing ended without overflow::

@@ -41,7 +41,7 @@ physical() {
   step lane_check make lane-check
   step check_floorplan make check-floorplan
   step lane_early make lane-early EARLY_OUT=build/signoff_ci_lane_early
-  step top_early make top-views top-early TOP_EARLY_OUT=build/signoff_ci_top_early
+  step top_early make top-views top-early LANE_VIEW_STAGE=3_place TOP_EARLY_OUT=build/signoff_ci_top_early
 }
 
 # the three groups share the machine's cores

@@ -37,7 +37,7 @@ set_propagated_clock [all_clocks]
 set hold_margin [expr {[info exists ::env(WBA_ECO_HOLD_MARGIN)] ? $::env(WBA_ECO_HOLD_MARGIN) : 5.0}]
 set setup_margin [expr {[info exists ::env(WBA_ECO_SETUP_MARGIN)] ? $::env(WBA_ECO_SETUP_MARGIN) : 0.0}]
 set setup_guard [expr {[info exists ::env(WBA_ECO_SETUP_GUARD)] ? $::env(WBA_ECO_SETUP_GUARD) : 50.0}]
-set hold_guard [expr {[info exists ::env(WBA_ECO_HOLD_GUARD)] ? $::env(WBA_ECO_HOLD_GUARD) : 10.0}]
+set hold_guard [expr {[info exists ::env(WBA_ECO_HOLD_GUARD)] ? $::env(WBA_ECO_HOLD_GUARD) : 20.0}]
 set rounds [expr {[info exists ::env(WBA_ECO_ROUNDS)] ? $::env(WBA_ECO_ROUNDS) : 12}]
 
 # routed parasitics, one extraction read for both corners
@@ -108,11 +108,16 @@ proc swap_round {kind margin guard} {
   set other [expr {$kind eq "hold" ? "setup" : "hold"}]
   set done [dict create]
   set swaps 0
-  # the data paths' cells, before any swap changes the timing
+  # the data paths' cells, before any swap changes the timing. A path's
+  # pins run back through the launching register into its clock tree; the
+  # walk stops at the first clock pin, so that no clock buffer is swapped.
   set paths {}
   foreach path_end [misses $kind $margin] {
     set cells {}
     foreach pin [lrange [[$path_end path] pins] 1 end] {
+      if {[sta::is_clock $pin]} {
+        break
+      }
       if {![$pin is_top_level_port]} {
         lappend cells [$pin instance]
       }

@@ -173,14 +173,35 @@ clock_buffer clk_core_root $trunk_cell $root_loads [list $centre_x $band_middle]
 replace_cell [get_cells -of_objects $clock_driver] AO21x2_ASAP7_75t_L
 
 # scan_clk distribution
-# In function mode scan_clk is no clock, so neither the tree builder nor
-# repair buffers the net from its gate by the port to the ten clock muxes.
-# The first routed top drove that net, 106 fF across the die, from one
-# AND2x2: 2.5 ns of slew at the muxes, and in shift mode the lanes' rx_clk
-# pins 0.86 ns behind the core muxes, which failed shift hold by up to
-# 503 ps. Each mux now gets a buffer beside it; the buffers hang in groups of
-# three or four, by x, on a group buffer at their centre, and the groups on a
-# root buffer beside the gate. The rx muxes are sized up like the core one.
+# In function mode scan_clk is no clock, and scan_mode is held constant, so
+# neither the tree builder nor repair buffers the nets that run from the
+# port side to the ten clock muxes across the die. The first routed top
+# drove the scan_clk net, 106 fF, from one AND2x2: 2.5 ns of slew at the
+# muxes, and in shift mode the lanes' rx_clk pins 0.86 ns behind the core
+# muxes, which failed shift hold by up to 503 ps. The second drove the
+# muxes' inverted select the same way, from one INVx1 (2.3 ns). Each such
+# net gets a buffer beside each load; the buffers hang in three groups, by
+# x, on a group buffer at their centre, and the groups on a root buffer
+# beside the driver. The rx muxes are sized up like the core one.
+proc fan_out_tree {prefix net} {
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  set leaves {}
+  set index 0
+  foreach pin [lsort -command compare_pin_x $loads] {
+    lappend leaves [clock_buffer ${prefix}_leaf$index BUFx4f_ASAP7_75t_L $pin [pin_xy $pin]]
+    incr index
+  }
+  set count [llength $leaves]
+  set groups {}
+  for {set group 0} {$group < 3} {incr group} {
+    set members [lrange $leaves [expr {$group * $count / 3}] [expr {($group + 1) * $count / 3 - 1}]]
+    lappend groups [clock_buffer ${prefix}_group$group BUFx12f_ASAP7_75t_L $members [centroid $members]]
+  }
+  clock_buffer ${prefix}_root BUFx16f_ASAP7_75t_L $groups [pin_xy $driver]
+  puts "wba: [get_full_name $net] reaches its $count loads through [expr {$count + 4}] buffers"
+}
+
 proc scan_clock_distribution {} {
   set net [get_nets [[[[ord::get_db_block] findBTerm scan_clk] getNet] getName]]
   # walk forward through single-load cells to the net that fans out
@@ -196,28 +217,33 @@ proc scan_clock_distribution {} {
   if {[llength $loads] != 10} {
     error "wba: scan_clk fans out to [llength $loads] pins, not the ten clock muxes"
   }
-  set driver [get_pins -of_objects $net -filter "direction == output"]
+  # the muxes' select nets: every other input that is neither this net nor
+  # a clock port's
+  set selects [dict create]
   foreach pin $loads {
     set cell [get_cells -of_objects $pin]
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+      set input_net [get_nets -of_objects $input]
+      if {[get_full_name $input_net] eq [get_full_name $net]} {
+        continue
+      }
+      if {[llength [get_ports -quiet [get_full_name $input_net]]] > 0} {
+        continue
+      }
+      if {[llength [get_pins -of_objects $input_net -filter "direction == input"]] > 4} {
+        dict set selects [get_full_name $input_net] $input_net
+      }
+    }
     if {[get_property $cell ref_name] eq "AO21x1_ASAP7_75t_R"} {
       replace_cell $cell AO21x2_ASAP7_75t_L
     }
   }
-  set leaves {}
+  fan_out_tree scan_clk $net
   set index 0
-  foreach pin [lsort -command compare_pin_x $loads] {
-    lappend leaves [clock_buffer scan_clk_leaf$index BUFx4f_ASAP7_75t_L $pin [pin_xy $pin]]
+  dict for {name select_net} $selects {
+    fan_out_tree scan_select$index $select_net
     incr index
   }
-  set groups {}
-  set group 0
-  foreach first {0 3 7} last {2 6 9} {
-    set members [lrange $leaves $first $last]
-    lappend groups [clock_buffer scan_clk_group$group BUFx12f_ASAP7_75t_L $members [centroid $members]]
-    incr group
-  }
-  clock_buffer scan_clk_root BUFx16f_ASAP7_75t_L $groups [pin_xy $driver]
-  puts "wba: scan_clk reaches its ten clock muxes through [expr {[llength $leaves] + [llength $groups] + 1}] buffers"
 }
 scan_clock_distribution
 
