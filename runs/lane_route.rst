@@ -188,3 +188,74 @@ netlist and DEF as before the ECO) and signed off with ``--record``::
   SIGNOFF OPEN wba_lane (not signed off): 26 passed; open: slack
 
 runs/signoff.csv holds this run's figures.
+
+Third run: ECO by threshold-voltage swaps
+-----------------------------------------
+
+The ECO stage was rewritten (bdb54ee, 07e8b87): it swaps cells between the
+kit's SLVT, LVT and RVT flavours, which share footprint and pins, so that
+no wire moves and the flow's own routing stands. Hold misses take a slower
+flavour on their data path where every path through the cell keeps 50 ps of
+setup slack; setup misses a faster one where every path keeps 20 ps of hold
+slack. The walk along a path stops at the launching register's clock pin.
+Parasitics are extracted in a session of their own: written after
+extraction, the database lost four M2 shapes that the GDS then lacked
+(``gds/wires`` in lvs, at the same place as the routed ECO's above).
+
+Trial on the second run's routed lane (one session, clock cells not yet
+left out): 143 hold misses became 7 in the stage's view, with 2,915 swaps.
+Sign-off, no record: function-mode hold -1.6 ps at FF (2 endpoints), shift
+mode -10.4 ps at FF (16), all at inputs timed against the core_clk mean
+arrival, which in shift mode is the mean over every register; lvs failed
+on the four M2 shapes.
+
+Two changes followed. The lane's SDC, read by the flow with ``scan_en``
+free, now moves the core inputs' hold budget by the difference between the
+all-register and the core_clk mean arrival at FF (-11.6 ps), so that the
+flow's own hold repair covers shift mode; sign-off reads the plain budget.
+``beat_ready``, whose budget stands apart, missed that change once (shift
+hold -5.9 ps at FF, bdb54ee) and was added (19b09a7). The ECO also stopped
+at clock pins only from 07e8b87: before that it had swapped clock buffers
+on the launching side (the lane's core_clk insertion in its slow view rose
+from 177-223 ps to 202-271 ps).
+
+The lane of this pass (19b09a7's SDC, 07e8b87's ECO) was routed again from
+its tree, on four threads beside the top's detailed routing: 1,120 hold
+buffers at the tree stage, 300 at global route (no overflow; M2 33.8%, M3
+41.8%), and detailed routing in 1 h 54 min:
+
+========== ============ ==============
+Iteration  Violations   Elapsed (min)
+========== ============ ==============
+0          5,671        22.4
+1          705          32.0
+2          426          23.2
+3          28           12.0
+4          12           2.0
+5          12           0.9
+6          0            20.4
+========== ============ ==============
+
+The ECO found 156 hold misses (worst -5.20 ps at FF) and no setup miss, and
+left none after 2,085 swaps in four rounds::
+
+  eco before: 0 setup misses (worst none ps at SS), 156 hold misses (worst -5.20 ps at FF)
+  eco: 0 swaps for setup and 2085 for hold in all
+  eco after: 0 setup misses (worst none ps at SS), 0 hold misses (worst none ps at FF)
+
+Sign-off of this lane (``--only slack,lvs``): slack passes in both modes at
+every corner, and lvs passes.
+
+The whole sign-off of this lane, with ``--record``::
+
+  PASS  slack        42 of 42 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          7 of 7 items passed
+  figures: ... cell_area_um2=3071.1 wire_length_um=89039 power_mw=10.955 setup_slack_ns=0.2659 hold_slack_ns=0.002212 ...
+  SIGNOFF PASS wba_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+``runs/signoff.csv`` holds its figures and ``wba_lane_final.png`` its
+layout. The database was finished by the flow's own steps without their
+dependency checks (the constraints had changed since synthesis, which the
+flow would otherwise have redone; the synthesized netlist and database are
+byte for byte the same).

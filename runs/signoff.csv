@@ -1,18 +1,18 @@
 name,figure,value
 wba_lane,bench_line_bytes_per_cycle,23.93
-wba_lane,cell_area_um2,3069.22
+wba_lane,cell_area_um2,3071.12
 wba_lane,core_area_um2,6238.72
 wba_lane,die_area_um2,6636.35
 wba_lane,excepted_endpoints,216
 wba_lane,exceptions,16
-wba_lane,hold_slack_ns,-0.014089
+wba_lane,hold_slack_ns,0.002212
 wba_lane,max_delays_ns,1.25
 wba_lane,period_ns,1.25
-wba_lane,power_mw,11.0069
-wba_lane,setup_slack_ns,0.291543
+wba_lane,power_mw,10.9549
+wba_lane,setup_slack_ns,0.265897
 wba_lane,synth_cells,15892
 wba_lane,timed_endpoints,20506
-wba_lane,wire_length_um,88927.6
+wba_lane,wire_length_um,89039.4
 wba_top,bench_line_bytes_per_cycle,23.93
 wba_top,cell_area_um2,10748.2
 wba_top,core_area_um2,108231
