@@ -183,3 +183,39 @@ estimates.
      - 30,159 at the first iteration, 0 at the sixth
      - 109,640 die
      - ``top_route.rst``
+   * - lane, ECO of threshold-voltage swaps on 1f14df9's routed lane, bdb54ee
+     - GDS, not used; sign-off slack OPEN, lvs FAIL (four M2 shapes lost after extraction)
+     - +291.2 before the ECO
+     - 0
+     - -1.6 (FF, func), -10.4 (FF, shift)
+     - 0
+     - unchanged routing
+     - 6,636 die
+     - ``lane_route.rst``
+   * - lane, routed again from its tree with bdb54ee's flow, ECO still swapping clock buffers
+     - GDS, not used; sign-off slack OPEN
+     - +250.7
+     - 0
+     - -1.4 (FF, func), -5.9 (FF, shift, ``beat_ready``)
+     - 0
+     - 5,582 at the first iteration, 0 at the fifth; sign-off DRC and LVS pass
+     - 6,636 die
+     - ``lane_route.rst``
+   * - lane, 19b09a7's constraints and 07e8b87's ECO (the lane of this pass)
+     - GDS; SIGNOFF PASS with ``--record``
+     - +265.9
+     - 0
+     - +2.2
+     - 0
+     - 5,671 at the first iteration, 0 at the seventh; sign-off DRC passes
+     - 6,636 die
+     - ``lane_route.rst``
+   * - top, rebuilt from its floorplan with bdb54ee's flow, 07e8b87's ECO (the top of this pass)
+     - GDS; sign-off with ``--record``, see ``top_route.rst``
+     - -41.3
+     - -273.8
+     - -6.1 (FF, func); -42.8 (FF, shift); APB output hold -289.1 (SS, shift)
+     - 0
+     - 30,546 at the first iteration, 0 at the eighth
+     - 109,640 die
+     - ``top_route.rst``

@@ -53,14 +53,26 @@ With parasitics extracted from the routed top, setup at SS and hold at FF
 read, in the flow's view (functional SDC, scan enable free)::
 
   eco before: 627 setup misses (worst -91.80 ps at SS), 640 hold misses (worst -12.63 ps at FF)
-  eco: 1365 swaps for setup and 5514 for hold in all
-  eco after: 10 setup misses (worst -32.75 ps at SS), 314 hold misses (worst -24.25 ps at FF)
 
-The swaps for setup made hold worse where a cell is on both a long and a
-short path: its output kept 10 ps of hold slack (the guard) before each
-swap, and the faster flavour took more than that. Most of the remaining hold
-misses lie behind cells that are setup-critical (under the 50 ps guard) or
-already RVT.
+The stage's first run walked each path back into the launching register's
+clock tree and kept only 10 ps of hold slack at a cell swapped for setup.
+It left 10 setup misses (-32.75 ps) and 314 hold misses (-24.25 ps), worse
+than before it, with 1,365 swaps for setup and 5,514 for hold; its database
+was not used. With clock cells left alone and a guard of 20 ps (07e8b87)::
+
+  eco: 1507 swaps for setup and 3493 for hold in all
+  eco after: 10 setup misses (worst -41.33 ps at SS), 37 hold misses (worst -6.13 ps at FF)
+
+Its ninth round found no cell to swap: every cell on the remaining paths is
+RVT already, or lies on a path with under 50 ps of setup slack (for hold)
+or under 20 ps of hold slack (for setup).
+
+Finish
+~~~~~~
+
+The final stage and the GDS merge ran by the flow's own steps after the
+lane of this pass was finished (``runs/lane_route.rst``), with the lane's
+views written again from it. ``wba_top_final.png`` is this GDS.
 
 First routed top (1f14df9)
 --------------------------
