@@ -74,6 +74,35 @@ The final stage and the GDS merge ran by the flow's own steps after the
 lane of this pass was finished (``runs/lane_route.rst``), with the lane's
 views written again from it. ``wba_top_final.png`` is this GDS.
 
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/wba_top.toml --record`` on this GDS, started a minute
+after the lane's own recorded run (``lane_route.rst``)::
+
+  OPEN  size         fail cells: 54840 cells (at most 54000)
+  OPEN  electrical   fail slew/func/SS: 262 pins over; worst _099712_/A1 2.313 ns (at most 0.32)
+  OPEN  slack        fail setup/func/SS: -0.041328 ns, u_core.u_write_path.s4_seg[6]$_DFF_P_/QN to u_core.u_read_engine.segs_left[5]$_DFFE_PP_/D; 10 of 28488 endpoints miss
+                     fail hold/func/FF: -0.00613 ns, u_core.u_write_path.s4_seg[5]$_DFF_P_/QN to u_core.g_bank[0].g_slice[0].u_sram.u_macro/addr_in[7]; 38 of 28463 endpoints miss
+                     fail output_hold/shift/SS: -0.28906 ns, u_regs.prdata[3]$_SDFFE_PN0P_/QN to apb_prdata[3]; 35 of 468 endpoints miss
+                     fail hold/shift/FF: -0.042818 ns, scan_in[0] to u_merge_pair3.u_queue.out_beat[55]$_DFFE_PP_/SI; 109 of 28463 endpoints miss
+  OPEN  macros       fail lef/wba_lane: 11 differences from the LEF that the layout was made with
+  OPEN  ir           fail drop/VDD: 3.052 % (at most 2.6), 21.4 mV at clkbuf_macro_u_core_g_bank_2__u_link_u_macro_wclk (48.492, 228.69)
+  OPEN  lvs          fail shorts: 1 shorts: net1374 to u_merge_pair2.even_data[135] to u_merge_pair2.odd_data[97]
+  OPEN  clocks       fail slew/func/TT: 73.917 ps (at most 60), u_core.u_read_engine.be_axis_tdata[229]$_DFF_P_/CLK; 10 of 13203 pins over
+  PASS  drc          3 of 3 items passed, 2499 s
+  FAIL  levels       fail wba_lane: no run of its own has judged this GDS
+  SIGNOFF FAIL wba_top (not signed off): 21 passed; failed: levels; open: size, macros, ir, lvs, slack, clocks, electrical
+
+Function-mode hold now passes at SS and TT. The levels check failed
+because the lane's run was still writing its report when the top's run
+started; ``signoff run signoff/wba_top.toml --only levels`` afterwards
+passes. The macros check fails because the development run restarted the
+top at its floorplan, which reads no LEF, so the database kept the lane
+abstract that its synthesis step had read from the lane's placement. The
+short on ``net1374`` (lane 4's ``scan_out[0]``) is not located. Power reads
+165.2 mW at TT; the first top's 251.8 mW counted the lanes' 88.1 mW.
+
 First routed top (1f14df9)
 --------------------------
 
