@@ -49,6 +49,31 @@ source /opt/signoff/sdc.tcl
 set core_arrival [at_mean_arrival core_clk]
 set apb_arrival [at_mean_arrival apb_clk]
 
+# shift-mode hold in the flow
+# The flow repairs hold in this mode only. In shift mode every register takes
+# scan_clk through its domain's clock mux, and the port budgets follow the
+# mean arrival of all the top's registers, nearly all of them on core_clk. Two
+# port groups then lose hold against this mode:
+# - the APB outputs, whose registers' clock comes ahead of the core_clk
+#   registers' by the difference of the two trees (sign-off of the routed top
+#   at b476122: output hold -289 ps at SS, -206 ps at FF in shift mode);
+# - the core_clk inputs, whose capture registers sit behind the scan_clk
+#   distribution as well, about 400 ps at SS, where the derates of both modes
+#   part the early reference from the late capture by some 40 ps more than
+#   here (same run: scan_in and be_cred_seg hold -42.8 ps at FF).
+# With WBA_SCAN_FREE set and the tree built, the flow's hold budgets of these
+# groups move by those amounts, so that its hold repair covers shift mode.
+# Sign-off reads the plain budgets in both modes.
+set apb_output_min 0
+set core_input_min 0
+if {[info exists ::env(WBA_SCAN_FREE)] && [info exists ::clock_tree_built] && $::clock_tree_built} {
+  foreach corner {slow fast} {
+    set apb_output_min [expr {min($apb_output_min, [mean_clock_arrival apb_clk $corner] - [mean_clock_arrival core_clk $corner])}]
+  }
+  set core_input_min -50
+  puts [format "wba: shift-mode hold budgets in the flow: APB outputs %.1f ps, core_clk inputs %.1f ps" $apb_output_min $core_input_min]
+}
+
 # phy interfaces
 # budget against the pin: data is valid from 750 ps (max) to 200 ps (min)
 # after the rx_clk edge.
@@ -60,7 +85,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
 
 # commands and transfer-readies
 set_input_delay {*}$core_arrival -max 500 [get_ports {cmd_valid cmd_abort cmd_tag[*] cmd_length[*] cmd_port cmd_protect xrdy_ready}]
-set_input_delay {*}$core_arrival -min 0 [get_ports {cmd_valid cmd_abort cmd_tag[*] cmd_length[*] cmd_port cmd_protect xrdy_ready}]
+set_input_delay {*}$core_arrival -min $core_input_min [get_ports {cmd_valid cmd_abort cmd_tag[*] cmd_length[*] cmd_port cmd_protect xrdy_ready}]
 set_output_delay {*}$core_arrival -max 500 [get_ports {cmd_ready xrdy_valid xrdy_tag[*] xrdy_port xrdy_offset[*] xrdy_length[*]}]
 set_output_delay {*}$core_arrival -min 0 [get_ports {cmd_ready xrdy_valid xrdy_tag[*] xrdy_port xrdy_offset[*] xrdy_length[*]}]
 
@@ -68,7 +93,7 @@ set_output_delay {*}$core_arrival -min 0 [get_ports {cmd_ready xrdy_valid xrdy_t
 set be_inputs [get_ports {be_evt_ready be_rd_valid be_rd_tag[*] be_rd_segs[*] be_axis_tready be_cred_valid be_cred_seg[*]}]
 set be_outputs [get_ports {be_evt_valid be_evt_tag[*] be_evt_kind[*] be_evt_code[*] be_evt_bytes[*] be_rd_ready be_axis_tvalid be_axis_tdata[*] be_axis_tkeep[*] be_axis_tlast be_axis_tid[*] be_axis_tuser[*] be_cred_ready}]
 set_input_delay {*}$core_arrival -max 625 $be_inputs
-set_input_delay {*}$core_arrival -min 0 $be_inputs
+set_input_delay {*}$core_arrival -min $core_input_min $be_inputs
 set_output_delay {*}$core_arrival -max 625 $be_outputs
 set_output_delay {*}$core_arrival -min 0 $be_outputs
 
@@ -78,7 +103,7 @@ set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr apb_irq}]
 set_input_delay {*}$apb_arrival -max 5000 $apb_inputs
 set_input_delay {*}$apb_arrival -min 0 $apb_inputs
 set_output_delay {*}$apb_arrival -max 5000 $apb_outputs
-set_output_delay {*}$apb_arrival -min 0 $apb_outputs
+set_output_delay {*}$apb_arrival -min $apb_output_min $apb_outputs
 
 # test ports
 # the scan ports carry no functional data: scan_en is 0 in this mode, so
@@ -105,7 +130,7 @@ foreach bit $core_scan_bits {
   lappend core_scan_out "scan_out\[$bit\]"
 }
 set_input_delay {*}$core_arrival -max [expr {0.1 * $period_core}] [get_ports $core_scan_in]
-set_input_delay {*}$core_arrival -min 0 [get_ports $core_scan_in]
+set_input_delay {*}$core_arrival -min $core_input_min [get_ports $core_scan_in]
 set_output_delay {*}$core_arrival -max [expr {0.1 * $period_core}] [get_ports $core_scan_out]
 set_output_delay {*}$core_arrival -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$apb_arrival -max [expr {0.1 * $period_apb}] [get_ports {scan_in[8]}]

@@ -93,6 +93,12 @@ export SKIP_REPORT_METRICS = 1
 # (-267.7 ps): long nets buffered as chains of BUFx16f, such as the merge
 # queue's grant, came out slower once routed.
 export SKIP_INCREMENTAL_REPAIR = 0
+# Margins of the repairs after the tree and at global route, in ps. The
+# second routed top came out of global route at +0.2 ps and of detailed
+# routing at -91.8 ps on the write path's segment registers (the ECO stage
+# took that to -41.3 ps), and missed function-mode hold at FF by 6.1 ps.
+export SETUP_SLACK_MARGIN = 40
+export HOLD_SLACK_MARGIN = 10
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_detail_route.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -55,11 +55,14 @@ while {$y + $strap_width / 2.0 < $core_top} {
 }
 
 # M9 straps
-# Two straps of each rail run under every pad column, 4 um each side of its
-# centre, so that the pads land on their own rail.
+# Four straps of each rail run under every pad column, 2.4 and 7.2 um each
+# side of its centre, so that the pads land on their own rail over their
+# whole width. With two straps at 4 um, the second routed top's sign-off read
+# 3.05% of drop on VDD at the west end of the macro row, 17 mV of it at the
+# link memories' own pins.
 foreach rail {VDD VSS} {
   foreach column [bump_columns $rail] {
-    foreach side {-4.0 4.0} {
+    foreach side {-7.2 -2.4 2.4 7.2} {
       set x [expr {$column + $side}]
       if {$x - $strap_width / 2.0 > $core_left && $x + $strap_width / 2.0 < $core_right} {
         add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch 40.0 -number_of_straps 1 \

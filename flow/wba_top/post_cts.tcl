@@ -18,6 +18,17 @@ proc clock_buffer {name cell loads location} {
   return [get_pins $name/A]
 }
 
+proc centroid {pins} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [pin_xy $pin] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+}
+
 proc output_pin {cell} {
   return [get_pins -of_objects $cell -filter "direction == output"]
 }
@@ -222,6 +233,69 @@ foreach entry $::wba_hung_clock_pins {
 }
 puts "wba: [llength $::wba_hung_clock_pins] memory clock pins hung on register leaf nets"
 set ::wba_hung_clock_pins {}
+estimate_parasitics -placement
+
+# wide leaves
+# The tree builder gives the trees behind clock gates leaves of up to 20
+# sinks spread over 130 um, and the second routed top's sign-off found clock
+# slew of up to 73.9 ps at TT (60 allowed) at the far end of such a leaf of
+# the read engine's output registers. A leaf net whose sinks span more than
+# 50 um (x plus y) is split at the median of its longer side, and each half
+# gets a buffer of its own at its centroid, so that both halves keep equal
+# stage counts.
+set split_cell BUFx12f_ASAP7_75t_L
+set split_count 0
+foreach net [get_nets -hierarchical clknet_*] {
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1 || ![string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    continue
+  }
+  set sinks [loads $driver]
+  if {[llength $sinks] < 4} {
+    continue
+  }
+  set leaf 1
+  set xs {}
+  set ys {}
+  foreach pin $sinks {
+    if {[string match BUF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set leaf 0
+      break
+    }
+    lassign [pin_xy $pin] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {!$leaf} {
+    continue
+  }
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span_x + $span_y <= 50.0} {
+    continue
+  }
+  set axis [expr {$span_x >= $span_y ? 0 : 1}]
+  set ranked {}
+  foreach pin $sinks {
+    lappend ranked [list [lindex [pin_xy $pin] $axis] $pin]
+  }
+  set ranked [lsort -real -index 0 $ranked]
+  set half [expr {[llength $ranked] / 2}]
+  set first {}
+  set second {}
+  foreach entry [lrange $ranked 0 [expr {$half - 1}]] {
+    lappend first [lindex $entry 1]
+  }
+  foreach entry [lrange $ranked $half end] {
+    lappend second [lindex $entry 1]
+  }
+  set name clk_split_$split_count
+  clock_buffer ${name}_a $split_cell $first [centroid $first]
+  clock_buffer ${name}_b $split_cell $second [centroid $second]
+  puts [format "wba: leaf %s (%d sinks over %.1f by %.1f um) split in two" [get_full_name $net] [llength $sinks] $span_x $span_y]
+  incr split_count
+}
+puts "wba: $split_count wide clock leaves split"
 estimate_parasitics -placement
 
 # result
