@@ -25,9 +25,44 @@ step() {
 }
 
 # layout of both levels
-step lane_final make lane-final
-step top_views make top-views LANE_VIEW_STAGE=6_final
-step top_final make top-final LANE_VIEW_STAGE=6_final
+# A level is rebuilt from an empty folder unless its folder holds the key of
+# its inputs' content (sources, constraints, flow files and tool versions)
+# that the last whole rebuild by this script wrote, and its GDS. A checkout
+# laid anew gives every file a new date, which the flow's own rules would
+# take as a change; the key compares content only.
+inputs_key() {
+  {
+    find "$@" -type f -print0 | LC_ALL=C sort -z | xargs -0 sha256sum
+    openroad -version 2>&1 | head -n 1
+    yosys -V 2>&1 | head -n 1
+    echo "${FLOW_HOME:-/opt/orfs/flow}"
+  } | sha256sum | cut -d ' ' -f 1
+}
+lane_inputs=(rtl constraints/wba_lane.func.sdc constraints/wba_lane.shift.sdc Makefile
+             flow/common.mk flow/wba_lane flow/scripts)
+top_inputs=("${lane_inputs[@]}" constraints/wba_top.func.sdc constraints/wba_top.shift.sdc flow/wba_top)
+lane_key=$(inputs_key "${lane_inputs[@]}")
+top_key=$(inputs_key "${top_inputs[@]}")
+
+# level folder key gds rebuild-command...
+build_level() {
+  local folder=$1 key=$2 gds=$3
+  shift 3
+  if [ -s "$folder/inputs.key" ] && [ "$(cat "$folder/inputs.key")" = "$key" ] && [ -s "$gds" ]; then
+    echo "$folder was built whole from inputs of this content (key $key); not rebuilt"
+    return 0
+  fi
+  echo "rebuilding $folder from empty (inputs key $key)"
+  rm -rf "$folder"
+  "$@" || return 1
+  test -s "$gds" || return 1
+  echo "$key" >"$folder/inputs.key"
+}
+rebuild_top() {
+  make top-views LANE_VIEW_STAGE=6_final && make top-final LANE_VIEW_STAGE=6_final
+}
+step lane_final build_level build/lane "$lane_key" build/lane/results/asap7/wba_lane/base/6_final.gds make lane-final
+step top_final build_level build/top "$top_key" build/top/results/asap7/wba_top/base/6_final.gds rebuild_top
 
 # sign-off of each level, lane first, since the top's levels check reads its run
 step signoff_lane signoff run signoff/wba_lane.toml

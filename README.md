@@ -143,7 +143,7 @@ protocol models (`apt-get install rumur`).
 | `make top-views`, `make top-place`, `make top-place-report`, `make top-ir`, `make top-image` | The lane's abstract, the top through placement, its timing, IR drop and picture. |
 | `make lane-final`, `make top-final` | Each level to GDS, the ECO stage included; the top is built with the routed lane's views (`LANE_VIEW_STAGE=3_place` gives the placed lane's, for early checks). |
 | `make lane-eco`, `make top-eco` | The ECO stage on a routed level: threshold-voltage swaps that move no wire, into `5_4_eco.odb`, which the final stage then reads. |
-| `make signoff` | Both levels to GDS, `signoff run` at each level, and the project's own checks; hours. |
+| `make signoff` | Both levels to GDS, `signoff run` at each level, and the project's own checks; hours. A level is rebuilt from an empty folder unless its folder holds the key of its inputs' content that the last whole rebuild by `scripts/signoff_all.sh` wrote (sources, constraints, flow files, tool versions), so a checkout laid anew over a kept `build/` does not rebuild unchanged levels; a level without that key is rebuilt, and its old folder removed. |
 | `make check-flat`, `make check-slvt`, `make check-layout`, `make check-shift-paths` | Flat timing of the whole block in both modes at SS and FF with rx_clk capture skew and core_clk insertion, SLVT share, utilization, channels and layers, and the proof of the shift-mode hold false paths. Each has a `-selftest` target that must fail its check. |
 | `make scan-sim`, `make reset-xcheck` | Scan shift through all 41 chains of the flat netlist; four-state reset check of the RTL. Each has a `-selftest` target that must fail its check. |
 | `tests/lane/run.sh`, `tests/core/run.sh`, `tests/shell/run.sh` | Unit tests of the lane, the top's core and its shell. |
