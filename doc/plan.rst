@@ -642,6 +642,11 @@ The chip's bump array feeds M9 through 16 um pads every 40 um in both
 directions for each rail, about 11 columns by 6 rows of each rail over the
 die. The top's IR analysis feeds each rail along its M9 straps under those
 pads, and the closer M8 and M9 straps over the macro row spread its current.
+Each pad column carries four M9 straps of its rail, 2.4 and 7.2 um either
+side of its centre, so that a pad lands on its rail over its whole width.
+With two straps at 4 um, the second routed top's sign-off read 3.05% on VDD
+at the west end of the macro row; with four, the third routed top's read
+1.74% on VDD and 1.36% on VSS (``runs/top_route.rst``).
 
 Scan
 ----

@@ -210,12 +210,21 @@ estimates.
      - 5,671 at the first iteration, 0 at the seventh; sign-off DRC passes
      - 6,636 die
      - ``lane_route.rst``
-   * - top, rebuilt from its floorplan with bdb54ee's flow, 07e8b87's ECO (the top of this pass)
+   * - top, rebuilt from its floorplan with bdb54ee's flow, 07e8b87's ECO (second routed top)
      - GDS; sign-off with ``--record``, see ``top_route.rst``
      - -41.3
      - -273.8
      - -6.1 (FF, func); -42.8 (FF, shift); APB output hold -289.1 (SS, shift)
      - 0
      - 30,546 at the first iteration, 0 at the eighth
+     - 109,640 die
+     - ``top_route.rst``
+   * - top, rebuilt from its synthesis database with c8320ad's flow (the top of this pass)
+     - GDS; sign-off with ``--record``: macros, ir, lvs, clocks, drc pass; size, slack, electrical open
+     - -0.4
+     - -0.4
+     - +2.3 (FF, func); -76.4 (SS, shift, scan-output hold at five ports)
+     - 0
+     - 31,593 at the first iteration, 0 at the sixth
      - 109,640 die
      - ``top_route.rst``

@@ -1,6 +1,135 @@
 Top routing
 ===========
 
+Third routed top (c8320ad)
+--------------------------
+
+The top was built again from its synthesis database (``do-1_synth``, which
+reads the routed lane's abstract; the second top had restarted at its
+floorplan and kept the placed lane's) through GDS, by the flow's own steps
+run without their dependency checks, with c8320ad's flow. What changed
+against the second routed top (below):
+
+- the flow's hold budgets for shift mode (``constraints/wba_top.func.sdc``):
+  with the scan enable free and the tree built, the APB outputs' budget
+  moves by the difference of the apb_clk and core_clk mean arrivals
+  (-399.7 ps at the tree stage, -387.6 ps before the tree's balancing, -203.1
+  ps in the ECO stage's extracted view), and the core_clk inputs' by -50 ps;
+- repair margins of 40 ps (setup) and 10 ps (hold) after the tree and at
+  global route (``flow/wba_top/config.mk``);
+- clock leaves whose sinks span more than 50 um split in two, each half behind
+  a BUFx12f of its own (``flow/wba_top/post_cts.tcl``): 32 leaves, 30 of them
+  behind the read engine's and the write path's clock gates, with sinks over
+  up to 132 um;
+- four M9 straps of each rail under each pad column in place of two, and
+  ``signoff/wba_top.sources.toml`` regenerated from the new grid (846 feed
+  points a rail); the placed top's own IR model (``flow/wba_top/ir.tcl``,
+  spec powers) read 15.98 mV on VDD against 17.31 mV with the old grid, and
+  2.99 mV against 3.85 mV in the macro row;
+- detailed routing on fourteen threads.
+
+Placement left one setup miss as before (``be_cred_ready``, -30.9 ps, whose
+register the tree stage moves). The tree's hook balanced the taps at 557.9
+ps (SS), up to 33.8 ps off, with the 26 memory clock pins at 563.4 to 586.6
+ps, and routed the inverted ``scan_mode`` select of the clock muxes
+through 14 buffers. Repair after the tree fixed 932 setup misses to the 40 ps
+margin and put 8,105 hold buffers on 7,732 hold misses (5,276 in the second
+top; an APB output's path, read at global route, carries 24).
+
+Global routing ended without overflow (usage 16.7%, M7 0.33%, 923,415 um).
+Its repair took 1,413 setup misses (against the 40 ps margin) to none and
+put 849 hold buffers in; the step took 31.3 minutes.
+
+Detailed routing ended with no violation in six iterations, 2 h 00 min of
+routing in a step of 2 h 05 min (peak 28.0 GB), against 2 h 28 min on eleven
+threads for the second top; three more threads saved little:
+
+========== ============ ==============
+Iteration  Violations   Elapsed (min)
+========== ============ ==============
+0          31,593       27.4
+1          4,860        39.8
+2          3,587        27.5
+3          200          17.3
+4          7            7.7
+5          0            0.3
+========== ============ ==============
+
+ECO
+~~~
+
+In the stage's view (extracted parasitics, functional SDC with the scan
+enable free and the shift-mode budgets)::
+
+  eco before: 69 setup misses (worst -32.15 ps at SS), 35 hold misses (worst -16.58 ps at FF)
+  eco: 107 swaps for setup and 118 for hold in all
+  eco after: 1 setup misses (worst -0.44 ps at SS), 15 hold misses (worst -14.46 ps at FF)
+
+Routing lost 72.5 ps of setup against global route's +40.4 ps, much as in
+the second top (-91.8 ps from +0.2 ps); with the 40 ps margin the routed top
+came out 60 ps better.
+
+Finish
+~~~~~~
+
+The final stage and the GDS merge ran by the flow's own steps; the whole
+chain (``do-1_synth`` to ``do-gds``) took 3 h 14 min. ``wba_top_final.png``
+is this GDS.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/wba_top.toml --record`` on this GDS, after the lane's
+recorded run of ``lane_route.rst``, whose report was left in place::
+
+  OPEN  size         fail cells: 54840 cells (at most 54000), buffers and ties aside; 36000 planned
+  OPEN  electrical   fail slew/func/SS: 215 pins over; worst _099709_/B 0.9021 ns (at most 0.32), _099708_/A 0.8878 ns (at most 0.32)
+                     fail slew/func/TT: 9 pins over; worst scan_clk_group0/A 0.7284 ns (at most 0.32), scan_clk_group2/A 0.6991 ns (at most 0.32)
+  OPEN  slack        fail setup/func/SS: -0.000439 ns (at least 0), u_core.u_write_path.s3_fwd1$_DFF_P_/QN to u_core.u_write_path.ev_err$_SDFF_PN0_/D; 1 of 28488 endpoints miss
+                     fail output_hold/shift/SS: -0.07637 ns (at least 0), u_regs.cfg_value[15]$_SDFFE_PN0P_/QN to scan_out[8]; 5 of 468 endpoints miss
+                     fail output_hold/shift/FF: -0.060603 ns (at least 0), u_lane3/scan_out[0] to scan_out[21]; 5 of 468 endpoints miss
+  FAIL  macros       fail pending/*: nothing fails under the pending row wba_top:macros: remove the row
+  FAIL  ir           fail pending/*: nothing fails under the pending row wba_top:ir: remove the row
+  FAIL  lvs          fail pending/*: nothing fails under the pending row wba_top:lvs: remove the row
+  FAIL  clocks       fail pending/*: nothing fails under the pending row wba_top:clocks: remove the row
+  PASS  drc          3 of 3 items passed, 2082 s
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF FAIL wba_top (not signed off): 22 passed; failed: macros, ir, lvs, clocks; open: size, slack, electrical
+
+Against the second routed top:
+
+- macros passes: the database carries the routed lane's abstract.
+- lvs passes (0 shorts, 0 of 82,707 nets open); the second top's one short
+  lay where its old lane abstract left the lane's sides open to top wires.
+- ir passes: VDD 1.74% (12.1 mV at the same memory clock buffer beside bank
+  2's link memory) from 3.05%, VSS 1.36% (9.55 mV) from 2.45%, with four M9
+  straps a pad column.
+- clocks passes: clock slew at TT 54.8 ps (60 allowed) from 73.9 ps, with
+  the wide leaves split.
+- slack: setup -0.44 ps on one endpoint from -41.3 ps on ten; function-mode
+  hold passes at every corner (+2.3 ps at FF, +16.4 ps at SS) from -6.1 ps;
+  shift-mode APB output hold (-289.1 ps before) and input hold (-42.8 ps
+  before) pass; at global route the APB outputs read about +780 ps at SS
+  and +410 ps at FF in shift mode with placement parasitics, since the
+  flow's budget is the slow corner's difference at both corners; five
+  scan outputs miss output hold in shift mode: ``scan_out[8]``, the APB
+  chain's (-76.4 ps at SS), whose registers clock about 330 ps ahead of the
+  scan clock's mean (0.541 against 0.868 ns at SS), and the rx chains of
+  lanes 2 to 5 (``scan_out[17]``, ``[21]``, ``[25]``, ``[29]``, up to
+  -74.9 ps at SS), whose rx_clk flops sit ahead of it too. The flow's shift
+  budget moved neither.
+- electrical: the clock muxes' inverted select is buffered and gone from the
+  list; ``scan_mode`` itself now leads it (886 ps at the port, 902 ps at the
+  scan_clk gate's input), since buffer_ports skips an input under case
+  analysis, followed by the inputs of the scan_clk and select distributions'
+  group buffers (up to 731 ps) and data pins up to 412 ps at SS.
+- power 253.2 mW at TT, of it 225.7 mW in macros (the memories and the
+  lanes), against 165.2 mW read while the lane's report was being
+  rewritten.
+
+The four FAIL rows are the pending rows of those checks, which this run
+found nothing under. The rows were removed (56c0ab2) and the run repeated.
+
 Second routed top (bdb54ee)
 ---------------------------
 

@@ -16,10 +16,14 @@ The lane is signed off: `signoff run signoff/wba_lane.toml --record` gives
 SIGNOFF PASS (27 checks) on the lane routed with ffa1285's flow, whose ECO
 stage swaps cells between threshold-voltage flavours of the same footprint
 on the routed database, so that no wire moves. The top is not signed off.
-It was built again from its floorplan with repair at global route, a
-buffered `scan_clk` distribution, smaller clock leaves, denser supply straps
-over the memories and the same ECO, and its whole sign-off with `--record`
-is SIGNOFF FAIL: 21 checks pass, DRC among them; size, macros, ir, lvs, slack, clocks and electrical are open; and levels failed because the top's run started while the lane's own run was rewriting its report (`signoff run --only levels` afterwards passes). Its open items are below and in `signoff/pending`.
+It was built again from its synthesis database with c8320ad's flow (the
+routed lane's abstract, shift-mode hold budgets in the flow, repair margins,
+split clock leaves, four M9 straps a pad column) and the same ECO. Its whole
+sign-off with `--record` passes DRC, LVS, IR, clocks, macros and levels,
+and leaves three checks open: size, slack (setup -0.4 ps on one endpoint;
+output hold of five scan outputs in shift mode, up to -76.4 ps) and
+electrical (`scan_mode` and the test clock distribution's slew). Its open
+items are below and in `signoff/pending`.
 The RTL is frozen at 249020d (see the plan's section RTL freeze).
 
 ![Routed lane](runs/wba_lane_final.png)
@@ -29,10 +33,10 @@ The RTL is frozen at 249020d (see the plan's section RTL freeze).
 Each figure names the run that made it; runs are recorded in `runs/`.
 Figures that rest on the SRAM macros' typical-only views are estimates.
 The lane of this pass was routed with 19b09a7's constraints and 07e8b87's
-ECO (the flow of ffa1285); the top with bdb54ee's flow from its floorplan
-through detailed routing and 07e8b87's ECO, both by the flow's own steps
-run without their dependency checks (`runs/lane_route.rst`,
-`runs/top_route.rst`). Own checks ran on those databases.
+ECO (the flow of ffa1285); the top with c8320ad's flow from its synthesis
+database to GDS, both by the flow's own steps run without their dependency
+checks (`runs/lane_route.rst`, `runs/top_route.rst`). Own checks ran on
+those databases.
 
 | Target | Limit | Result | Run, commit | State |
 |---|---|---|---|---|
@@ -51,61 +55,52 @@ run without their dependency checks (`runs/lane_route.rst`,
 | Top channels (own) | 12 um at most | macro row 0.01 to 10.01 um, lanes 9.88 um | `make check-layout`, this pass | met |
 | Routing layers (own) | lane M1 to M5, top to M7 | no signal net above M5 (lane) or M7 (top), no supply above M9 | `make check-layout`, this pass | met |
 | Shift-mode hold false paths (own proof) | every endpoint proved | PROOF PASS on both final levels | `make check-shift-paths`, this pass | met |
-| SLVT share (own) | 32% at most | lane 4.9%, top 7.3%, whole block 5.7% | `make check-slvt`, final netlists of this pass | met |
+| SLVT share (own) | 32% at most | lane 4.9%, top 6.5%, whole block 5.5% | `make check-slvt`, final netlists of this pass | met |
 | rx_clk skew at each lane's capture flops (own, flat) | 40 ps | 5.6 ps in all eight lanes at SS, 5.7 ps at FF | `make check-flat`, this pass | met |
-| core_clk insertion and skew (own, flat) | 595 ps, 100 ps skew at SS | 486.3 to 602.0 ps, 115.7 ps skew (top registers 486.3 to 601.1 ps, lanes' flops 512.0 to 602.0 ps) | same run | missed, in `signoff/pending` |
-| Flat timing, both modes, SS and FF (own) | no miss | core_clk setup -41.3 ps, hold -16.7 ps at SS and -33.5 ps at FF; shift mode setup -1,273.7 ps and hold -265.2 ps at SS | same run | missed, in `signoff/pending` |
+| core_clk insertion and skew (own, flat) | 595 ps, 100 ps skew at SS | 502.0 to 616.0 ps, 114.0 ps skew (top registers 502.0 to 616.0 ps, lanes' flops 521.0 to 607.9 ps) | same run | missed, in `signoff/pending` |
+| Flat timing, both modes, SS and FF (own) | no miss | core_clk setup -0.4 ps, hold -9.2 ps at SS and -19.1 ps at FF; shift mode setup -1,287.0 ps, hold -146.0 ps at SS and -101.7 ps at FF | same run | missed, in `signoff/pending` |
 | Lane sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/wba_lane.toml --record`, ffa1285's lane | met |
 | Lane timing after routing and the ECO | setup and hold 0 or more at every corner, both modes | setup +265.9 ps (SS), hold +2.2 ps | same run | met |
 | Lane power at TT, workload | | 10.96 mW | same run | estimate |
 | Top own cells (plan) | about 18,000 | 60,080 (54,840 without buffers and ties) | `signoff run --record`, top | over the estimate and the size bar, in `signoff/pending` |
-| Top sign-off, whole | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass (DRC, routing, equivalence, gate simulation, bench, mutants, coverage, power, crossings among them); size, macros, ir (VDD 3.05%), lvs (one short), slack, clocks and electrical open; levels failed on a run-order fault, and passes alone (`--only levels`) | `signoff run signoff/wba_top.toml --record`, this pass's top with ffa1285's configuration | open, in `signoff/pending` |
-| Top timing after routing and the ECO | 0 or more | setup -41.3 ps at SS (10 endpoints); hold -6.1 ps at FF in function mode (38); in shift mode hold -42.8 ps and APB output hold -289.1 ps at SS | same run | missed, in `signoff/pending` |
-| Block power at TT, workload | | 165.2 mW as reported (the first routed top's 251.8 mW counted the lanes' 88.1 mW; whether this run counted them was not checked, since it started before the lane's own run had written its report) | same run | estimate |
+| Top sign-off, whole | SIGNOFF PASS | SIGNOFF FAIL: DRC, LVS, IR, clocks, macros, levels, routing, equivalence, gate simulation, bench, mutants, coverage, power and crossings pass; size, slack and electrical open | `signoff run signoff/wba_top.toml --record`, this pass's top (c8320ad), pending rows of 56c0ab2 | open, in `signoff/pending` |
+| Top timing after routing and the ECO | 0 or more | setup -0.4 ps at SS (1 endpoint); function-mode hold +2.3 ps (FF); in shift mode input hold passes and five scan outputs miss output hold by up to 76.4 ps (SS) | same run | missed, in `signoff/pending` |
+| IR drop, static, at TT | top 2.6%, lane 0.4% | top VDD 1.74% (12.1 mV), VSS 1.36%; lane VDD 0.12%, VSS 0.12% | the two recorded sign-off runs | met |
+| Clock slew at TT (sign-off) | 60 ps | top 54.8 ps | top's recorded run | met |
+| Block power at TT, workload | | 253.2 mW, of it 225.7 mW in the memories and lanes (the second top's 165.2 mW was read while the lane's report was being rewritten) | top's recorded run | estimate |
 
 `signoff/pending` lists every miss with its figure. Open items:
 
-- Top timing. Repair at global route and the ECO took setup from -267.7 ps
-  (1,394 endpoints) on the first routed top to -41.3 ps (10), all from the
-  write path's segment registers into the read engine, and function-mode
-  hold from -43.9 ps at SS to passing at SS and TT, with -6.1 ps left at FF
-  (38 endpoints). Shift mode is not repaired by the flow at the top: the
-  APB outputs miss output hold by up to 289 ps, since the APB registers'
-  clock lies far ahead of the scan clock's mean arrival, and scan inputs
-  miss hold by up to 43 ps. The lane's fix (moving the flow's hold budget
-  by the difference of mean arrivals) has not been carried to the top.
-- The ECO's first top run, which still swapped clock buffers and kept only
-  10 ps of hold slack at a cell swapped for setup, left 314 hold misses
-  (-24.3 ps) from 640 (-12.6 ps). With clock cells left alone and a 20 ps
-  guard, 37 remained (-6.1 ps), and its last round found no cell to swap:
-  every cell on those paths is RVT already or lies on a path with under
-  50 ps of setup slack. Those misses need placed buffers, that is, a
-  routing ECO, which is still not available (below).
-- The clock muxes' inverted `scan_mode` select runs across the die from one
-  INVx1 (2.31 ns of slew at SS, the electrical check). 07e8b87 gives it the
-  same buffer tree as `scan_clk`; that tree was run through the tree stage
-  but not yet routed.
-- The top's database carries the lane abstract that its synthesis step
-  read, from the lane's placement: the development run restarted the top at
-  its floorplan, which reads no LEF. Its obstructions stop 0.8 and 0.4 um
-  short of the lane's sides on M1 to M5, and 127 top wire segments lie in
-  those strips. The macros check fails on it. `make signoff` writes the
-  lane's views before the top's first step (`scripts/signoff_all.sh`), so
-  its synthesis step reads the routed lane's abstract; that has not been
-  run whole.
-- LVS finds one short, between net1374 (lane 4's `scan_out[0]` to its
-  output buffer) and two merge-pair-2 nets. The router reported no
-  violation, and the short is not located yet; the same net was in one of
-  the first routed top's three shorts.
-- IR drop: with M5 straps over every memory, VSS passes; VDD reads
-  3.05% (21.4 mV at a memory clock buffer beside bank 2's link memory) against 2.6% in the macro row.
-- Clock slew at TT: 73.9 ps against 60 ps at ten register clock pins of the read engine's output registers, down from 77.6 ps at 102 pins with leaf clusters of 20 sinks within 40 um.
+- Top timing. With repair margins of 40 ps (setup) and 10 ps (hold) after
+  the tree and at global route, and the ECO, the third routed top misses
+  setup by 0.4 ps on one endpoint (from -41.3 ps on ten) and passes
+  function-mode hold at every corner. The flow's shift-mode hold budgets
+  (c8320ad) cured the APB outputs (-289 ps before) and the inputs
+  (-42.8 ps), but five scan outputs still miss output hold in shift mode:
+  `scan_out[8]`, the APB chain's (-76.4 ps at SS), whose registers clock
+  about 330 ps ahead of the scan clock's mean, and the rx chains of lanes 2
+  to 5 (up to -74.9 ps), whose rx_clk flops sit ahead of it too. The flow's
+  shift budget moves neither; the next build should move them as it moves
+  the APB outputs.
+- Electrical. The clock muxes' inverted `scan_mode` select now has its
+  buffer tree and has left the list. `scan_mode` itself leads it: buffer_ports
+  skips an input under case analysis, so the port drives its net unbuffered
+  (886 ps at SS). The inputs of the `scan_clk` and select distributions'
+  group buffers follow (up to 731 ps at SS, the only pins over at TT and
+  FF), and about 200 data pins at 321 to 412 ps at SS, left after the flow's
+  repairs. A buffer at the port, repeaters in the
+  distributions and a slew margin for the repairs are the fixes to try.
+- core_clk insertion (flat): 502.0 to 616.0 ps with 114.0 ps of skew; the
+  split clock leaves cured the clock slew check but added a stage behind the
+  read engine's and the write path's gates, which now hold the latest
+  registers (616.0 ps, against 601.1 ps before).
 - A routing ECO in a session of its own still either stalls or leaves
   corner-spacing and via-enclosure errors that the router does not report
   (`runs/lane_route.rst`); the ECO stage therefore swaps flavours only.
 - Lane detailed routing takes 60 to 115 minutes on four threads; the grid's
   M2 to M5 via stacks (straps every 2.976 um) remain the likely cause, not
-  yet tested. The top's takes 2 h 28 min on eleven threads.
+  yet tested. The top's took 2 h 00 min on fourteen threads (2 h 28 min on
+  eleven).
 - The bench's three loosened checks are stated in `tb/wba_tb.sv`: STATUS may
   read 1 for 40 ns after a core reset, since it is a synchronized copy; an
   overflow run may count one more CRC or drop error when a flood ends inside
@@ -117,13 +112,16 @@ run without their dependency checks (`runs/lane_route.rst`,
 - The locked limits give planned cells of 40,000 (lane) and 36,000 (top),
   twice the 20,000 and 18,000 of the statement of work; they were kept
   unchanged.
-- The top's recorded run started a minute after the lane's, whose report
-  it reads for levels (and, it seems, for the lanes' power), so its levels
-  check failed; the top's sign-off is to be run again after the lane's.
 - `make signoff` has not yet been run whole from a clean checkout. Both
   levels of this pass were built by the flow's own steps run without their
   dependency checks, and the sign-off and own-check steps ran on the
-  resulting databases.
+  resulting databases. From empty, the run takes longer than one working
+  session (the lane about 2 h, its detailed routing 62 to 115 min on four
+  threads; the top 3 h 14 min with detailed routing 2 h
+  00 min on 14 threads, the two sign-offs about 1 h 20 min, the own checks
+  about 40 min). `scripts/signoff_all.sh` therefore keeps a level whose
+  folder holds the key of its inputs' content from its last whole rebuild;
+  the levels of this pass carry no such key and would be rebuilt.
 
 ## Tools
 
