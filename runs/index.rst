@@ -220,7 +220,7 @@ estimates.
      - 109,640 die
      - ``top_route.rst``
    * - top, rebuilt from its synthesis database with c8320ad's flow (the top of this pass)
-     - GDS; sign-off with ``--record``: macros, ir, lvs, clocks, drc pass; size, slack, electrical open
+     - GDS; sign-off with ``--record``: SIGNOFF OPEN, 26 checks pass (drc, lvs, ir, clocks, macros among them); size, slack, electrical open
      - -0.4
      - -0.4
      - +2.3 (FF, func); -76.4 (SS, shift, scan-output hold at five ports)

@@ -128,7 +128,22 @@ Against the second routed top:
   rewritten.
 
 The four FAIL rows are the pending rows of those checks, which this run
-found nothing under. The rows were removed (56c0ab2) and the run repeated.
+found nothing under. The rows were removed (56c0ab2) and the run repeated
+with ``--record`` on the same GDS, while CI's dry run shared the machine::
+
+  OPEN  size         1 of 2 items passed, 71 s
+  OPEN  electrical   7 of 13 items passed, 620 s
+  OPEN  slack        38 of 42 items passed, 629 s
+  PASS  lvs          7 of 7 items passed, 1204 s
+  PASS  ir           2 of 2 items passed, 1433 s
+  PASS  clocks       13 of 13 items passed, 1557 s
+  PASS  drc          3 of 3 items passed, 2295 s
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF OPEN wba_top (not signed off): 26 passed; open: size, slack, electrical
+
+Its figures equal the first run's (setup -0.000439 ns, shift-mode output
+hold -0.07637 ns, power 253.2 mW, 782,616 um of wire); they are the top's
+rows of ``signoff.csv``.
 
 Second routed top (bdb54ee)
 ---------------------------

@@ -19,8 +19,8 @@ on the routed database, so that no wire moves. The top is not signed off.
 It was built again from its synthesis database with c8320ad's flow (the
 routed lane's abstract, shift-mode hold budgets in the flow, repair margins,
 split clock leaves, four M9 straps a pad column) and the same ECO. Its whole
-sign-off with `--record` passes DRC, LVS, IR, clocks, macros and levels,
-and leaves three checks open: size, slack (setup -0.4 ps on one endpoint;
+sign-off with `--record` is SIGNOFF OPEN: 26 checks pass, DRC, LVS, IR,
+clocks, macros and levels among them, and three are open: size, slack (setup -0.4 ps on one endpoint;
 output hold of five scan outputs in shift mode, up to -76.4 ps) and
 electrical (`scan_mode` and the test clock distribution's slew). Its open
 items are below and in `signoff/pending`.
@@ -63,7 +63,7 @@ those databases.
 | Lane timing after routing and the ECO | setup and hold 0 or more at every corner, both modes | setup +265.9 ps (SS), hold +2.2 ps | same run | met |
 | Lane power at TT, workload | | 10.96 mW | same run | estimate |
 | Top own cells (plan) | about 18,000 | 60,080 (54,840 without buffers and ties) | `signoff run --record`, top | over the estimate and the size bar, in `signoff/pending` |
-| Top sign-off, whole | SIGNOFF PASS | SIGNOFF FAIL: DRC, LVS, IR, clocks, macros, levels, routing, equivalence, gate simulation, bench, mutants, coverage, power and crossings pass; size, slack and electrical open | `signoff run signoff/wba_top.toml --record`, this pass's top (c8320ad), pending rows of 56c0ab2 | open, in `signoff/pending` |
+| Top sign-off, whole | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass (DRC, LVS, IR, clocks, macros, levels, routing, equivalence, gate simulation, bench, mutants, coverage, power and crossings among them); size, slack and electrical open | `signoff run signoff/wba_top.toml --record`, this pass's top (c8320ad), pending rows of 56c0ab2 | open, in `signoff/pending` |
 | Top timing after routing and the ECO | 0 or more | setup -0.4 ps at SS (1 endpoint); function-mode hold +2.3 ps (FF); in shift mode input hold passes and five scan outputs miss output hold by up to 76.4 ps (SS) | same run | missed, in `signoff/pending` |
 | IR drop, static, at TT | top 2.6%, lane 0.4% | top VDD 1.74% (12.1 mV), VSS 1.36%; lane VDD 0.12%, VSS 0.12% | the two recorded sign-off runs | met |
 | Clock slew at TT (sign-off) | 60 ps | top 54.8 ps | top's recorded run | met |
