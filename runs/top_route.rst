@@ -145,6 +145,37 @@ Its figures equal the first run's (setup -0.000439 ns, shift-mode output
 hold -0.07637 ns, power 253.2 mW, 782,616 um of wire); they are the top's
 rows of ``signoff.csv``.
 
+Flat timing and own checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-flat`` on this top's and the lane's final netlists and
+parasitics::
+
+  clock      mode   corner check    worst ps     total ps   failing
+  core_clk   func   slow   setup        -0.4         -0.4         1
+  core_clk   func   slow   hold         -9.2        -36.1         5
+  core_clk   func   fast   hold        -19.1       -127.9        11
+  scan_clk   shift  slow   setup     -1287.0   -2355068.1      4905
+  scan_clk   shift  slow   hold       -146.0       -603.6        13
+  scan_clk   shift  fast   hold       -101.7       -677.2        34
+  group          pins     min ps     max ps   skew ps
+  top           13129      502.0      616.0     114.0
+  u_lane3        3179      575.7      607.9      32.1
+  u_lane7        3179      521.0      553.1      32.1
+  u_lane0  rx_clk0      34      208.7      214.3       5.6
+
+Against the second top's flat run: setup from -41.3 to -0.4 ps, function
+hold from -16.7 (SS) and -33.5 (FF) to -9.2 and -19.1 ps, shift hold from
+-265.2 (SS) and -192.7 (FF) to -146.0 and -101.7 ps; the latest register
+from 602.0 to 616.0 ps and the skew from 115.7 to 114.0 ps (the split
+leaves add a stage behind the read engine's and write path's gates). The
+shift-mode setup figure is the crossing bounds' flat reading, as before.
+The other own checks on these final databases: SLVT lane 4.9%, top 6.5%,
+block 5.5% (SLVT PASS); layout at the top passes (macro-row channels 0.01 to
+10.01 um, lanes 9.88 um, no signal above M7), the lane's utilization fails
+(58.6%); PROOF PASS on both levels; SCAN PASS through 41 chains; RESET
+XCHECK PASS on the final netlists.
+
 Second routed top (bdb54ee)
 ---------------------------
 
