@@ -52,7 +52,7 @@ set apb_arrival [at_mean_arrival apb_clk]
 # shift-mode hold in the flow
 # The flow repairs hold in this mode only. In shift mode every register takes
 # scan_clk through its domain's clock mux, and the port budgets follow the
-# mean arrival of all the top's registers, nearly all of them on core_clk. Two
+# mean arrival of all the top's registers, nearly all of them on core_clk. These
 # port groups then lose hold against this mode:
 # - the APB outputs, whose registers' clock comes ahead of the core_clk
 #   registers' by the difference of the two trees (sign-off of the routed top
@@ -60,18 +60,27 @@ set apb_arrival [at_mean_arrival apb_clk]
 # - the core_clk inputs, whose capture registers sit behind the scan_clk
 #   distribution as well, about 400 ps at SS, where the derates of both modes
 #   part the early reference from the late capture by some 40 ps more than
-#   here (same run: scan_in and be_cred_seg hold -42.8 ps at FF).
+#   here (same run: scan_in and be_cred_seg hold -42.8 ps at FF);
+# - the APB chain's scan output, for the same reason as the APB outputs;
+# - the lanes' rx-chain scan outputs, which in this mode are judged at
+#   rx_clk's edge at the pin but in shift mode against the core_clk
+#   registers' mean arrival behind the scan_clk distribution (sign-off of
+#   the third routed top: scan_out[8] -76.4 ps and four rx-chain outputs up
+#   to -74.9 ps at SS).
 # With WBA_SCAN_FREE set and the tree built, the flow's hold budgets of these
 # groups move by those amounts, so that its hold repair covers shift mode.
 # Sign-off reads the plain budgets in both modes.
 set apb_output_min 0
 set core_input_min 0
+set rx_scan_output_min 0
 if {[info exists ::env(WBA_SCAN_FREE)] && [info exists ::clock_tree_built] && $::clock_tree_built} {
   foreach corner {slow fast} {
     set apb_output_min [expr {min($apb_output_min, [mean_clock_arrival apb_clk $corner] - [mean_clock_arrival core_clk $corner])}]
+    set rx_scan_output_min [expr {min($rx_scan_output_min, -[mean_clock_arrival core_clk $corner])}]
   }
   set core_input_min -50
-  puts [format "wba: shift-mode hold budgets in the flow: APB outputs %.1f ps, core_clk inputs %.1f ps" $apb_output_min $core_input_min]
+  puts [format "wba: shift-mode hold budgets in the flow: APB outputs %.1f ps, core_clk inputs %.1f ps, rx-chain scan outputs %.1f ps" \
+          $apb_output_min $core_input_min $rx_scan_output_min]
 }
 
 # phy interfaces
@@ -121,7 +130,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set_input_delay {*}$rx_arrival -max [expr {0.1 * $period_rx}] [get_ports "scan_in\[$base\]"]
   set_input_delay {*}$rx_arrival -min 0 [get_ports "scan_in\[$base\]"]
   set_output_delay {*}$rx_arrival -max [expr {0.1 * $period_rx}] [get_ports "scan_out\[$base\]"]
-  set_output_delay {*}$rx_arrival -min 0 [get_ports "scan_out\[$base\]"]
+  set_output_delay {*}$rx_arrival -min $rx_scan_output_min [get_ports "scan_out\[$base\]"]
 }
 set core_scan_in {}
 set core_scan_out {}
@@ -136,7 +145,7 @@ set_output_delay {*}$core_arrival -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$apb_arrival -max [expr {0.1 * $period_apb}] [get_ports {scan_in[8]}]
 set_input_delay {*}$apb_arrival -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$apb_arrival -max [expr {0.1 * $period_apb}] [get_ports {scan_out[8]}]
-set_output_delay {*}$apb_arrival -min 0 [get_ports {scan_out[8]}]
+set_output_delay {*}$apb_arrival -min $apb_output_min [get_ports {scan_out[8]}]
 
 # scan_mode and scan_en are static in both modes and come from the same test
 # controller, 60% outside like the other core_clk inputs.

@@ -198,11 +198,33 @@ proc fan_out_tree {prefix net} {
     set members [lrange $leaves [expr {$group * $count / 3}] [expr {($group + 1) * $count / 3 - 1}]]
     lappend groups [clock_buffer ${prefix}_group$group BUFx12f_ASAP7_75t_L $members [centroid $members]]
   }
-  clock_buffer ${prefix}_root BUFx16f_ASAP7_75t_L $groups [pin_xy $driver]
-  puts "wba: [get_full_name $net] reaches its $count loads through [expr {$count + 4}] buffers"
+  set root [clock_buffer ${prefix}_root BUFx16f_ASAP7_75t_L $groups [pin_xy $driver]]
+  # Every group gets a repeater halfway from the root, so that no wire of
+  # the root's runs a third of the die: the third routed top read up to
+  # 731 ps of slew at SS at the group buffers' inputs without them.
+  lassign [pin_xy $root] root_x root_y
+  for {set group 0} {$group < 3} {incr group} {
+    set group_input [get_pins ${prefix}_group$group/A]
+    lassign [pin_xy $group_input] group_x group_y
+    clock_buffer ${prefix}_mid$group BUFx12f_ASAP7_75t_L $group_input \
+      [list [expr {($root_x + $group_x) / 2}] [expr {($root_y + $group_y) / 2}]]
+  }
+  puts "wba: [get_full_name $net] reaches its $count loads through [expr {$count + 7}] buffers"
 }
 
 proc scan_clock_distribution {} {
+  # scan_mode
+  # buffer_ports skips an input under case analysis, so the scan_mode port
+  # drove the eight lanes' pins at the die's foot and the gates at its head
+  # unbuffered (886 ps of slew at SS on the third routed top). It gets a
+  # buffer at the port, and its net the same tree as the others below.
+  set mode_term [[ord::get_db_block] findBTerm scan_mode]
+  set mode_box [$mode_term getBBox]
+  set mode_loads [get_pins -of_objects [get_nets [[$mode_term getNet] getName]] -filter "direction == input"]
+  clock_buffer scan_mode_port BUFx4f_ASAP7_75t_L $mode_loads \
+    [list [expr {[$mode_box xMin] / 1000.0}] [expr {[$mode_box yMin] / 1000.0 - 1.5}]]
+  fan_out_tree scan_mode [get_nets scan_mode_port_net]
+
   set net [get_nets [[[[ord::get_db_block] findBTerm scan_clk] getNet] getName]]
   # walk forward through single-load cells to the net that fans out
   for {set level 0} {$level < 4} {incr level} {
