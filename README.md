@@ -80,16 +80,21 @@ those databases.
   `scan_out[8]`, the APB chain's (-76.4 ps at SS), whose registers clock
   about 330 ps ahead of the scan clock's mean, and the rx chains of lanes 2
   to 5 (up to -74.9 ps), whose rx_clk flops sit ahead of it too. The flow's
-  shift budget moves neither; the next build should move them as it moves
-  the APB outputs.
+  shift budget moved neither in this build; since 77f0731 it moves both
+  (the APB chain's output with the APB outputs, the rx-chain outputs by the
+  core_clk mean arrival), which has run through the tree stage only (8,281
+  hold buffers against 8,105), not routed.
 - Electrical. The clock muxes' inverted `scan_mode` select now has its
   buffer tree and has left the list. `scan_mode` itself leads it: buffer_ports
   skips an input under case analysis, so the port drives its net unbuffered
   (886 ps at SS). The inputs of the `scan_clk` and select distributions'
   group buffers follow (up to 731 ps at SS, the only pins over at TT and
   FF), and about 200 data pins at 321 to 412 ps at SS, left after the flow's
-  repairs. A buffer at the port, repeaters in the
-  distributions and a slew margin for the repairs are the fixes to try.
+  repairs. Since 77f0731, `flow/wba_top/pre_cts.tcl` buffers `scan_mode`
+  at its port and gives it the same tree as the distributions, and every
+  distribution group gets a repeater halfway from its root; that has run
+  through the tree stage only, not routed. A slew margin for the repairs is
+  still to try.
 - core_clk insertion (flat): 502.0 to 616.0 ps with 114.0 ps of skew; the
   split clock leaves cured the clock slew check but added a stage behind the
   read engine's and the write path's gates, which now hold the latest
