@@ -145,6 +145,22 @@ Its figures equal the first run's (setup -0.000439 ns, shift-mode output
 hold -0.07637 ns, power 253.2 mW, 782,616 um of wire); they are the top's
 rows of ``signoff.csv``.
 
+Tree stage with 77f0731's changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the sign-off, the tree stage alone ran again on this top's placement
+in a scratch folder, with 77f0731's flow (shift-mode budgets for the APB
+chain's and the rx chains' scan outputs, ``scan_mode`` buffered at its port
+with a fan-out tree, a halfway repeater on each distribution group)::
+
+  wba: scan_mode_port_net reaches its 10 loads through 17 buffers
+  wba: _054087_ reaches its 10 loads through 17 buffers
+  wba: _054086_ reaches its 10 loads through 17 buffers
+  wba: shift-mode hold budgets in the flow: APB outputs -399.7 ps, core_clk inputs -50.0 ps, rx-chain scan outputs -519.9 ps
+  [INFO RSZ-0032] Inserted 8281 hold buffers.
+
+It ended without error in 9.5 minutes; nothing was routed or signed off.
+
 Flat timing and own checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
