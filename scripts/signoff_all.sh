@@ -61,12 +61,21 @@ build_level() {
 rebuild_top() {
   make top-views LANE_VIEW_STAGE=6_final && make top-final LANE_VIEW_STAGE=6_final
 }
+# The lane's sign-off runs beside the top's layout, which reads only the
+# lane's views, and the own checks beside the top's sign-off. Each step
+# writes its own log and result.
 step lane_final build_level build/lane "$lane_key" build/lane/results/asap7/wba_lane/base/6_final.gds make lane-final
+steps+=(signoff_lane)
+step signoff_lane signoff run signoff/wba_lane.toml &
+lane_signoff=$!
 step top_final build_level build/top "$top_key" build/top/results/asap7/wba_top/base/6_final.gds rebuild_top
+wait "$lane_signoff"
 
-# sign-off of each level, lane first, since the top's levels check reads its run
-step signoff_lane signoff run signoff/wba_lane.toml
-step signoff_top signoff run signoff/wba_top.toml
+# sign-off of the top, after the lane's, since its levels check reads the
+# lane's run
+steps+=(signoff_top)
+step signoff_top signoff run signoff/wba_top.toml &
+top_signoff=$!
 
 # the project's own checks
 step scan_sim make scan-sim
@@ -76,6 +85,7 @@ step check_slvt make check-slvt
 step check_layout make check-layout
 step check_shift_paths make check-shift-paths
 step check_flat make check-flat
+wait "$top_signoff"
 
 passed=0
 failed=0

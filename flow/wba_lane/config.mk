@@ -55,5 +55,6 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
                   -sink_clustering_max_diameter 60 -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # routing
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/lane_pre_detail_route.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5

@@ -99,6 +99,15 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # took that to -41.3 ps), and missed function-mode hold at FF by 6.1 ps.
 export SETUP_SLACK_MARGIN = 40
 export HOLD_SLACK_MARGIN = 10
+# Slew margin of the flow's repair_design, in percent of the Liberty limit.
+# The third routed top came out with about 200 data pins at 321 to 412 ps at
+# SS against 320 ps: the estimates that the repair reads at placement and
+# global route are lower than the routed wires'.
+export SLEW_MARGIN = 20
+# The ECO stage also speeds up paths with less than 10 ps of setup slack in
+# its own view: the third routed top's ECO left no setup miss, and sign-off
+# then read -0.44 ps on one endpoint.
+export WBA_ECO_SETUP_MARGIN = 10
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_detail_route.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
