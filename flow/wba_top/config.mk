@@ -105,8 +105,9 @@ export HOLD_SLACK_MARGIN = 10
 # global route are lower than the routed wires'.
 export SLEW_MARGIN = 20
 # The ECO stage also speeds up paths with less than 10 ps of setup slack in
-# its own view: the third routed top's ECO left no setup miss, and sign-off
-# then read -0.44 ps on one endpoint.
+# its own view, so that it leaves a margin against sign-off's extraction. The
+# third routed top's ECO left one setup miss of -0.44 ps in its own view,
+# which sign-off read at the same figure.
 export WBA_ECO_SETUP_MARGIN = 10
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_detail_route.tcl
 export MIN_ROUTING_LAYER = M2
