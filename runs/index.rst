@@ -201,7 +201,7 @@ estimates.
      - 5,582 at the first iteration, 0 at the fifth; sign-off DRC and LVS pass
      - 6,636 die
      - ``lane_route.rst``
-   * - lane, 19b09a7's constraints and 07e8b87's ECO (the lane of this pass)
+   * - lane, 19b09a7's constraints and 07e8b87's ECO
      - GDS; SIGNOFF PASS with ``--record``
      - +265.9
      - 0
@@ -219,7 +219,7 @@ estimates.
      - 30,546 at the first iteration, 0 at the eighth
      - 109,640 die
      - ``top_route.rst``
-   * - top, rebuilt from its synthesis database with c8320ad's flow (the top of this pass)
+   * - top, rebuilt from its synthesis database with c8320ad's flow (third routed top)
      - GDS; sign-off with ``--record``: SIGNOFF OPEN, 26 checks pass (drc, lvs, ir, clocks, macros among them); size, slack, electrical open
      - -0.4
      - -0.4
@@ -228,3 +228,21 @@ estimates.
      - 31,593 at the first iteration, 0 at the sixth
      - 109,640 die
      - ``top_route.rst``
+   * - lane, ``make signoff`` from an empty build, a20b5fd (detailed routing on fourteen threads)
+     - GDS; SIGNOFF PASS, 28 checks, not recorded
+     - +265.9
+     - 0
+     - +2.2
+     - 0
+     - 5,671 at the first iteration, 0 at the seventh, as on four threads; sign-off DRC passes
+     - 6,636 die
+     - ``signoff_all.rst``
+   * - top, ``make signoff`` from an empty build, a20b5fd (77f0731's tree changes, 20% slew margin; the top of this pass)
+     - GDS; sign-off, not recorded: SIGNOFF FAIL, 26 checks pass; record fails (not recorded); size, slack, electrical open
+     - -10.0
+     - -10.0
+     - -12.3 (FF, func and shift, four memory inputs); scan outputs pass
+     - 0
+     - 30,703 at the first iteration, 0 at the seventh
+     - 109,640 die
+     - ``signoff_all.rst``

@@ -12,18 +12,15 @@ SRAM macros.
 
 ![Routed top level](runs/wba_top_final.png)
 
-The lane is signed off: `signoff run signoff/wba_lane.toml --record` gives
-SIGNOFF PASS (27 checks) on the lane routed with ffa1285's flow, whose ECO
-stage swaps cells between threshold-voltage flavours of the same footprint
-on the routed database, so that no wire moves. The top is not signed off.
-It was built again from its synthesis database with c8320ad's flow (the
-routed lane's abstract, shift-mode hold budgets in the flow, repair margins,
-split clock leaves, four M9 straps a pad column) and the same ECO. Its whole
-sign-off with `--record` is SIGNOFF OPEN: 26 checks pass, DRC, LVS, IR,
-clocks, macros and levels among them, and three are open: size, slack (setup -0.4 ps on one endpoint;
-output hold of five scan outputs in shift mode, up to -76.4 ps) and
-electrical (`scan_mode` and the test clock distribution's slew). Its open
-items are below and in `signoff/pending`.
+`make signoff` has run whole from an empty build on a20b5fd
+(`runs/signoff_all.rst`): both levels rebuilt from RTL to GDS, `signoff run`
+at each level (both modes), and the project's own checks. The lane is signed
+off: SIGNOFF PASS (28 checks), the same layout as ffa1285's recorded run. The
+top is not signed off: SIGNOFF FAIL: its record check fails, since `runs/signoff.csv` holds the third top's recorded figures and this run was not recorded (hold -12.3 ps against -76.4 ps); size, slack (setup -10.0 ps on
+one endpoint; hold -12.3 ps at FF on four memory inputs) and electrical (10
+pins up to 348.5 ps against 320 ps at SS) open; DRC, LVS, IR, clocks, macros
+and levels among the checks that pass. Its open items are below and in
+`signoff/pending`.
 The RTL is frozen at 249020d (see the plan's section RTL freeze).
 
 ![Routed lane](runs/wba_lane_final.png)
@@ -32,11 +29,10 @@ The RTL is frozen at 249020d (see the plan's section RTL freeze).
 
 Each figure names the run that made it; runs are recorded in `runs/`.
 Figures that rest on the SRAM macros' typical-only views are estimates.
-The lane of this pass was routed with 19b09a7's constraints and 07e8b87's
-ECO (the flow of ffa1285); the top with c8320ad's flow from its synthesis
-database to GDS, both by the flow's own steps run without their dependency
-checks (`runs/lane_route.rst`, `runs/top_route.rst`). Own checks ran on
-those databases.
+Unless a row names another run, the figures come from `make signoff` on
+a20b5fd, which rebuilt both levels from RTL (`runs/signoff_all.rst`); the
+own checks ran on its databases as its last steps. The lane's sign-off in
+that run was not recorded; its figures equal ffa1285's recorded run.
 
 | Target | Limit | Result | Run, commit | State |
 |---|---|---|---|---|
@@ -51,61 +47,53 @@ those databases.
 | Scan shift simulation (own) | every chain shifts | 41 of 41 chains of the final netlists (SCAN PASS); a broken chain fails it | `make scan-sim`, final netlists of this pass | met |
 | Protocol models | no error, under 5 min | no error, 74 s and 142 s | `make model`, e5065d7 | met |
 | Lane cells (plan) | about 20,000 | 15,893 at `EB_DEPTH` 48 | `make lane-synth`, 249020d | under the estimate |
-| Lane utilization | 53% | 52.9% at placement; 58.6% routed (3,106 um2 in 5,296 um2 of rows) | `make check-layout`, this pass | missed, in `signoff/pending` |
+| Lane utilization | 53% | 52.9% at placement; 58.6% routed (3,106 um2 in 5,296 um2 of rows; clock and hold buffers 302 um2) | `make check-layout`, make signoff on a20b5fd | missed, in `signoff/pending` |
 | Top channels (own) | 12 um at most | macro row 0.01 to 10.01 um, lanes 9.88 um | `make check-layout`, this pass | met |
 | Routing layers (own) | lane M1 to M5, top to M7 | no signal net above M5 (lane) or M7 (top), no supply above M9 | `make check-layout`, this pass | met |
 | Shift-mode hold false paths (own proof) | every endpoint proved | PROOF PASS on both final levels | `make check-shift-paths`, this pass | met |
-| SLVT share (own) | 32% at most | lane 4.9%, top 6.5%, whole block 5.5% | `make check-slvt`, final netlists of this pass | met |
-| rx_clk skew at each lane's capture flops (own, flat) | 40 ps | 5.6 ps in all eight lanes at SS, 5.7 ps at FF | `make check-flat`, this pass | met |
-| core_clk insertion and skew (own, flat) | 595 ps, 100 ps skew at SS | 502.0 to 616.0 ps, 114.0 ps skew (top registers 502.0 to 616.0 ps, lanes' flops 521.0 to 607.9 ps) | same run | missed, in `signoff/pending` |
-| Flat timing, both modes, SS and FF (own) | no miss | core_clk setup -0.4 ps, hold -9.2 ps at SS and -19.1 ps at FF; shift mode setup -1,287.0 ps, hold -146.0 ps at SS and -101.7 ps at FF | same run | missed, in `signoff/pending` |
-| Lane sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/wba_lane.toml --record`, ffa1285's lane | met |
+| SLVT share (own) | 32% at most | lane 4.9%, top 6.9%, whole block 5.6% | `make check-slvt`, make signoff on a20b5fd | met |
+| rx_clk skew at each lane's capture flops (own, flat) | 40 ps | 5.6 ps in all eight lanes at SS, 5.7 ps at FF | `make check-flat`, make signoff on a20b5fd | met |
+| core_clk insertion and skew (own, flat) | 595 ps, 100 ps skew at SS | 486.3 to 603.6 ps, 117.3 ps skew (top registers 486.3 to 603.6 ps, lanes' flops 512.4 to 591.8 ps) | same run | missed, in `signoff/pending` |
+| Flat timing, both modes, SS and FF (own) | no miss | core_clk setup -10.0 ps, hold -20.3 ps at SS and -28.8 ps at FF; shift mode setup -918.1 ps, hold -20.3 ps at SS and -37.9 ps at FF | same run | missed, in `signoff/pending` |
+| Lane sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 28 checks (27 in ffa1285's recorded run) | make signoff on a20b5fd; `signoff run signoff/wba_lane.toml --record`, ffa1285 | met |
 | Lane timing after routing and the ECO | setup and hold 0 or more at every corner, both modes | setup +265.9 ps (SS), hold +2.2 ps | same run | met |
 | Lane power at TT, workload | | 10.96 mW | same run | estimate |
-| Top own cells (plan) | about 18,000 | 60,080 (54,840 without buffers and ties) | `signoff run --record`, top | over the estimate and the size bar, in `signoff/pending` |
-| Top sign-off, whole | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass (DRC, LVS, IR, clocks, macros, levels, routing, equivalence, gate simulation, bench, mutants, coverage, power and crossings among them); size, slack and electrical open | `signoff run signoff/wba_top.toml --record`, this pass's top (c8320ad), pending rows of 56c0ab2 | open, in `signoff/pending` |
-| Top timing after routing and the ECO | 0 or more | setup -0.4 ps at SS (1 endpoint); function-mode hold +2.3 ps (FF); in shift mode input hold passes and five scan outputs miss output hold by up to 76.4 ps (SS) | same run | missed, in `signoff/pending` |
-| IR drop, static, at TT | top 2.6%, lane 0.4% | top VDD 1.74% (12.1 mV), VSS 1.36%; lane VDD 0.12%, VSS 0.12% | the two recorded sign-off runs | met |
-| Clock slew at TT (sign-off) | 60 ps | top 54.8 ps | top's recorded run | met |
-| Block power at TT, workload | | 253.2 mW, of it 225.7 mW in the memories and lanes (the second top's 165.2 mW was read while the lane's report was being rewritten) | top's recorded run | estimate |
+| Top own cells (plan) | about 18,000 | 54,840 without buffers and ties | make signoff on a20b5fd | over the estimate and the size bar, in `signoff/pending` |
+| Top sign-off, whole | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; record fails (the run was not recorded, and `runs/signoff.csv` holds the third top's figures) (DRC, LVS, IR, clocks, macros, levels, routing, equivalence, gate simulation, bench, mutants, coverage, power and crossings among them); size, slack and electrical open | make signoff on a20b5fd (`signoff run signoff/wba_top.toml`, not recorded) | open, in `signoff/pending` |
+| Top timing after routing and the ECO | 0 or more | setup -10.0 ps at SS (1 endpoint); hold -12.3 ps at FF (4 endpoints, both modes); shift-mode input and output hold pass, the scan outputs included | same run | missed, in `signoff/pending` |
+| Top slew | 320 ps | 10 pins over at SS, up to 348.5 ps (a scan_clk distribution repeater's input), nine data pins at 321.8 to 336.0 ps; 1 pin at TT and FF | same run | missed, in `signoff/pending` |
+| IR drop, static, at TT | top 2.6%, lane 0.4% | top VDD 1.74% (12.2 mV), VSS 1.62% (11.3 mV); lane VDD 0.12%, VSS 0.12% | make signoff on a20b5fd; lane as ffa1285's recorded run | met |
+| Clock slew at TT (sign-off) | 60 ps | clocks check passes at the top | make signoff on a20b5fd | met |
+| Block power at TT, workload | | 253.6 mW, each lane counted with its own run's 10.95 mW | make signoff on a20b5fd | estimate |
 
 `signoff/pending` lists every miss with its figure. Open items:
 
 - Top timing. With repair margins of 40 ps (setup) and 10 ps (hold) after
-  the tree and at global route, and the ECO, the third routed top misses
-  setup by 0.4 ps on one endpoint (from -41.3 ps on ten) and passes
-  function-mode hold at every corner. The flow's shift-mode hold budgets
-  (c8320ad) cured the APB outputs (-289 ps before) and the inputs
-  (-42.8 ps), but five scan outputs still miss output hold in shift mode:
-  `scan_out[8]`, the APB chain's (-76.4 ps at SS), whose registers clock
-  about 330 ps ahead of the scan clock's mean, and the rx chains of lanes 2
-  to 5 (up to -74.9 ps), whose rx_clk flops sit ahead of it too. The flow's
-  shift budget moved neither in this build; since 77f0731 it moves both
-  (the APB chain's output with the APB outputs, the rx-chain outputs by the
-  core_clk mean arrival), which has run through the tree stage only (8,281
-  hold buffers against 8,105), not routed.
-- Electrical. The clock muxes' inverted `scan_mode` select now has its
-  buffer tree and has left the list. `scan_mode` itself leads it: buffer_ports
-  skips an input under case analysis, so the port drives its net unbuffered
-  (886 ps at SS). The inputs of the `scan_clk` and select distributions'
-  group buffers follow (up to 731 ps at SS, the only pins over at TT and
-  FF), and about 200 data pins at 321 to 412 ps at SS, left after the flow's
-  repairs. Since 77f0731, `flow/wba_top/pre_cts.tcl` buffers `scan_mode`
-  at its port and gives it the same tree as the distributions, and every
-  distribution group gets a repeater halfway from its root; that has run
-  through the tree stage only, not routed. A slew margin for the repairs is
-  still to try.
-- core_clk insertion (flat): 502.0 to 616.0 ps with 114.0 ps of skew; the
-  split clock leaves cured the clock slew check but added a stage behind the
-  read engine's and the write path's gates, which now hold the latest
-  registers (616.0 ps, against 601.1 ps before).
+  the tree and at global route, a 20% slew margin, and the ECO, the top of
+  a20b5fd misses setup by 10.0 ps on one endpoint (the write path's
+  `s3_fwd1` to `ev_err`, the third top's endpoint too) and hold at FF by
+  12.3 ps on four inputs of bank 2's memories, in both modes. The flow's
+  shift-mode budgets for the APB chain's and the rx chains' scan outputs
+  (77f0731) cured the five scan-output hold misses (-76.4 ps before).
+  Routing took setup from +37.2 ps at global route to -102.0 ps before the
+  ECO (-32.2 ps on the third top); the ECO left the misses above.
+- Electrical. `scan_mode` buffered at its port with a fan-out tree and a
+  halfway repeater on each distribution group (77f0731), and the slew
+  margin, took the slew misses from 215 pins (up to 886 ps) to 10 at SS: one
+  repeater's input (`scan_clk_mid2/A`, 348.5 ps, the only pin over at TT
+  and FF) and nine data pins at 321.8 to 336.0 ps.
+- core_clk insertion (flat): 486.3 to 603.6 ps with 117.3 ps of skew. The
+  latest registers sit behind the read engine's output-register and skid
+  gates, whose gated trees are deeper than the rest. Two changes to the
+  tree hooks, tried at the tree stage on this placement, did not cure it:
+  splitting wide leaves without an added stage, and feeding the large
+  gates from the half nodes, which made the whole trunk later
+  (`runs/signoff_all.rst`).
 - A routing ECO in a session of its own still either stalls or leaves
   corner-spacing and via-enclosure errors that the router does not report
   (`runs/lane_route.rst`); the ECO stage therefore swaps flavours only.
-- Lane detailed routing takes 60 to 115 minutes on four threads; the grid's
-  M2 to M5 via stacks (straps every 2.976 um) remain the likely cause, not
-  yet tested. The top's took 2 h 00 min on fourteen threads (2 h 28 min on
-  eleven).
+- Lane detailed routing takes 58 minutes on fourteen threads (1 h 54 min on
+  four, with the same result); the top's 2 h 14 min on fourteen.
 - The bench's three loosened checks are stated in `tb/wba_tb.sv`: STATUS may
   read 1 for 40 ns after a core reset, since it is a synchronized copy; an
   overflow run may count one more CRC or drop error when a flood ends inside
@@ -117,16 +105,14 @@ those databases.
 - The locked limits give planned cells of 40,000 (lane) and 36,000 (top),
   twice the 20,000 and 18,000 of the statement of work; they were kept
   unchanged.
-- `make signoff` has not yet been run whole from a clean checkout. Both
-  levels of this pass were built by the flow's own steps run without their
-  dependency checks, and the sign-off and own-check steps ran on the
-  resulting databases. From empty, the run takes longer than one working
-  session (the lane about 2 h, its detailed routing 62 to 115 min on four
-  threads; the top 3 h 14 min with detailed routing 2 h
-  00 min on 14 threads, the two sign-offs about 1 h 20 min, the own checks
-  about 40 min). `scripts/signoff_all.sh` therefore keeps a level whose
-  folder holds the key of its inputs' content from its last whole rebuild;
-  the levels of this pass carry no such key and would be rebuilt.
+- `make signoff` ran whole on a20b5fd from an empty build in 5 h 12 min (18,721 s): lane
+  74 min, top 3 h 20 min, the lane's sign-off beside the top's layout, the
+  top's sign-off beside the own checks. Its steps that fail are the top's
+  sign-off (its record check, and the open checks above), the lane's utilization in `make check-layout`
+  and `make check-flat`, each a listed miss. A level whose folder holds the
+  key of its inputs' content from its last whole rebuild is not rebuilt;
+  a20b5fd's keys no longer match the checkout after 0d506f8 (a comment in
+  the top's config), so the next `make signoff` rebuilds the top.
 
 ## Tools
 
