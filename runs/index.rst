@@ -238,7 +238,7 @@ estimates.
      - 6,636 die
      - ``signoff_all.rst``
    * - top, ``make signoff`` from an empty build, a20b5fd (77f0731's tree changes, 20% slew margin; the top of this pass)
-     - GDS; sign-off, not recorded: SIGNOFF FAIL, 26 checks pass; record fails (not recorded); size, slack, electrical open
+     - GDS; sign-off, not recorded: SIGNOFF FAIL in make signoff (record check, not recorded); with ``--record`` on the same GDS SIGNOFF OPEN, 26 checks pass; size, slack, electrical open
      - -10.0
      - -10.0
      - -12.3 (FF, func and shift, four memory inputs); scan outputs pass

@@ -159,7 +159,7 @@ Against the third top (c8320ad):
 
 - record fails since ``signoff.csv`` holds the third top's recorded
   figures and this run was not recorded; a run with ``--record`` on this
-  GDS (about 45 min) was not made in this session.
+  GDS followed (below).
 - slack: the shift-mode scan-output hold misses (-76.4 ps at SS, five
   ports) are gone, with the flow's budgets for those ports (77f0731).
   Setup misses by -10.0 ps on the same endpoint as before (-0.44 ps), where
@@ -172,6 +172,14 @@ Against the third top (c8320ad):
   only pin over at TT and FF) and nine data pins at 321.8 to 336.0 ps.
 - IR: VDD 1.74% (12.2 mV), VSS 1.62% (11.3 mV); LVS, DRC and clocks pass;
   power 253.6 mW at TT.
+
+The top's sign-off was then repeated on the same GDS with ``--record``,
+alone on the machine, which wrote its figures to ``signoff.csv``::
+
+  SIGNOFF OPEN wba_top (not signed off): 26 passed; open: size, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures equal make signoff's run (setup -0.010001 ns, hold -0.012323
+ns, power 253.63 mW).
 
 Own checks
 ~~~~~~~~~~

@@ -16,7 +16,7 @@ SRAM macros.
 (`runs/signoff_all.rst`): both levels rebuilt from RTL to GDS, `signoff run`
 at each level (both modes), and the project's own checks. The lane is signed
 off: SIGNOFF PASS (28 checks), the same layout as ffa1285's recorded run. The
-top is not signed off: SIGNOFF FAIL: its record check fails, since `runs/signoff.csv` holds the third top's recorded figures and this run was not recorded (hold -12.3 ps against -76.4 ps); size, slack (setup -10.0 ps on
+top is not signed off: SIGNOFF FAIL in make signoff's run, on its record check alone, since that run was not recorded; repeated on the same GDS with `--record`, SIGNOFF OPEN (26 checks pass), with size, slack (setup -10.0 ps on
 one endpoint; hold -12.3 ps at FF on four memory inputs) and electrical (10
 pins up to 348.5 ps against 320 ps at SS) open; DRC, LVS, IR, clocks, macros
 and levels among the checks that pass. Its open items are below and in
@@ -59,7 +59,7 @@ that run was not recorded; its figures equal ffa1285's recorded run.
 | Lane timing after routing and the ECO | setup and hold 0 or more at every corner, both modes | setup +265.9 ps (SS), hold +2.2 ps | same run | met |
 | Lane power at TT, workload | | 10.96 mW | same run | estimate |
 | Top own cells (plan) | about 18,000 | 54,840 without buffers and ties | make signoff on a20b5fd | over the estimate and the size bar, in `signoff/pending` |
-| Top sign-off, whole | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; record fails (the run was not recorded, and `runs/signoff.csv` holds the third top's figures) (DRC, LVS, IR, clocks, macros, levels, routing, equivalence, gate simulation, bench, mutants, coverage, power and crossings among them); size, slack and electrical open | make signoff on a20b5fd (`signoff run signoff/wba_top.toml`, not recorded) | open, in `signoff/pending` |
+| Top sign-off, whole | SIGNOFF PASS | SIGNOFF OPEN with `--record`: 26 checks pass (make signoff's own, unrecorded run: FAIL on its record check only) (DRC, LVS, IR, clocks, macros, levels, routing, equivalence, gate simulation, bench, mutants, coverage, power and crossings among them); size, slack and electrical open | `signoff run signoff/wba_top.toml --record` on make signoff's GDS (a20b5fd) | open, in `signoff/pending` |
 | Top timing after routing and the ECO | 0 or more | setup -10.0 ps at SS (1 endpoint); hold -12.3 ps at FF (4 endpoints, both modes); shift-mode input and output hold pass, the scan outputs included | same run | missed, in `signoff/pending` |
 | Top slew | 320 ps | 10 pins over at SS, up to 348.5 ps (a scan_clk distribution repeater's input), nine data pins at 321.8 to 336.0 ps; 1 pin at TT and FF | same run | missed, in `signoff/pending` |
 | IR drop, static, at TT | top 2.6%, lane 0.4% | top VDD 1.74% (12.2 mV), VSS 1.62% (11.3 mV); lane VDD 0.12%, VSS 0.12% | make signoff on a20b5fd; lane as ffa1285's recorded run | met |
