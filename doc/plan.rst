@@ -32,19 +32,33 @@ times, and the top holds everything that the lanes share.
    * - lane partition
      - ``wba_lane``
      - ``u_lane0`` to ``u_lane7``
-     - 20,000 each
+     - 32,000 each
      - 1 ``fakeram_256x64`` (frame store)
      - ``rx_clk``, ``core_clk``
    * - top
      - ``wba_top``
      - top
-     - 18,000 own
+     - 110,000 own
      - 16 ``fakeram_256x64`` (banks), 4 ``fakeregfile_64x64`` (link tables),
        1 ``fakeregfile_128x64`` (tag table)
      - ``core_clk``, ``apb_clk``, ``scan_clk``
 
-The cell count is 8 x 20,000 + 18,000 = 178,000 and the macro count is
-8 + 21 = 29. Both cell figures are estimates until the first synthesis.
+The planned cells are the size limits of the two levels, twice each level's
+own cells at first synthesis, rounded: 15,893 for the lane with ``EB_DEPTH`` at 48 and
+54,840 logic cells for the top (60,080 with buffers and ties). The statement of
+work estimated 178,000 placed cells for the block (8 x 20,000 + 18,000). At
+first synthesis the block has 8 x 14,954 + 54,840 = 174,472 logic cells, and
+the routed levels place 8 x 17,990 + 79,490 = 223,410 cells, clock tree, hold
+and repair buffers, taps and scan included. The macro count is 8 + 21 = 29.
+
+The top is three times its estimate because most of its state is in flops.
+It has 13,180 registers, of which 3,456 are per-tag state (27 bits for each of
+128 tags: flags, the running guard CRC and the open burst), since the tag
+table's 64 bits are already full with head, tail, offset and length. The four
+pair merges and the centre merge hold 3,358 more in their merge and skid
+registers, the write pipeline's data stages 768 and its staging FIFOs 632, the
+statistics counters and snapshots 1,228 and the read engine 1,130 (register
+counts of the final netlist of ``make signoff`` on a20b5fd).
 
 Lane units
 ~~~~~~~~~~
