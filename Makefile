@@ -99,6 +99,9 @@ clean-lane:
 include flow/scan_checks.mk
 include flow/own_checks.mk
 
+# hand-off views of both levels
+include flow/views.mk
+
 top-synth:
 	$(TOP_ORFS) synth
 

@@ -30,7 +30,13 @@ set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+
+# the top's timing views are written with WBA_VIEWS set, without drivers on
+# the clock pins, since the model would count that driver into every arc.
+if {![info exists ::env(WBA_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports scan_clk]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl

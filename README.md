@@ -134,6 +134,7 @@ protocol models (`apt-get install rumur`).
 | `make lane-eco`, `make top-eco` | The ECO stage on a routed level: threshold-voltage swaps that move no wire, into `5_4_eco.odb`, which the final stage then reads. |
 | `make signoff` | Both levels to GDS, `signoff run` at each level, and the project's own checks; hours. A level is rebuilt from an empty folder unless its folder holds the key of its inputs' content that the last whole rebuild by `scripts/signoff_all.sh` wrote (sources, constraints, flow files, tool versions), so a checkout laid anew over a kept `build/` does not rebuild unchanged levels; a level without that key is rebuilt, and its old folder removed. |
 | `make check-flat`, `make check-slvt`, `make check-layout`, `make check-shift-paths` | Flat timing of the whole block in both modes at SS and FF with rx_clk capture skew and core_clk insertion, SLVT share, utilization, channels and layers, and the proof of the shift-mode hold false paths. Each has a `-selftest` target that must fail its check. |
+| `make views`, `make views-check` | The hand-off views of both levels in `build/views/`, from their final databases: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, and a self-contained SDC for each mode (about 6 minutes, two sessions at a time); then each read back by openroad, sta and KLayout (run record Hand-off views). |
 | `make scan-sim`, `make reset-xcheck` | Scan shift through all 41 chains of the flat netlist; four-state reset check of the RTL. Each has a `-selftest` target that must fail its check. |
 | `tests/lane/run.sh`, `tests/core/run.sh`, `tests/shell/run.sh` | Unit tests of the lane, the top's core and its shell. |
 | `python3 tests/model/test_wba_ref.py` | Self-test of the reference model. |
