@@ -29,9 +29,11 @@ CHECK_TOP_LIBS = $(call check_libs,wba_top,SLOW_LIB_FILES)
 FLAT_RUN = $(STA) -no_init -no_splash -exit $(CHECK_ROOT)/scripts/flat_timing.tcl
 SHIFT_RUN = $(OPENROAD) -no_init -no_splash -threads 4 -exit $(CHECK_ROOT)/scripts/check_shift_paths.tcl
 LAYOUT_RUN = $(OPENROAD) -no_init -no_splash -threads 4 -exit $(CHECK_ROOT)/scripts/check_layout.tcl
+CLOCK_RUN = $(STA) -no_init -no_splash -exit $(CHECK_ROOT)/scripts/clock_report.tcl
 
 .PHONY: own-checks own-checks-selftest check-flat check-flat-selftest check-slvt check-slvt-selftest \
-        check-layout check-layout-selftest check-shift-paths check-shift-paths-selftest
+        check-layout check-layout-selftest check-shift-paths check-shift-paths-selftest \
+        clock-report clock-report-selftest
 
 own-checks: check-slvt check-layout check-shift-paths check-flat
 
@@ -71,6 +73,92 @@ check-flat-selftest:
 	grep -q '^FAIL: u_lane3: rx_clk3 skew' $(CHECKS_DIR)/selftest/flat.log
 	grep -q '^FLAT FAIL' $(CHECKS_DIR)/selftest/flat.log
 	@echo "check-flat-selftest: the check failed as it must"
+
+# per-lane clock report
+# one sta session for each corner. The report is written only when both
+# sessions complete; a row that misses its target does not fail the target.
+# CLOCK_REPORT_RUN names the run whose results are read.
+CLOCK_REPORT ?= $(CHECKS_DIR)/clock_report.txt
+CLOCK_REPORT_RUN ?=
+
+clock-report:
+	mkdir -p $(CHECKS_DIR)
+	rm -f $(CLOCK_REPORT) $(CHECKS_DIR)/clock_report_slow.txt $(CHECKS_DIR)/clock_report_fast.txt
+	@for file in $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_LANE_SPEF); do \
+	  test -s $$file || { echo "FAIL: missing $$file"; exit 1; }; \
+	done
+	@status=0; \
+	for corner in slow fast; do \
+	  libs="$(CHECK_FLAT_LIBS_slow)"; \
+	  test $$corner = fast && libs="$(CHECK_FLAT_LIBS_fast)"; \
+	  start=$$(date +%s); \
+	  CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" \
+	    CLOCK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CLOCK_LANE_NETLIST=$(CHECK_LANE_NETLIST) \
+	    CLOCK_TOP_SPEF=$(CHECK_TOP_SPEF) CLOCK_LANE_SPEF=$(CHECK_LANE_SPEF) \
+	    CLOCK_TABLE=$(CHECKS_DIR)/clock_report_$$corner.txt \
+	    $(CLOCK_RUN) > $(CHECKS_DIR)/clock_report_$$corner.log 2>&1 || status=1; \
+	  echo "clock report session ($$corner): $$(( $$(date +%s) - start )) s" | tee -a $(CHECKS_DIR)/clock_report_$$corner.log; \
+	  grep -E '^(FAIL|CLOCK REPORT)' $(CHECKS_DIR)/clock_report_$$corner.log; \
+	  if ! grep -q "^CLOCK REPORT COMPLETE ($$corner)" $(CHECKS_DIR)/clock_report_$$corner.log || \
+	     ! test -s $(CHECKS_DIR)/clock_report_$$corner.txt; then \
+	    echo "FAIL: no $$corner table, see $(CHECKS_DIR)/clock_report_$$corner.log"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+	@relative() { case $$1 in $(CHECK_ROOT)/*) echo "$${1#$(CHECK_ROOT)/}" ;; *) echo "$$1" ;; esac; }; \
+	commit=$$(git -C $(CHECK_ROOT) rev-parse --short HEAD) || { echo "FAIL: no git commit"; exit 1; }; \
+	changes=$$(git -C $(CHECK_ROOT) status --porcelain) || { echo "FAIL: no git status"; exit 1; }; \
+	test -z "$$changes" || commit="$$commit with uncommitted changes"; \
+	{ \
+	  echo "Clock report of wba_top, flat, function mode"; \
+	  echo ""; \
+	  echo "Written by make clock-report (scripts/clock_report.tcl) on $$(date '+%Y-%m-%d %H:%M') from the checkout at $$commit."; \
+	  test -z "$(CLOCK_REPORT_RUN)" || echo "Inputs: the results of $(CLOCK_REPORT_RUN)."; \
+	  echo "Netlists: $$(relative $(CHECK_TOP_NETLIST)) and $$(relative $(CHECK_LANE_NETLIST)) (u_lane0 to u_lane7)."; \
+	  echo "Parasitics: $$(relative $(CHECK_TOP_SPEF)), and $$(relative $(CHECK_LANE_SPEF)) on each lane, the same files at both corners."; \
+	  echo "Constraints: constraints/wba_top.func.sdc and constraints/wba_flat.func.sdc with the clock tree built."; \
+	  echo "Liberty: the kit's SS or FF views and the memories' typical views, as the flow lists them."; \
+	  echo ""; \
+	  echo "An arrival is the late propagated arrival of the rising edge at a clock pin, counted from"; \
+	  echo "the clock's port, with no source latency and with the constraints' 5% late derate. Min and"; \
+	  echo "max are taken over the clock pins of a row, and skew is their difference. Flops and macros"; \
+	  echo "count instances; a two-port memory has two clock pins. An rx_clk row covers the flops that"; \
+	  echo "first sample the lane's PHY inputs, and a lane's core_clk row its core_clk flops and its"; \
+	  echo "frame store. The targets, at SS: rx_clk skew 40 ps at most in each lane, core_clk insertion"; \
+	  echo "595 ps at most at every flop and macro, core_clk skew 100 ps at most over the whole block."; \
+	  echo "The constraints drive each clock port with a BUFx4_ASAP7_75t_R, whose delay is in every"; \
+	  echo "arrival; each table ends with the arrival at the clock ports' first loads."; \
+	  echo ""; \
+	  cat $(CHECKS_DIR)/clock_report_slow.txt; \
+	  echo ""; \
+	  cat $(CHECKS_DIR)/clock_report_fast.txt; \
+	  echo ""; \
+	  echo "Notes"; \
+	  echo ""; \
+	  echo "None of these figures is a sign-off figure. They come from the project's own flat timing in"; \
+	  echo "OpenSTA on the flow's final netlists and parasitics. Sign-off extracts its own parasitics and"; \
+	  echo "does not time the block flat. The arrivals at the memories' clock pins, and the rows that"; \
+	  echo "hold them, rest on the memories' typical-only views and are estimates."; \
+	} > $(CLOCK_REPORT)
+	@cat $(CLOCK_REPORT)
+
+# the top's netlist without u_lane5 must fail both sessions, and no report
+# may be written.
+clock-report-selftest:
+	mkdir -p $(CHECKS_DIR)/selftest/clock
+	awk '/^ wba_lane u_lane5 \(/ {skip = 1} !skip {print} skip && /\);$$/ {skip = 0}' \
+	  $(CHECK_TOP_NETLIST) > $(CHECKS_DIR)/selftest/top_no_lane5.v
+	test $$(grep -c '^ wba_lane u_lane' $(CHECKS_DIR)/selftest/top_no_lane5.v) -eq 7
+	@! $(MAKE) --no-print-directory -C $(CHECK_ROOT) clock-report CHECKS_DIR=$(abspath $(CHECKS_DIR))/selftest/clock \
+	  CHECK_TOP_NETLIST=$(abspath $(CHECKS_DIR))/selftest/top_no_lane5.v > $(CHECKS_DIR)/selftest/clock_report.log 2>&1
+	cat $(CHECKS_DIR)/selftest/clock_report.log
+	grep -q '^FAIL: u_lane5: no wba_lane instance in wba_top' $(CHECKS_DIR)/selftest/clock/clock_report_slow.log
+	grep -q '^FAIL: u_lane5: no wba_lane instance in wba_top' $(CHECKS_DIR)/selftest/clock/clock_report_fast.log
+	grep -q '^CLOCK REPORT FAIL (slow)' $(CHECKS_DIR)/selftest/clock_report.log
+	grep -q '^CLOCK REPORT FAIL (fast)' $(CHECKS_DIR)/selftest/clock_report.log
+	test ! -e $(CHECKS_DIR)/selftest/clock/clock_report.txt
+	@echo "clock-report-selftest: the report failed as it must"
 
 # SLVT share
 check-slvt:
