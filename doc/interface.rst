@@ -417,6 +417,32 @@ No port takes a transfer while the logic behind it is in reset:
 A transfer offered in the first cycle after a domain leaves reset is taken
 normally.
 
+The bench run ``+test=resets +seed=4`` applies each reset alone while the other
+domains carry traffic.
+
+============================== =====================================================================
+Reset                          Applied and checked
+============================== =====================================================================
+``rx_rst_n0`` .. ``rx_rst_n7`` Each lane in turn, inside a frame while the frame before it is committed
+                               and not yet read out. During the reset the PHY carries a good DATA frame
+                               with wrong data, a frame of another type and a frame with a bad CRC;
+                               none of them is written or counted. The committed frame arrives, and the
+                               cut frame, offered again from the eighth ``rx_clkN`` edge after the
+                               release, is taken. The lane's counters over its reset are checked, and
+                               so are every lane's totals once the traffic has drained (lane 5's as a
+                               bound only, since it is also reset once under random traffic).
+``apb_rst_n``                  An access on offer through the reset does not complete, and an ID read
+                               offered at the release does. The registers read their reset values,
+                               every transfer-ready first offered more than 16 ``apb_clk`` cycles and
+                               6 ``core_clk`` cycles after the release keeps to the reset MAX_BURST,
+                               and no counter is lower than before the reset.
+``core_rst_n``                 A transfer-ready is pending at the assertion. A credit, a read request
+                               and a command for the pending tag are offered through the reset, and
+                               each is taken in the first ready cycle. CTRL, MAX_BURST and IRQ_ENABLE
+                               read unchanged during and after the reset, MAX_BURST still limits the
+                               bursts, and the tags of the voided commands are used again at once.
+============================== =====================================================================
+
 Requests on one resource
 ------------------------
 

@@ -728,9 +728,9 @@ take less than 40 s together.
      - The back end holds ``be_axis_tready`` low part of the time and delays
        its credits, so that bursts are sized by the space available.
    * - ``resets +seed=4``
-     - ``rx_rst_nN`` of one lane, ``apb_rst_n`` and ``core_rst_n``, each alone
-       in mid-traffic, with an access offered in the first cycle after each
-       reset ends and a credit held across the core reset.
+     - ``rx_rst_n0`` to ``rx_rst_n7``, ``apb_rst_n`` and ``core_rst_n``, each
+       alone in mid-traffic, with an access offered in the first cycle after
+       each reset ends and a credit held across the core reset.
    * - ``apb +seed=5``
      - Every register, byte strobes, unlisted addresses, lane enables,
        descrambling off, and accesses while the core domain is in reset. Each

@@ -434,6 +434,10 @@ module wba_tb;
   logic [63:0] txq [8][$];
   logic [32:0] fwords [$];
   bit lane_pause [8];
+  bit lane_reserved [8];
+  logic [32:0] phy_override [8][$];
+  int lane_quiet [8];
+  bit rx_release_due [8];
   bit lane_counting = 1'b0;
   longint lane_dwords [8];
   int lane_current [8];
@@ -459,18 +463,23 @@ module wba_tb;
   int max_burst_now = 8;
   int max_burst_old = 8;
   int max_burst_cycle = -100000;
+  int max_burst_grace = 800;
+  int xrdy_offer_cycle = 0;
 
-  function automatic int max_burst_allowed();
+  // a transfer-ready is judged by the value in force when it was first offered
+  function automatic int max_burst_allowed(int offered = -1);
     int now_value = clamp_burst(max_burst_now);
     int old_value = clamp_burst(max_burst_old);
-    if (cyc - max_burst_cycle < 800 && old_value > now_value) return old_value;
+    if (offered < 0) offered = cyc;
+    if (offered - max_burst_cycle < max_burst_grace && old_value > now_value) return old_value;
     return now_value;
   endfunction
 
-  function automatic void set_max_burst(int value);
+  function automatic void set_max_burst(int value, int grace = 800);
     max_burst_old = max_burst_now;
     max_burst_now = value;
     max_burst_cycle = cyc;
+    max_burst_grace = grace;
   endfunction
 
   // expected data of an instance
@@ -718,11 +727,21 @@ module wba_tb;
   function automatic void lane_step(int lane, output logic valid, output logic prim,
                                     output logic [31:0] data);
     logic [63:0] entry;
+    bit resume = 1'b0;
     valid = 1'b1;
     prim = 1'b1;
     data = PRIM_ALIGN0;
+    if (phy_override[lane].size() > 0) begin
+      {prim, data} = phy_override[lane].pop_front();
+      return;
+    end
+    if (lane_quiet[lane] > 0) begin
+      lane_quiet[lane]--;
+      if (lane_quiet[lane] > 0) return;
+      resume = 1'b1;
+    end
     if (lane_pause[lane]) return;
-    if (phy_gap_rate > 0 && chance(phy_gap_rate)) begin
+    if (!resume && phy_gap_rate > 0 && chance(phy_gap_rate)) begin
       valid = 1'b0;
       data = rnd();
       prim = rnd() & 1;
@@ -745,6 +764,8 @@ module wba_tb;
     end else if (rnd() % 8 == 0) begin
       data = PRIM_OTHER0;
     end
+    if (resume && !(prim && data == PRIM_SOF))
+      fail($sformatf("lane %0d: no SOF on the eighth rx_clk edge after its receive reset", lane));
   endfunction
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
@@ -770,6 +791,12 @@ module wba_tb;
       logic valid;
       logic prim;
       logic [31:0] data;
+      // released on this edge; the dword driven on the seventh edge after it is sampled on the eighth
+      if (rx_release_due[lane]) begin
+        rx_release_due[lane] = 1'b0;
+        rx_rst_n[lane] <= 1'b1;
+        lane_quiet[lane] = 8;
+      end
       lane_step(lane, valid, prim, data);
       phy_valid[lane] <= valid;
       phy_prim[lane] <= prim;
@@ -778,9 +805,9 @@ module wba_tb;
   end
 
   function automatic int pick_lane(bit port);
-    int best = 4 * port;
+    int best = -1;
     for (int lane = 4 * port; lane < 4 * port + 4; lane++)
-      if (txq[lane].size() < txq[best].size()) best = lane;
+      if (!lane_reserved[lane] && (best < 0 || txq[lane].size() < txq[best].size())) best = lane;
     return best;
   endfunction
 
@@ -1257,8 +1284,9 @@ module wba_tb;
       fail($sformatf("tag %0d transfer-ready offset %0d, expected %0d", tag, offset, inst_asked[inst]));
     if (length <= 0 || offset + length > inst_len[inst])
       fail($sformatf("tag %0d transfer-ready length %0d at %0d of %0d", tag, length, offset, inst_len[inst]));
-    if (length > 128 * max_burst_allowed())
-      fail($sformatf("tag %0d transfer-ready length %0d over MAX_BURST %0d", tag, length, max_burst_allowed()));
+    if (length > 128 * max_burst_allowed(xrdy_offer_cycle))
+      fail($sformatf("tag %0d transfer-ready length %0d over MAX_BURST %0d", tag, length,
+                     max_burst_allowed(xrdy_offer_cycle)));
     if (offset + length != inst_len[inst] && length % 128 != 0)
       fail($sformatf("tag %0d transfer-ready length %0d not whole segments", tag, length));
     if (inst_xrdys[inst] > 0) begin
@@ -1573,6 +1601,7 @@ module wba_tb;
                                     be_axis_tkeep !== axis_keep_q ||
                                     {be_axis_tlast, be_axis_tid, be_axis_tuser} !== axis_side_q))
       fail("be_axis_tvalid dropped or a field changed before the transfer");
+    if (xrdy_valid === 1'b1 && !xrdy_pending) xrdy_offer_cycle = cyc;
     xrdy_pending = xrdy_valid === 1'b1 && xrdy_ready !== 1'b1;
     xrdy_tag_q = xrdy_tag;
     xrdy_port_q = xrdy_port;
@@ -2144,8 +2173,10 @@ module wba_tb;
     end
   endfunction
 
+  bit traffic_stop = 1'b0;
+
   task automatic traffic(int stop_cycle, int per_port);
-    while (cyc < stop_cycle && !finishing) begin
+    while (cyc < stop_cycle && !finishing && !traffic_stop) begin
       for (int port = 0; port < 2; port++)
         if (!port_busy[port] && open_on_port(port) < per_port && cmd_queue.size() < 4) void'(random_command(port));
       if (refuse_rate > 0 && chance(refuse_rate)) refused_command(rnd() & 1);
@@ -2322,6 +2353,9 @@ module wba_tb;
     int kept = -1;
     int release_cycle;
     int inst;
+    int pending;
+    int victim = -1;
+    read_t request;
     logic [31:0] data;
     port_busy[0] = 1;
     port_busy[1] = 1;
@@ -2332,7 +2366,7 @@ module wba_tb;
     // a transfer-ready waiting for xrdy_ready
     xrdy_force_value = 0;
     xrdy_force = 1'b1;
-    inst = random_command(0, 8192);
+    pending = random_command(0, 8192);
     waited = 0;
     while (xrdy_valid !== 1'b1 && waited < 3000) begin
       @(posedge core_clk);
@@ -2350,14 +2384,42 @@ module wba_tb;
     core_rst_n = 1'b0;
     core_assert_cycle = cyc;
     note($sformatf("core reset asserted 50 ps before an edge with a transfer-ready pending, credit %0d held", kept));
+    foreach (active[index])
+      if (inst_state[active[index]] == S_OPEN && inst_tag[active[index]] != inst_tag[pending]) victim = active[index];
     void_everything();
     credit_force = kept;
     credit_block = 1'b0;
+
+    // every tag is closed by the reset, so the tags of the voided commands may be used at once; the read
+    // request's tag is kept back, so that no command opens it while that request is served
+    foreach (active[index]) begin
+      if (inst_state[active[index]] != S_VOID || active[index] == victim) continue;
+      inst_finish_cycle[active[index]] = cyc - REUSE_GAP - 1;
+      inst_last_tx[active[index]] = cyc - REUSE_GAP - 1;
+    end
+
+    // read request offered through the reset, for a tag that the reset closed
+    if (victim < 0) begin
+      fail("no open command to take a read request through the core reset");
+    end else begin
+      request.tag = 7'(inst_tag[victim]);
+      request.inst = 16'(victim);
+      request.segs = 8'd1;
+      request.nothing = 1'b1;
+      read_queue.push_back(request);
+    end
+
+    // the APB side keeps its registers while the core domain is in reset
     repeat (40) @(posedge core_clk);
+    apb_expect(12'h004, 32'h0000FF01, 32'h0000FF01);
+    apb_expect(12'h008, 32'h7F, 32'h4);
+    apb_expect(12'h010, 32'h3F, 32'h15);
     xrdy_force = 1'b0;
     port_busy[0] = 0;
     port_busy[1] = 0;
-    inst = random_command(1, 4096);
+
+    // the tag whose transfer-ready was pending opens again in the first ready cycle
+    inst = directed_command(inst_tag[pending], 4096, 1'b1, -1);
     @(posedge core_clk);
     core_rst_n <= 1'b1;
     core_release_cycle = cyc;
@@ -2372,6 +2434,13 @@ module wba_tb;
     if (!cred_ready_at_release) fail("be_cred_ready was 0 in the first ready cycle after the core reset");
     else if (last_credit_cycle != core_ready_cycle)
       fail($sformatf("held credit taken %0d cycles after the first ready cycle", last_credit_cycle - core_ready_cycle));
+    if (victim >= 0 && !read_ready_at_release) fail("be_rd_ready was 0 in the first ready cycle after the core reset");
+    else if (victim >= 0 && last_read_cycle != core_ready_cycle)
+      fail($sformatf("read request offered across the core reset taken %0d cycles after the first ready cycle",
+                     last_read_cycle - core_ready_cycle));
+    if (inst_cmd_cycle[inst] != core_ready_cycle)
+      fail($sformatf("tag %0d, open at the core reset: command taken in cycle %0d, first ready cycle %0d",
+                     inst_tag[inst], inst_cmd_cycle[inst], core_ready_cycle));
     // the APB side sees the core ready through STATUS, a few apb_clk cycles after the core ports
     waited = 0;
     do begin
@@ -2382,9 +2451,11 @@ module wba_tb;
     apb_write(12'h018, 32'h1);
     apb_read(12'h024, data);
     expect_counter("DROP_CRED after the credit held across the core reset", data[15:0], 1);
-    if (inst_cmd_cycle[inst] < 0 || inst_cmd_cycle[inst] > core_ready_cycle + 1)
-      fail("command offered across the core reset was not taken in the first ready cycle");
-    note($sformatf("core ports ready %0d cycles after the release", core_ready_cycle - core_release_cycle));
+    apb_expect(12'h004, 32'h0000FF01, 32'h0000FF01);
+    apb_expect(12'h008, 32'h7F, 32'h4);
+    apb_expect(12'h010, 32'h3F, 32'h15);
+    note($sformatf("core ports ready %0d cycles after the release; command, credit and read request taken then",
+                   core_ready_cycle - core_release_cycle));
   endtask
 
   task automatic rx_reset_in_traffic(int lane);
@@ -2426,16 +2497,178 @@ module wba_tb;
     note($sformatf("lane %0d receive reset, %0d frames sent again", lane, resend.size()));
   endtask
 
+  task automatic lane_snapshot(int lane, output int counts [4]);
+    logic [31:0] data;
+    snapshot_write();
+    for (int index = 0; index < 4; index++) begin
+      apb_read(snap_address(5 + 4 * lane + index), data);
+      counts[index] = data[15:0];
+    end
+  endtask
+
+  // one lane's receive reset while the other lanes carry traffic. Frame A is committed and still being
+  // read out when the reset falls inside frame B, which is sent again from the eighth edge after the release.
+  task automatic rx_reset_alone(int lane);
+    bit port = lane / 4;
+    int start;
+    int inst_a;
+    int inst_b;
+    int frame_b;
+    int earlier [4];
+    int later [4];
+    int expected [4];
+    int either;
+    logic [63:0] entry;
+    logic [63:0] rest [$];
+    logic [32:0] words [$];
+    logic [15:0] no_guard [$];
+
+    // the lane to itself
+    lane_reserved[lane] = 1'b1;
+    start = cyc;
+    while (txq[lane].size() > 0 || lane_current[lane] >= 0) begin
+      @(posedge core_clk);
+      if (overdue(start, 8000, $sformatf("lane %0d idle before its receive reset", lane))) return;
+    end
+    repeat (100) @(posedge core_clk);
+    lane_snapshot(lane, earlier);
+    expected = '{exp_lane_frames[lane], exp_lane_crc[lane], exp_lane_drop[lane], 0};
+    either = exp_lane_either[lane];
+
+    // frames A and B back to back
+    inst_a = free_tag();
+    if (inst_a >= 0) inst_a = directed_command(inst_a, 1024, port, lane, 1'b1);
+    inst_b = free_tag();
+    if (inst_b >= 0) inst_b = directed_command(inst_b, 1024, port, lane, 1'b1);
+    if (inst_a < 0 || inst_b < 0) begin
+      fail($sformatf("lane %0d: no free tag for the receive reset", lane));
+      lane_reserved[lane] = 1'b0;
+      return;
+    end
+    wait_xrdys(inst_a, 1);
+    wait_xrdys(inst_b, 1);
+    if (finishing) return;
+    send_held(inst_a, lane, 1024, 1024);
+    send_held(inst_b, lane, 1024, 1024);
+    frame_b = frame_count - 1;
+    inst_hold[inst_a] = 1'b0;
+    inst_hold[inst_b] = 1'b0;
+    start = cyc;
+    while (lane_current[lane] != frame_b) begin
+      @(posedge rx_clk[lane]);
+      if (overdue(start, 4000, $sformatf("lane %0d frame B on the line", lane))) return;
+    end
+    repeat (24) @(posedge rx_clk[lane]);
+    if (lane_current[lane] != frame_b || inst_readies[inst_a] != 0)
+      fail($sformatf("lane %0d: frame A written or frame B ended before the receive reset", lane));
+
+    // reset inside B; from the next edge the PHY carries a good DATA frame with wrong data at B's
+    // offset, a frame of another type and a frame with a bad CRC
+    #0.3;
+    rx_rst_n[lane] = 1'b0;
+    lane_pause[lane] = 1'b1;
+    build_frame(inst_tag[inst_b], frame_offset[frame_b], 64, 1, rnd(), descramble_on, seed, inst_tag[inst_b], inst_b,
+                1'b0, no_guard, 1'b1, words);
+    foreach (words[index]) phy_override[lane].push_back(words[index]);
+    build_frame(inst_tag[inst_b], frame_offset[frame_b], 32, 2, rnd(), descramble_on, seed, inst_tag[inst_b], inst_b,
+                1'b0, no_guard, 1'b0, words);
+    foreach (words[index]) phy_override[lane].push_back(words[index]);
+    build_frame(inst_tag[inst_b], frame_offset[frame_b], 32, 1, rnd(), descramble_on, seed, inst_tag[inst_b], inst_b,
+                1'b0, no_guard, 1'b0, words);
+    words[8] = words[8] ^ 33'h1;
+    foreach (words[index]) phy_override[lane].push_back(words[index]);
+    entry = 64'(phy_override[lane].pop_front());
+    phy_valid[lane] <= 1'b1;
+    phy_prim[lane] <= entry[32];
+    phy_data[lane] <= entry[31:0];
+    while (txq[lane].size() > 0) begin
+      entry = txq[lane].pop_front();
+      if (entry[63:62] == 2'b10 && entry[31:0] == frame_b) begin
+        frame_delivered(lane, frame_b);
+        break;
+      end
+    end
+    exp_lane_frames[lane]--;
+    rest = txq[lane];
+    txq[lane].delete();
+
+    // B again, its SOF on the eighth edge after the release
+    repeat (80) @(posedge rx_clk[lane]);
+    if (phy_override[lane].size() > 0) fail($sformatf("lane %0d: frames for the receive reset not all sent", lane));
+    void'(emit_frame(lane, inst_b, -1, frame_offset[frame_b], frame_length[frame_b], 0, 0));
+    foreach (rest[index]) txq[lane].push_back(rest[index]);
+    #0.1;
+    rx_release_due[lane] = 1'b1;
+    lane_pause[lane] = 1'b0;
+
+    start = cyc;
+    while (!inst_done[inst_a]) begin
+      @(posedge core_clk);
+      if (overdue(start, 6000, $sformatf("lane %0d: frame A, committed before the receive reset, reaching the top",
+                                         lane)))
+        return;
+    end
+    while (!inst_done[inst_b]) begin
+      @(posedge core_clk);
+      if (overdue(start, 6000, $sformatf("lane %0d: frame B, sent again from the eighth edge, reaching the top", lane)))
+        return;
+    end
+    while (txq[lane].size() > 0 || lane_current[lane] >= 0) begin
+      @(posedge core_clk);
+      if (overdue(start, 10000, $sformatf("lane %0d idle after its receive reset", lane))) return;
+    end
+    repeat (100) @(posedge core_clk);
+
+    // the lane counts A and B's second copy, and nothing sent during the reset
+    lane_snapshot(lane, later);
+    expected = '{exp_lane_frames[lane] - expected[0], exp_lane_crc[lane] - expected[1],
+                 exp_lane_drop[lane] - expected[2], 0};
+    either = exp_lane_either[lane] - either;
+    for (int index = 0; index < 4; index++) later[index] = (later[index] - earlier[index]) & 'hFFFF;
+    if (later[0] != expected[0] || later[3] != 0 || later[1] < expected[1] || later[2] < expected[2] ||
+        later[1] + later[2] > expected[1] + expected[2] + either)
+      fail($sformatf("lane %0d counted %0d frames, %0d CRC, %0d drop, %0d overflow; expected %0d, %0d, %0d, 0 (%0d cut)",
+                     lane, later[0], later[1], later[2], later[3], expected[0], expected[1], expected[2], either));
+    lane_reserved[lane] = 1'b0;
+    note($sformatf("lane %0d receive reset: committed frame sent, frames in reset ignored, eighth-edge SOF taken", lane));
+  endtask
+
+  // the first burst of a new command of 4 KB on each port; returns the longest
+  task automatic first_bursts(output int longest);
+    int insts [2];
+    longest = 0;
+    for (int port = 0; port < 2; port++) insts[port] = random_command(port, 4096);
+    for (int port = 0; port < 2; port++) begin
+      if (insts[port] < 0) continue;
+      wait_xrdys(insts[port], 1);
+      if (inst_xrdys[insts[port]] > 0 && inst_xend[insts[port]][0] > longest) longest = inst_xend[insts[port]][0];
+    end
+  endtask
+
   task automatic apb_reset_in_traffic();
     logic [31:0] data;
     logic error;
+    logic [31:0] earlier [SNAP_REGS];
+    int start;
+    int longest;
     write_max_burst(16);
     apb_write(12'h010, 32'h3F);
+
+    // no new commands for a while, so that bursts are sized by MAX_BURST rather than by the space left
+    port_busy[0] = 1;
+    port_busy[1] = 1;
+    start = cyc;
+    while (used_upper(-1) > 256 - 48 && cyc - start < 4000) @(posedge core_clk);
+    first_bursts(longest);
+    if (longest <= 1024)
+      fail($sformatf("no burst over 8 segments before the APB reset; the longest was %0d bytes", longest));
     repeat (300) @(posedge core_clk);
     apb_read(12'h00C, data);
     repeat (3) @(posedge apb_clk);
     if (data[5:0] != 0 && apb_irq !== 1'b1)
       fail($sformatf("apb_irq is 0 with IRQ_STATUS %h and every source enabled", data[5:0]));
+    snapshot();
+    earlier = snap_value;
     while (apb_busy) @(posedge apb_clk);
     apb_busy = 1'b1;
     #3.3;
@@ -2455,13 +2688,28 @@ module wba_tb;
     apb_penable <= 1'b0;
     apb_busy = 1'b0;
     apb_rst_n <= 1'b1;
+    // a transfer-ready first offered later than 16 apb_clk cycles and 6 core cycles after the release
+    // must keep to the reset MAX_BURST
+    set_max_burst(8, 16 * 8 + 6);
     apb_access(1'b0, 12'h000, 32'h0, 4'h0, 1'b1, data, error);
     if (data !== 32'h57424101 || error !== 1'b0)
       fail($sformatf("ID read offered right after the APB reset gave %h, pslverr %b", data, error));
-    set_max_burst(8);
     apb_expect(12'h004, 32'h0000FF01, 32'h0000FF01);
     apb_expect(12'h008, 32'h7F, 32'h8);
     apb_expect(12'h010, 32'h3F, 32'h0);
+    while (cyc - max_burst_cycle < max_burst_grace) @(posedge core_clk);
+    first_bursts(longest);
+    if (longest != 1024)
+      fail($sformatf("longest first burst after the APB reset %0d bytes, expected 1024 by the reset MAX_BURST", longest));
+    port_busy[0] = 0;
+    port_busy[1] = 0;
+
+    // the counters run on through the APB reset; only the snapshot copies are cleared
+    snapshot();
+    for (int index = 1; index < SNAP_REGS; index++)
+      if (snap_value[index][15:0] < earlier[index][15:0])
+        fail($sformatf("counter at %h fell from %0d to %0d across the APB reset", snap_address(index),
+                       earlier[index][15:0], snap_value[index][15:0]));
     note("APB reset in traffic done");
   endtask
 
@@ -2566,21 +2814,48 @@ module wba_tb;
 
   task automatic test_resets();
     random_knobs();
+    max_length = 4096;
     crc_rate = 10;
     refuse_rate = 0;
     second_command_rate = 0;
     random_abort_rate = 0;
+
+    // receive resets and the APB reset; every other domain carries on
     branches_done = 0;
     fork
       begin
-        traffic(15000, 8);
+        traffic(max_cycles, 8);
         branches_done++;
       end
       begin
         repeat (3000) @(posedge core_clk);
         rx_reset_in_traffic(5);
-        repeat (2000) @(posedge core_clk);
+        for (int lane = 0; lane < 8 && !finishing; lane++) begin
+          repeat (300) @(posedge core_clk);
+          rx_reset_alone(lane);
+        end
+        repeat (1000) @(posedge core_clk);
         apb_reset_in_traffic();
+        repeat (1000) @(posedge core_clk);
+        traffic_stop = 1'b1;
+        branches_done++;
+      end
+    join_none
+    wait (branches_done == 2);
+    drain(40000);
+    check_counters_bench();
+
+    // the core reset
+    traffic_stop = 1'b0;
+    write_max_burst(4);
+    apb_write(12'h010, 32'h15);
+    branches_done = 0;
+    fork
+      begin
+        traffic(cyc + 4500, 8);
+        branches_done++;
+      end
+      begin
         repeat (2000) @(posedge core_clk);
         core_reset_in_traffic();
         loose_reset = 1'b1;
@@ -4116,7 +4391,7 @@ module wba_tb;
       "workload": begin max_cycles = 50000; test_number = 0; end
       "random": begin max_cycles = 50000; test_number = 1; end
       "backpressure": begin max_cycles = 60000; test_number = 2; end
-      "resets": begin max_cycles = 50000; test_number = 3; end
+      "resets": begin max_cycles = 90000; test_number = 3; end
       "apb": begin max_cycles = 55000; test_number = 4; end
       "latency": begin max_cycles = 40000; test_number = 5; end
       "errors": begin max_cycles = 20000; test_number = 6; end
