@@ -21,8 +21,12 @@ proc lane_clock_registers {lane pin} {
         continue
       }
       set outputs [get_pins -of_objects [get_cells -of_objects $load] -filter "direction==output"]
+      # the tree's dummy loads drive nothing
       if {[llength $outputs] == 1} {
-        lappend next {*}[get_nets -quiet -of_objects $outputs]
+        set net [get_nets -quiet -of_objects $outputs]
+        if {[llength $net] == 1 && $net ne "NULL"} {
+          lappend next $net
+        }
       }
     }
     set nets $next
@@ -43,3 +47,11 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set_max_delay -ignore_clock_latency $period_core -from $core_registers -to $rx_registers
   set_false_path -hold -from $core_registers -to $rx_registers
 }
+
+# test mode
+# scan_en is 1 all through shift: both levels hold it there by case analysis
+# and the shift simulation ties it high. The flat run frees the port only so
+# that OpenSTA passes the clock through the gates, which would leave its
+# paths to every SE pin timed against the 6 ns scan port budget, a bound
+# that neither level sets. They are cut.
+set_false_path -from [get_ports scan_en]

@@ -77,6 +77,18 @@ read_sdc [file join $constraints wba_top.func.sdc]
 read_sdc [file join $constraints wba_flat.func.sdc]
 read_spef $::env(CLOCK_TOP_SPEF)
 
+# nets across the lane pins, the lanes' clock pins among them, joined from
+# both files and read last
+source [file join [file dirname [info script]] flat_boundary.tcl]
+if {[catch {read_boundary_spef $::env(CLOCK_TOP_SPEF) $::env(CLOCK_LANE_SPEF) $lanes} missing]} {
+  fail $missing
+  stop
+}
+if {[llength $missing]} {
+  fail "[llength $missing] lane pins with no net in the lane's SPEF"
+  stop
+}
+
 # clock arrivals
 # the latest propagated arrival of each clock's rising edge at a clock pin,
 # as a dict of clock and ps. Arrivals from a falling source edge or an ideal

@@ -1,6 +1,8 @@
 # run by sta, one mode and corner a session, with FLAT_MODE, FLAT_CORNER,
 # FLAT_LIBS and the netlists and SPEF files of both levels in the
-# environment. FLAT_SELFTEST delays the clock of one capture flop in lane 3.
+# environment. FLAT_SELFTEST plants a fault: 1 delays the clock of one
+# capture flop in lane 3, scan the clock of a scan flop in lane 3, and
+# parasitics leaves the lanes' side of the boundary nets unread.
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set constraints [file normalize [file join [file dirname [info script]] .. constraints]]
@@ -31,22 +33,39 @@ if {[llength $lanes] != 8} {
   exit 1
 }
 
-# negative test
-# four buffers before the clock pin of one capture flop in lane 3.
-if {[info exists ::env(FLAT_SELFTEST)]} {
-  set flop [lindex [get_cells {u_lane3/u_capture.capture_data*}] 0]
+# negative tests
+# four buffers before the clock pin of one capture flop in lane 3, or eight
+# before that of another, whose scan input then misses shift hold.
+set planted_drivers {}
+proc delay_clock_pin {flop count} {
   set clock_pin [get_pins [get_full_name $flop]/CLK]
   set net [get_nets -of_objects $clock_pin]
+  foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+    lappend ::planted_drivers [get_full_name $driver]
+  }
   disconnect_pin $net $clock_pin
   set buffer [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
-  for {set index 0} {$index < 4} {incr index} {
+  for {set index 0} {$index < $count} {incr index} {
     make_instance u_lane3/selftest_delay$index $buffer
     connect_pin $net u_lane3/selftest_delay$index/A
     set net [make_net u_lane3/selftest_delay_net$index]
     connect_pin $net u_lane3/selftest_delay$index/Y
+    lappend ::planted_drivers u_lane3/selftest_delay$index/Y
   }
   connect_pin $net $clock_pin
-  puts "selftest: [get_full_name $clock_pin] behind four BUFx2"
+  puts "selftest: [get_full_name $clock_pin] behind $count BUFx2"
+}
+
+set selftest [expr {[info exists ::env(FLAT_SELFTEST)] ? $::env(FLAT_SELFTEST) : ""}]
+if {$selftest ni {"" 1 scan parasitics}} {
+  puts "FLAT_SELFTEST must be 1, scan or parasitics"
+  exit 1
+}
+set capture_flops [get_cells {u_lane3/u_capture.capture_data*}]
+if {$selftest eq "1"} {
+  delay_clock_pin [lindex $capture_flops 0] 4
+} elseif {$selftest eq "scan"} {
+  delay_clock_pin [lindex $capture_flops 1] 8
 }
 
 # parasitics
@@ -55,9 +74,12 @@ foreach lane $lanes {
   read_spef -path $lane $::env(FLAT_LANE_SPEF)
 }
 
+source [file join [file dirname [info script]] flat_boundary.tcl]
+
 # constraints
 # the top's SDC with the clock tree built, then the lanes' own crossings.
-# The top's SPEF is read again because its port loads are set after it.
+# The top's SPEF is read again because its port loads are set after it, and
+# the boundary nets after that.
 unset -nocomplain ::env(WBA_SCAN_FREE) ::env(WBA_VIEWS)
 set ::clock_tree_built 1
 read_sdc [file join $constraints wba_top.$mode.sdc]
@@ -65,7 +87,8 @@ read_sdc [file join $constraints wba_flat.$mode.sdc]
 
 # OpenSTA passes no clock edge through a clock gate whose test enable is held
 # at 1, which leaves every gated register unclocked in shift mode. The run
-# frees scan_en there, as the flow does.
+# frees scan_en there, as the flow does, and the flat constraints cut its
+# paths.
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
 }
@@ -74,6 +97,53 @@ read_spef $::env(FLAT_TOP_SPEF)
 set failures {}
 proc fail {message} {
   lappend ::failures $message
+}
+
+# boundary nets, read last
+if {$selftest ne "parasitics"} {
+  if {[catch {read_boundary_spef $::env(FLAT_TOP_SPEF) $::env(FLAT_LANE_SPEF) $lanes} missing]} {
+    puts $missing
+    exit 1
+  }
+  if {[llength $missing]} {
+    fail "[llength $missing] lane pins with no net in the lane's SPEF [lrange $missing 0 2]"
+  }
+}
+
+# annotation
+# every driver of a loaded net must have its whole network, but for the
+# nets that a negative test has changed.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [split [sta::redirect_string_end] \n]
+set partial {}
+set bare {}
+set list_name bare
+set counts 0
+foreach line $annotation {
+  if {[string match "Found * unannotated drivers." $line]} {
+    incr counts
+  }
+  if {[string match "Found * partially unannotated drivers." $line]} {
+    set list_name partial
+  } elseif {[regexp {^ (\S+)$} $line -> driver] && $driver ni $planted_drivers} {
+    lappend $list_name $driver
+  }
+}
+set loaded {}
+foreach driver $bare {
+  set object [get_pins -quiet $driver]
+  if {![llength $object]} {
+    set object [get_ports -quiet $driver]
+  }
+  if {![llength $object] || [llength [get_fanout -from $object -flat -pin_levels 1]] > 1} {
+    lappend loaded $driver
+  }
+}
+if {$counts != 2} {
+  fail "no parasitic annotation report"
+} elseif {[llength $partial] || [llength $loaded]} {
+  fail "[llength $partial] drivers with part of their net annotated, [llength $loaded] loaded ones with none [lrange [concat $partial $loaded] 0 2]"
 }
 
 # slack
@@ -88,6 +158,7 @@ foreach {side check} {max setup min hold} {
       set slack [get_property $path slack]
       if {$worst eq "" || $slack < $worst} {
         set worst $slack
+        set worst_end [get_full_name [get_property $path endpoint]]
       }
     }
     if {$worst eq ""} {
@@ -104,7 +175,7 @@ foreach {side check} {max setup min hold} {
     }
     puts [format "%-10s %-6s %-6s %-6s %10.1f %12.1f %9d" $clock $mode $corner $check $worst $total $count]
     if {$worst < 0} {
-      fail "$clock $check worst slack [format %.1f $worst] ps"
+      fail "$clock $check worst slack [format %.1f $worst] ps at $worst_end"
     }
   }
 }
