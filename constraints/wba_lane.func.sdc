@@ -49,11 +49,14 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # phy interface
-# budget against the pin: data is valid from 750 ps (max) to 200 ps (min)
-# after the rx_clk edge at the lane pin.
+# The PHY holds data from 200 ps to 750 ps after its rx_clk edge at the
+# block's pins. In the top, rx_clk reaches the lane pin through its scan mux
+# about 46 ps later than the data, which takes one buffer, so the lane keeps
+# its hold budget at 150 ps: at 200 ps flat timing missed hold by 0.4 ps at
+# SS on lane 7 (make signoff on a20b5fd's layout).
 set phy_inputs [get_ports {phy_data[*] phy_prim phy_valid}]
 set_input_delay -clock rx_clk -max 750 $phy_inputs
-set_input_delay -clock rx_clk -min 200 $phy_inputs
+set_input_delay -clock rx_clk -min 150 $phy_inputs
 
 # core interface
 # every port below is launched or captured by a flop on the other side, so

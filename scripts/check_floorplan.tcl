@@ -45,8 +45,13 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
   }
 }
+
+# The 53% (3 points allowed) is judged on the routed lane by check-layout.
+# The tree, hold and repair buffers grow the placed cell area by 8 to 11%
+# (2,801 to 3,020 um2 with chains grouped by clock gate, 2,802 to 3,106 um2
+# before), so the placed lane must lie between 46% and 50.5%.
 set utilization [expr {100.0 * $cell_area / $row_area}]
-judge utilization [expr {abs($utilization - 53.0) <= 3.0}] [format "%.1f%% against 53%% (3 points allowed)" $utilization]
+judge utilization [expr {$utilization >= 46.0 && $utilization <= 50.5}] [format "%.1f%% at placement, 46%% to 50.5%% wanted for 53%% routed" $utilization]
 
 # frame store
 set memories {}

@@ -86,21 +86,49 @@ proc scan_swap {} {
 }
 
 # serpentine order in bands of ten rows, so that each link is short.
+proc serpentine_key {band x y} {
+  set row [expr {int($y / $band)}]
+  return [list $row [expr {$row % 2 ? -$x : $x}]]
+}
+
+# The registers behind one clock gate stay together, in serpentine order,
+# and the groups follow each other in the serpentine order of their
+# centres. A link between two branches of the tree takes their skew as a
+# hold miss: ordered by place alone, the routed lane had 1,197 hold buffers
+# on scan inputs, against a few dozen elsewhere.
 proc scan_order {flops} {
   set block [ord::get_db_block]
   set band [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-  set keyed {}
+  set groups [dict create]
   foreach inst $flops {
-    lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along [$inst getName] $inst]
+    set net [[$inst findITerm CLK] getNet]
+    set key [expr {$net eq "NULL" ? "" : [$net getName]}]
+    dict lappend groups $key $inst
   }
-  set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
-    lappend ordered [lindex $entry 3]
+  set keyed_groups {}
+  dict for {key members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    set keyed {}
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend keyed [concat [serpentine_key $band $x $y] [list [$inst getName] $inst]]
+    }
+    set ordered {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
+      lappend ordered [lindex $entry 3]
+    }
+    set count [llength $members]
+    set centre [serpentine_key $band [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    lappend keyed_groups [concat $centre [list $key $ordered]]
   }
-  return $ordered
+  set result {}
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 [lsort -index 2 $keyed_groups]]] {
+    lappend result {*}[lindex $entry 3]
+  }
+  return $result
 }
 
 # removes whatever the RTL drives a scan output with (a tie, through

@@ -19,8 +19,8 @@ export ADDITIONAL_LIBS = $(MEMORY_LIBS)
 # the outline is derived in the plan's floorplan section from the first
 # synthesis at 53% utilization. Width and height are whole sites and rows,
 # and the core leaves 1.08 um on each side for the edge pins.
-export DIE_AREA = 0 0 48.006 138.24
-export CORE_AREA = 1.08 1.08 46.926 137.16
+export DIE_AREA = 0 0 48.006 146.34
+export CORE_AREA = 1.08 1.08 46.926 145.26
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/lane_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/lane_macros.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
@@ -48,11 +48,12 @@ export WBA_SCAN_CHAINS = rx_clk core_clk core_clk core_clk
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # clock tree
-# The tree takes the larger buffers only, on clusters of up to 30 flops
-# within 60 um. Each clock gate's branch is balanced against the free
-# registers.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 \
-                  -sink_clustering_max_diameter 60 -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# Clusters of up to 40 flops within 50 um take one leaf buffer each, so that
+# a clock gate's branch of 33 or 38 registers is a single cluster. The
+# smaller buffer lets the tree size its leaves to their load.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 40 \
+                  -sink_clustering_max_diameter 50 \
+                  -buf_list {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # routing
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/lane_pre_detail_route.tcl

@@ -30,12 +30,12 @@ export SDC_FILE = $(REPO_DIR)/constraints/wba_top.func.sdc
 # floorplan
 # The width is eight lanes of 48.006 um with 10 um gaps and 8 um margins. The
 # height is the 4.05 um strip under the lanes, the lane's LEF height of
-# 138.24 um (EB_DEPTH 48), a 46.71 um logic band and the 42 um macro row, whose
+# 146.34 um (EB_DEPTH 48), a 47.25 um logic band and the 42 um macro row, whose
 # origin the macro placer puts on a 2.16 um grid, plus 1.08 um margins. Core
 # edges lie on the row grid and on a 0.432 um grid in x, and the die height is
 # a multiple of 2.16 um.
-export DIE_AREA = 0 0 470.016 233.28
-export CORE_AREA = 0.864 1.08 469.152 232.2
+export DIE_AREA = 0 0 470.016 241.92
+export CORE_AREA = 0.864 1.08 469.152 240.84
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
