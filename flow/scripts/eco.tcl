@@ -21,9 +21,14 @@
 # rewrites wires in memory, and a database written after it lost four M2
 # shapes that the GDS then lacked. The second session reads those parasitics
 # into the untouched database and makes the swaps.
+#
+# WBA_ECO_INPUT and WBA_ECO_OUTPUT name the database read and the stem of
+# the parasitics and database written, for a second round after a reroute.
+set input [expr {[info exists ::env(WBA_ECO_INPUT)] ? $::env(WBA_ECO_INPUT) : "5_3_fillcell.odb"}]
+set output [expr {[info exists ::env(WBA_ECO_OUTPUT)] ? $::env(WBA_ECO_OUTPUT) : "5_4_eco"}]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
-set spef $::env(RESULTS_DIR)/5_4_eco.spef
+load_design $input 5_1_grt.sdc
+set spef $::env(RESULTS_DIR)/$output.spef
 if {[info exists ::env(WBA_ECO_PHASE)] && $::env(WBA_ECO_PHASE) eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -168,4 +173,4 @@ report_state after
 
 # the swapped cells keep their supply connections
 global_connect
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_db $::env(RESULTS_DIR)/$output.odb

@@ -109,7 +109,7 @@ foreach pin $sinks {
 # taps
 # A lane's flops sit about 230 ps behind its pin, while the band's registers
 # get only the tree that the tool builds under their tap. Each lane tap
-# therefore hangs on its pair node, and the register tap is the last stage of
+# therefore hangs on a pair node of the lane tree, and the register tap is the last stage of
 # a chain of delay buffers. The clock gates take their own tap off the chain
 # four stages earlier, since a gate adds about 95 ps for a dozen registers.
 # A gate of more than 60 registers adds 170 to 220 ps, and each such gate
@@ -123,7 +123,8 @@ set gate_lead 4
 for {set column 0} {$column < $columns} {incr column} {
   set pin [lindex $lane_pins $column]
   lassign [pin_xy $pin] x y
-  set pair_loads($column) [clock_buffer clk_core_lane_tap$column $trunk_cell $pin [list $x [expr {$band_bottom + 1.5}]]]
+  set lane_taps($column) [clock_buffer clk_core_lane_tap$column $trunk_cell $pin [list $x [expr {$band_bottom + 1.5}]]]
+  set pair_loads($column) {}
   set gate 0
   foreach gate_pin $large_gates($column) {
     lappend pair_loads($column) [clock_buffer clk_core_gate_tap${column}_$gate $delay_cell $gate_pin [pin_xy $gate_pin]]
@@ -148,21 +149,34 @@ for {set column 0} {$column < $columns} {incr column} {
 }
 
 # H-tree
-# The root at the centre of the band drives two halves, each half two pairs
-# of columns.
+# The root at the centre of the band drives two trees of the same shape,
+# each of two halves and four pairs of columns: one for the eight lane taps
+# alone, so that every lane pin sees the same wire and load, and one for the
+# columns' register and gate taps. On one shared tree the pair nodes carried
+# unequal band loads, and the lanes' pins took core_clk 47 ps apart (make
+# signoff on a20b5fd).
 set node_y [expr {$band_bottom + 4.0}]
-for {set pair 0} {$pair < $columns / 2} {incr pair} {
-  set left [expr {2 * $pair}]
-  set right [expr {$left + 1}]
-  set x [expr {([lindex $lane_x $left] + [lindex $lane_x $right]) / 2}]
-  set pair_x($pair) $x
-  set loads [concat $pair_loads($left) $pair_loads($right)]
-  lappend half_loads([expr {$pair / 2}]) [clock_buffer clk_core_pair$pair $trunk_cell $loads [list $x $node_y]]
-}
 set root_loads {}
-for {set half 0} {$half < $columns / 4} {incr half} {
-  set x [expr {($pair_x([expr {2 * $half}]) + $pair_x([expr {2 * $half + 1}])) / 2}]
-  lappend root_loads [clock_buffer clk_core_half$half $trunk_cell $half_loads($half) [list $x $band_middle]]
+foreach tree {lane band} {
+  set prefix [expr {$tree eq "lane" ? "clk_core_lane" : "clk_core"}]
+  set half_loads(0) {}
+  set half_loads(1) {}
+  for {set pair 0} {$pair < $columns / 2} {incr pair} {
+    set left [expr {2 * $pair}]
+    set right [expr {$left + 1}]
+    set x [expr {([lindex $lane_x $left] + [lindex $lane_x $right]) / 2}]
+    set pair_x($pair) $x
+    if {$tree eq "lane"} {
+      set loads [list $lane_taps($left) $lane_taps($right)]
+    } else {
+      set loads [concat $pair_loads($left) $pair_loads($right)]
+    }
+    lappend half_loads([expr {$pair / 2}]) [clock_buffer ${prefix}_pair$pair $trunk_cell $loads [list $x $node_y]]
+  }
+  for {set half 0} {$half < $columns / 4} {incr half} {
+    set x [expr {($pair_x([expr {2 * $half}]) + $pair_x([expr {2 * $half + 1}])) / 2}]
+    lappend root_loads [clock_buffer ${prefix}_half$half $trunk_cell $half_loads($half) [list $x $band_middle]]
+  }
 }
 set centre_x [expr {([lindex $lane_x 0] + [lindex $lane_x end]) / 2}]
 clock_buffer clk_core_root $trunk_cell $root_loads [list $centre_x $band_middle]
@@ -199,17 +213,26 @@ proc fan_out_tree {prefix net} {
     lappend groups [clock_buffer ${prefix}_group$group BUFx12f_ASAP7_75t_L $members [centroid $members]]
   }
   set root [clock_buffer ${prefix}_root BUFx16f_ASAP7_75t_L $groups [pin_xy $driver]]
-  # Every group gets a repeater halfway from the root, so that no wire of
-  # the root's runs a third of the die: the third routed top read up to
-  # 731 ps of slew at SS at the group buffers' inputs without them.
+  # Repeaters run from the root to each group buffer at most 50 um apart.
+  # One halfway repeater was not enough on the run to the far group: the
+  # fourth routed top read 348.5 ps of slew at SS at its input.
   lassign [pin_xy $root] root_x root_y
+  set repeaters 0
   for {set group 0} {$group < 3} {incr group} {
     set group_input [get_pins ${prefix}_group$group/A]
     lassign [pin_xy $group_input] group_x group_y
-    clock_buffer ${prefix}_mid$group BUFx12f_ASAP7_75t_L $group_input \
-      [list [expr {($root_x + $group_x) / 2}] [expr {($root_y + $group_y) / 2}]]
+    set length [expr {abs($group_x - $root_x) + abs($group_y - $root_y)}]
+    set segments [expr {max(2, int(ceil($length / 50.0)))}]
+    set load $group_input
+    for {set step [expr {$segments - 1}]} {$step >= 1} {incr step -1} {
+      set fraction [expr {double($step) / $segments}]
+      set load [clock_buffer ${prefix}_mid${group}_$step BUFx12f_ASAP7_75t_L $load \
+                  [list [expr {$root_x + ($group_x - $root_x) * $fraction}] \
+                        [expr {$root_y + ($group_y - $root_y) * $fraction}]]]
+      incr repeaters
+    }
   }
-  puts "wba: [get_full_name $net] reaches its $count loads through [expr {$count + 7}] buffers"
+  puts "wba: [get_full_name $net] reaches its $count loads through [expr {$count + 4 + $repeaters}] buffers"
 }
 
 proc scan_clock_distribution {} {
