@@ -13,9 +13,12 @@ the Khujand-WBA implementation plan.
 Unless a table or paragraph names another run, the figures below come from
 ``make signoff`` on a20b5fd, which rebuilt both levels from RTL and signed
 each off (run record Whole make signoff). The lane is signed off (SIGNOFF
-PASS, 28 checks). The top is not. Its sign-off, repeated with ``--record`` on
-the same GDS, reads SIGNOFF OPEN with 26 checks passing and the size, slack
-and electrical checks open (section Open items). Every timing, power and IR
+PASS, 28 checks). The top is not. Its latest layout, a20b5fd's taken through
+the ECO stages of 66aacbb (run record Top ECO), reads SIGNOFF OPEN with 28
+checks passing and slack open (section Open items). Clock figures come from
+that layout. The committed flow grows the lane to 48.006 x 146.34 um and the
+top to 470.016 x 241.92 um, which no built layout has yet; the outline and
+pin figures below are those of the built layout. Every timing, power and IR
 figure that rests on the memories is an estimate (section Memories).
 
 The block at a glance
@@ -220,7 +223,8 @@ core_clk insertion
 ~~~~~~~~~~~~~~~~~~
 
 The table gives the ``core_clk`` arrival from the block's pin at every clock
-pin, from ``make clock-report`` on make signoff's build of a20b5fd. An arrival
+pin, from ``make clock-report`` on the top of the ECO stages and a20b5fd's lane,
+with every net across a lane pin joined from both levels' SPEF files. An arrival
 is the late propagated arrival of the rising edge, with the constraints' 5%
 late derate and a ``BUFx4_ASAP7_75t_R`` driving the port (7.7 ps to the port's
 first loads at SS, 3.8 ps at FF). These are the project's own flat figures,
@@ -238,28 +242,28 @@ not sign-off figures, and the rows with memory clock pins are estimates.
      - FF skew (ps)
    * - whole block
      - 38,532 flops, 29 macros
-     - 486.3, 603.6
-     - 117.3
-     - 298.3, 378.6
-     - 80.3
+     - 486.9, 608.2
+     - 121.3
+     - 298.2, 385.5
+     - 87.3
    * - top registers
      - 13,108 flops
-     - 486.3, 603.6
-     - 117.3
-     - 298.3, 378.6
-     - 80.3
+     - 486.9, 606.5
+     - 119.6
+     - 298.2, 379.6
+     - 81.3
    * - top memories
      - 21 macros
-     - 527.4, 587.9
-     - 60.5
-     - 319.8, 370.1
-     - 50.3
+     - 529.7, 592.5
+     - 62.8
+     - 321.2, 373.5
+     - 52.3
    * - lanes, over all eight
      - 3,178 flops and 1 macro a lane
-     - 512.4, 591.8
-     - 32.1 in each lane
-     - 311.2, 372.5
-     - 23.4 in each lane
+     - 526.4, 608.2
+     - 34.4 in each lane
+     - 324.4, 385.5
+     - 23.5 in each lane
 
 The plan's limits are 595 ps of insertion and 100 ps of skew at SS, which the
 whole block misses (section Open items). A neighbour that exchanges
@@ -811,42 +815,36 @@ Open items
      - Best figure
      - Run
    * - Top sign-off
-     - SIGNOFF OPEN, 26 checks pass, size, slack and electrical open
-     - ``signoff run --record`` on make signoff's GDS (a20b5fd)
+     - SIGNOFF OPEN, 28 checks pass, slack open
+     - ``signoff run --record`` on the top of the ECO stages
    * - Top setup
-     - -10.0 ps at SS on one endpoint (``u_core.u_write_path.s3_fwd1`` to
-       ``ev_err``)
-     - make signoff on a20b5fd
-   * - Top hold
-     - -12.3 ps at FF on four endpoints in both modes (the write path's
-       ``s4_data`` registers to bank 2's memory inputs)
-     - same
-   * - Top slew
-     - 10 pins over 320 ps at SS, the worst 348.5 ps at ``scan_clk_mid2/A``
-       (the only pin over at TT and FF) and nine data pins at 321.8 to 336.0 ps
-     - same
-   * - Top size
-     - 54,840 logic cells against the 54,000 allowed, 1.5 times the planned
-       36,000. The planned size was raised to 110,000 afterwards (4507f2a),
-       and sign-off has not run against it.
+     - -15.4 ps at SS on three endpoints: ``be_axis_tready`` to
+       ``skid_count[0]``, ``cmd_valid`` to ``cmd_ready``, ``s3_fwd1`` to
+       ``ev_err``. Hold, slew and size pass.
      - same
    * - ``core_clk`` insertion, flat
-     - 486.3 to 603.6 ps with 117.3 ps of skew at SS, against 595 ps and
+     - 486.9 to 608.2 ps with 121.3 ps of skew at SS, against 595 ps and
        100 ps
-     - ``make check-flat``, make signoff on a20b5fd
+     - ``make clock-report`` on the top of the ECO stages
    * - Flat timing
-     - ``core_clk`` setup -10.0 ps, hold -20.3 ps at SS and -28.8 ps at FF.
-       Shift mode setup -918.1 ps (the crossing bounds' flat reading), hold
-       -20.3 ps at SS and -37.9 ps at FF.
-     - same
+     - ``core_clk`` setup -18.2 ps at SS (the top's three endpoints) and
+       ``rx_clk7`` hold -0.4 ps at SS (lane 7's PHY input). FF and shift mode
+       pass.
+     - ``make check-flat``, same
+   * - ``scan_en`` transition
+     - ``scan_en`` reaches the lanes' SE pins about 4.5 ns after the port at
+       SS, and no mode times its change between shift and capture. The tester
+       must leave that time between a change of ``scan_en`` and the next
+       ``scan_clk`` edge.
+     - run record Flat timing across the hierarchy
    * - Lane utilization
      - 58.6% routed against 53%
      - ``make check-layout``, make signoff on a20b5fd
    * - Routing ECO
-     - A routing ECO in a session of its own stalls or leaves corner-spacing
-       and via-enclosure errors, so the ECO stage only swaps threshold-voltage
-       flavours.
-     - run record Lane routing
+     - A routing ECO that keeps the routed wires stops on a pin without an
+       access point, so the top's repair stage routes the whole top again,
+       another 2 h.
+     - run record Top ECO
    * - Outputs after reset
      - ``xrdy_port`` and ``be_axis_tlast`` unknown until the first transfer
        of their interface

@@ -246,3 +246,39 @@ estimates.
      - 30,703 at the first iteration, 0 at the seventh
      - 109,640 die
      - ``signoff_all.rst``
+   * - top, ECO repair routing only the changed nets, on a20b5fd's routed top, scratch
+     - ECO, stopped in the third routing iteration (DRT-1231)
+     - -10.0 before repair
+     - -10.0
+     - -22.2 (stage's reading) before repair
+     - 0
+     - 2,001 at the first iteration, 1,641 at the second (M1 and M2 spacing fixed at 535 and 1,079)
+     - 109,645 die
+     - ``top_eco.rst``
+   * - top, ECO repair with the top routed again and a second round of swaps, on a20b5fd's routed top (the top of this pass)
+     - GDS; sign-off with ``--record``: SIGNOFF OPEN, 28 checks pass; slack open
+     - -15.4
+     - -40.8
+     - +2.7 (FF)
+     - 0
+     - 30,776 at the first iteration, 0 at the ninth; sign-off DRC passes
+     - 109,645 die
+     - ``top_eco.rst``
+   * - top, tree stage with the lanes' own trunk and spaced scan clock repeaters, on a20b5fd's placement, scratch
+     - clock tree
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not run
+     - 109,645 die
+     - ``top_eco.rst``
+   * - lane, scan chains grouped by clock gate, outline 48.006 x 146.34 um, bae7a52, scratch
+     - detailed route, 10 markers in the sixth iteration when this pass closed
+     - not read
+     - 0
+     - 0 after repair (312 hold buffers)
+     - 0
+     - 8,417 at the first iteration, 10 at the fifth and sixth
+     - 7,025 die
+     - ``lane_utilization.rst``
