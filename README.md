@@ -61,6 +61,12 @@ Open items, each with its figure and reason, are in `signoff/pending`:
   now 150 ps, effective when the lane is built again.
 - The top's ECO left 82 `HB4xp67` hold buffers, which the flow's list bars;
   the stage reads the list now.
+- The bench's three loosened checks, and the two outputs that are unknown
+  after reset until their first transfer, are listed in the integration
+  guide's section Open items.
+- `make signoff` with the repair stage's second routing of the top takes
+  about 7 h, more than a working session; the repair should become the
+  exception once the clock skew is closed.
 - Release 1.0 waits for one whole `make signoff` with the committed flow.
 
 ## Build, check and sign off
@@ -68,8 +74,8 @@ Open items, each with its figure and reason, are in `signoff/pending`:
 | Command | What it does | Time |
 |---|---|---|
 | `make ci` | The test command: function checks with mutants and coverage at both levels, the reset check, the lane through placement with its checks, and early sign-off of both levels | 16 min |
-| `make signoff` | Both levels from RTL to GDS, `signoff run` at each level, and the own checks; a level whose inputs' key matches its folder is not rebuilt | about 6 h |
-| `make lane-final`, `make top-final` | Each level to GDS with its ECO stages | 74 min, about 5 h |
+| `make signoff` | Both levels from RTL to GDS, `signoff run` at each level, and the own checks; a level whose inputs' key matches its folder is not rebuilt | about 7 h |
+| `make lane-final`, `make top-final` | Each level to GDS with its ECO stages | 74 min, about 5 h 40 min |
 | `make check-flat`, `make check-layout`, `make check-slvt`, `make check-shift-paths` | Flat timing with clock insertion and skew, utilization and channels, SLVT share, shift-path proof; each has a `-selftest` that must fail | 11 min for check-flat |
 | `make clock-report` | Per-lane rx_clk and core_clk arrivals at SS and FF (`runs/clock_report.txt`) | 7 min |
 | `make views`, `make views-check` | Hand-off views of both levels in `build/views/`, read back | 6 and 2.5 min |
