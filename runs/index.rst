@@ -274,11 +274,11 @@ estimates.
      - 109,645 die
      - ``top_eco.rst``
    * - lane, scan chains grouped by clock gate, outline 48.006 x 146.34 um, bae7a52, scratch
-     - detailed route, 10 markers in the sixth iteration when this pass closed
+     - GDS, not used by the top; 53.4% routed utilization
      - not read
      - 0
-     - 0 after repair (312 hold buffers)
+     - 0 after the ECO (312 hold buffers, 202 swaps)
      - 0
-     - 8,417 at the first iteration, 10 at the fifth and sixth
+     - 8,417 at the first iteration, 0 at the eighth
      - 7,025 die
      - ``lane_utilization.rst``

@@ -101,8 +101,40 @@ flow (bae7a52). The top was not built with this lane in this pass.
 
 The first two scratch runs stopped after global routing.
 
-Routing adds no cell, so the last column's 53.4% is the routed lane's. Its
-detailed routing went from 8,417 markers to 10 in five iterations and held
-at 10 through the sixth, when this pass closed; its sign-off has not run.
+Routing adds no cell, and the finished lane of the last column holds the
+same 53.4% (3,024 um2 in 5,668 um2). Its detailed routing went from 8,417
+markers to none in eight iterations (paused and run at low priority beside
+the top's routing, so its time says nothing), and its ECO swapped 202 cells
+for 24 hold misses of up to -4.01 ps at FF::
+
+  eco before: 0 setup misses (worst none ps at SS), 24 hold misses (worst -4.01 ps at FF)
+  eco after: 0 setup misses (worst none ps at SS), 0 hold misses (worst none ps at FF)
+
 The hold buffers' area fell from 104 to 23 um2; the clock cells did not
 change (835 against 848).
+
+``make check-layout`` with the lane's results pointed at this run
+(``CHECK_LANE_RESULTS``) passes::
+
+  pass  utilization            53.4% (3024 um2 of cells in 5668 um2 of rows, 2643 um2 of filler and decap left out), 53% wanted (3 points allowed)
+  LAYOUT PASS
+
+Sign-off of this lane, not recorded (``signoff run signoff/wba_lane.toml
+--out``, in a checkout of bae7a52 whose ``build/lane`` is this run, outside
+the project's folder, so the lock was not compared)::
+
+  PASS  slack        42 of 42 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  goals        1 of 1 items passed
+  FAIL  record       12 of 16 items passed
+        fail die_area_um2: 7025.2, recorded as 6636.4 (within 133)
+        fail wire_length_um: 1.1945e+05, recorded as 89039 (within 1.78e+03)
+  SIGNOFF FAIL wba_lane (not signed off): 27 passed; failed: record
+
+Every check but the record passes; the record holds ffa1285's lane, which
+the recorded top still uses. Setup +246.6 ps and hold +3.7 ps, 16,872 placed
+cells against 17,990, power 10.97 mW, IR drop 0.15%. The wire length grew by
+a third (89,039 to 119,453 um): chains ordered by clock gate jump between the
+gates' groups, and the outline is taller. Not checked: whether the longer
+scan links cost anything but wire.

@@ -37,7 +37,7 @@ Top ECO), with a20b5fd's lane. The own checks ran on the same databases.
 | Flat timing, both modes, SS and FF (own) | no miss | function mode at SS: setup -18.2 ps (the top's three endpoints), rx_clk7 hold -0.4 ps; FF and shift mode pass | `make check-flat`, top ECO layout | missed |
 | core_clk insertion and skew, flat (own) | 595 ps, 100 ps at SS | 486.9 to 608.2 ps, skew 121.3 ps | same | missed |
 | rx_clk capture skew per lane (own) | 40 ps | 5.6 ps in every lane at SS | same | met |
-| Lane utilization, routed (own) | 53%, 3 points | 58.6% built; 53.4% with the committed lane flow (scratch run at global route, whose cells routing does not change; not yet in the top) | `make check-layout`; run record Lane utilization | missed as built |
+| Lane utilization, routed (own) | 53%, 3 points | 58.6% built; 53.4% with the committed lane flow (scratch run to GDS, not yet in the top) | `make check-layout`; run record Lane utilization | missed as built, met by the committed flow in a scratch run |
 | Die area | lane 7,300 um2, top 116,500 um2 | lane 6,636 (7,025 committed), top 109,645 (113,706 committed) | sign-off placement figures | met |
 | SLVT share (own) | 32% | lane 4.9%, top 6.9%, block 5.6% | `make check-slvt` | met |
 | IR drop, static, TT | top 2.6%, lane 0.4% | top VDD 1.74% (12.2 mV), VSS 1.61% (11.3 mV); lane 0.12% | top record; lane ffa1285 | met |
