@@ -42,9 +42,12 @@ lane_inputs=(rtl constraints/wba_lane.func.sdc constraints/wba_lane.shift.sdc Ma
              flow/common.mk flow/wba_lane flow/scripts)
 top_inputs=("${lane_inputs[@]}" constraints/wba_top.func.sdc constraints/wba_top.shift.sdc flow/wba_top)
 lane_key=$(inputs_key "${lane_inputs[@]}")
-top_key=$(inputs_key "${top_inputs[@]}")
 
 # level folder key gds rebuild-command...
+# A rebuild writes the key to inputs.partial first. A folder whose partial
+# key matches (a rebuild that an earlier run left unfinished) is resumed:
+# its files get one common date, later than the checkout's, so that the
+# flow's own rules redo only the stages that are missing.
 build_level() {
   local folder=$1 key=$2 gds=$3
   shift 3
@@ -52,11 +55,22 @@ build_level() {
     echo "$folder was built whole from inputs of this content (key $key); not rebuilt"
     return 0
   fi
-  echo "rebuilding $folder from empty (inputs key $key)"
-  rm -rf "$folder"
+  if [ -s "$folder/inputs.partial" ] && [ "$(cat "$folder/inputs.partial")" = "$key" ]; then
+    echo "resuming $folder, left unfinished by a rebuild from inputs of this content (key $key)"
+    rm -f "$folder/inputs.key"
+    local stamp
+    stamp=$(date +%s)
+    find "$folder" -exec touch -h -d "@$stamp" {} +
+  else
+    echo "rebuilding $folder from empty (inputs key $key)"
+    rm -rf "$folder"
+    mkdir -p "$folder"
+    echo "$key" >"$folder/inputs.partial"
+  fi
   "$@" || return 1
   test -s "$gds" || return 1
   echo "$key" >"$folder/inputs.key"
+  rm -f "$folder/inputs.partial"
 }
 rebuild_top() {
   make top-views LANE_VIEW_STAGE=6_final && make top-final LANE_VIEW_STAGE=6_final
@@ -68,6 +82,8 @@ step lane_final build_level build/lane "$lane_key" build/lane/results/asap7/wba_
 steps+=(signoff_lane)
 step signoff_lane signoff run signoff/wba_lane.toml &
 lane_signoff=$!
+# the top's key is taken when its layout starts
+top_key=$(inputs_key "${top_inputs[@]}")
 step top_final build_level build/top "$top_key" build/top/results/asap7/wba_top/base/6_final.gds rebuild_top
 wait "$lane_signoff"
 
