@@ -136,6 +136,9 @@ proc group_arrivals {lane_insertion} {
     }
     dict set arrivals [get_full_name $tap] [mean_late $registers]
   }
+  foreach buffer [get_cells -quiet clk_core_memory*] {
+    dict set arrivals [get_full_name $buffer] [late [lindex [loads [output_pin $buffer]] 0]]
+  }
   foreach tap [get_cells clk_core_gate_tap*] {
     set registers {}
     foreach pin [lindex [clock_tree [output_pin $tap]] 1] {
@@ -146,104 +149,18 @@ proc group_arrivals {lane_insertion} {
   return $arrivals
 }
 
-# balance
-# The latest of the lanes' and the registers' mean arrivals is the target. Every tap
-# whose registers come earlier, lanes and clock gates included, gets delay
-# buffers in front of it, in two rounds. A tap that needs more than eight
-# stages points at a wrong lane view or insertion, and stops the step.
-set max_stages 8
-set arrivals [group_arrivals $lane_insertion]
-set target 0.0
-dict for {tap arrival} $arrivals {
-  if {![string match clk_core_gate_tap* $tap]} {
-    set target [expr {max($target, $arrival)}]
-  }
-}
-for {set round 1} {$round <= 2} {incr round} {
-  dict for {tap arrival} $arrivals {
-    set stages [expr {round(($target - $arrival) / $stage_delay)}]
-    if {$stages > $max_stages} {
-      error [format "%s at %.1f ps needs %d delay stages to reach %.1f ps" $tap $arrival $stages $target]
-    }
-    for {set stage 1} {$stage <= $stages} {incr stage} {
-      set tap_input [get_pins $tap/A]
-      clock_buffer [string map {clk_core_ clk_core_balance_} $tap]_${round}_$stage $delay_cell $tap_input [pin_xy $tap_input]
-    }
-    if {$stages > 0} {
-      puts [format "wba: %s at %.1f ps, %d delay stages" $tap $arrival $stages]
-    }
-  }
-  estimate_parasitics -placement
-  set arrivals [group_arrivals $lane_insertion]
-}
-puts [format "wba: core_clk target %.1f ps at SS, one delay stage %.1f ps" $target $stage_delay]
-
-# memories
-# Each memory clock pin that the common hook took off is driven by a
-# BUFx12f of its own from the input net of the nearest leaf buffer of a
-# register tap, so it sees about the arrival of the registers around it. The
-# buffer sits by the pin, outside the macro, since a memory's clock pin is a
-# heavy load at the end of a long wire.
-set leaves {}
-foreach tap [get_cells clk_core_register_tap*] {
-  foreach buffer [lindex [clock_tree [output_pin $tap]] 0] {
-    set leaf 1
-    foreach pin [loads [output_pin $buffer]] {
-      if {[string match BUF* [get_property [get_cells -of_objects $pin] ref_name]]} {
-        set leaf 0
-      }
-    }
-    if {$leaf} {
-      lappend leaves $buffer
-    }
-  }
-}
-set block [ord::get_db_block]
-set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-foreach entry $::wba_hung_clock_pins {
-  lassign $entry inst_name pin_name
-  set inst [$block findInst $inst_name]
-  set iterm [$inst findITerm $pin_name]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set pin_location [list [expr {$pin_x / 1000.0}] [expr {$pin_y / 1000.0}]]
-  set nearest ""
-  set nearest_distance 1e9
-  foreach leaf $leaves {
-    set leaf_input [get_pins -of_objects $leaf -filter "direction == input"]
-    set leaf_distance [distance [pin_xy $leaf_input] $pin_location]
-    if {$leaf_distance < $nearest_distance} {
-      set nearest $leaf_input
-      set nearest_distance $leaf_distance
-    }
-  }
-  if {$nearest eq ""} {
-    error "no register leaf buffer for $inst_name/$pin_name"
-  }
-  set name clkbuf_macro_[string map {. _ / _ [ _ ] _ \\ {}} $inst_name]_$pin_name
-  set buffer [odb::dbInst_create $block $macro_buffer $name]
-  set buffer_net [odb::dbNet_create $block ${name}_net]
-  $buffer_net setSigType CLOCK
-  [$buffer findITerm A] connect [[sta::sta_to_db_pin $nearest] getNet]
-  [$buffer findITerm Y] connect $buffer_net
-  $iterm connect $buffer_net
-  set box [$inst getBBox]
-  set side [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -3000 : 1000}]
-  $buffer setLocation [expr {int($pin_x) + $side}] [expr {int($pin_y)}]
-  $buffer setPlacementStatus PLACED
-}
-puts "wba: [llength $::wba_hung_clock_pins] memory clock pins hung on register leaf nets"
-set ::wba_hung_clock_pins {}
-estimate_parasitics -placement
-
 # wide leaves
 # The tree builder gives the trees behind clock gates leaves of up to 20
 # sinks spread over 130 um, and the second routed top's sign-off found clock
 # slew of up to 73.9 ps at TT (60 allowed) at the far end of such a leaf of
 # the read engine's output registers. A leaf net whose sinks span more than
-# 50 um (x plus y) is split at the median of its longer side, and each half
-# gets a buffer of its own at its centroid, so that both halves keep equal
-# stage counts.
-set split_cell BUFx12f_ASAP7_75t_L
+# 50 um (x plus y) is split at the median of its longer side: the leaf
+# buffer keeps one half and moves to its centroid, and a copy of it on the
+# same input net drives the other half. A buffer below the leaf for each
+# half, as first written, added a stage after the balance: on the fourth
+# routed top the split leaves' registers came 20 to 26 ps after the rest of
+# their tap (flat, SS), the latest at 606.5 ps.
+set block [ord::get_db_block]
 set split_count 0
 foreach net [get_nets -hierarchical clknet_*] {
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -289,14 +206,180 @@ foreach net [get_nets -hierarchical clknet_*] {
   foreach entry [lrange $ranked $half end] {
     lappend second [lindex $entry 1]
   }
+  set leaf_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
   set name clk_split_$split_count
-  clock_buffer ${name}_a $split_cell $first [centroid $first]
-  clock_buffer ${name}_b $split_cell $second [centroid $second]
+  set copy [odb::dbInst_create $block [$leaf_inst getMaster] $name]
+  set copy_net [odb::dbNet_create $block ${name}_net]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$leaf_inst findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach pin $second {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  foreach {inst pins} [list $leaf_inst $first $copy $second] {
+    lassign [centroid $pins] x y
+    $inst setLocation [expr {int($x * 1000)}] [expr {int($y * 1000)}]
+    $inst setPlacementStatus PLACED
+  }
   puts [format "wba: leaf %s (%d sinks over %.1f by %.1f um) split in two" [get_full_name $net] [llength $sinks] $span_x $span_y]
   incr split_count
 }
 puts "wba: $split_count wide clock leaves split"
 estimate_parasitics -placement
+
+# balance
+# The latest of the lanes' and the registers' mean arrivals is the target. Every tap
+# whose registers come earlier, lanes and clock gates included, gets delay
+# buffers in front of it, in two rounds. A tap that needs more than eight
+# stages points at a wrong lane view or insertion, and stops the step.
+set max_stages 8
+set arrivals [group_arrivals $lane_insertion]
+set target 0.0
+dict for {tap arrival} $arrivals {
+  if {![string match clk_core_gate_tap* $tap] && ![string match clk_core_memory* $tap]} {
+    set target [expr {max($target, $arrival)}]
+  }
+}
+
+# A gate tap that comes more than a stage after the target moves up the
+# trunk, one node at a time. On their pair nodes the read engine's skid
+# gates (about 300 registers each, three buffers deep behind the gate) came
+# 42 to 47 ps late at the tree stage, and on the root 130 ps early, with the
+# root slowed for every other tap.
+for {set lift 1} {$lift <= 2} {incr lift} {
+  set lifted 0
+  dict for {tap arrival} $arrivals {
+    if {![string match clk_core_gate_tap* $tap] || $arrival - $target <= $stage_delay} {
+      continue
+    }
+    set node [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $tap/A]] -filter "direction == output"]]
+    if {![string match clk_core_pair* [get_name $node]] && ![string match clk_core_half* [get_name $node]]} {
+      continue
+    }
+    set upper_net [[[sta::sta_to_db_inst $node] findITerm A] getNet]
+    set tap_input [[sta::sta_to_db_inst [get_cells $tap]] findITerm A]
+    $tap_input disconnect
+    $tap_input connect $upper_net
+    puts [format "wba: %s at %.1f ps moves up from %s" $tap $arrival [get_name $node]]
+    incr lifted
+  }
+  if {!$lifted} {
+    break
+  }
+  estimate_parasitics -placement
+  set arrivals [group_arrivals $lane_insertion]
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+  dict for {tap arrival} $arrivals {
+    set stages [expr {round(($target - $arrival) / $stage_delay)}]
+    if {$stages > $max_stages} {
+      error [format "%s at %.1f ps needs %d delay stages to reach %.1f ps" $tap $arrival $stages $target]
+    }
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set tap_input [get_pins $tap/A]
+      clock_buffer [string map {clk_core_ clk_core_balance_} $tap]_${round}_$stage $delay_cell $tap_input [pin_xy $tap_input]
+    }
+    if {$stages > 0} {
+      puts [format "wba: %s at %.1f ps, %d delay stages" $tap $arrival $stages]
+    }
+  }
+  estimate_parasitics -placement
+  set arrivals [group_arrivals $lane_insertion]
+}
+puts [format "wba: core_clk target %.1f ps at SS, one delay stage %.1f ps" $target $stage_delay]
+
+# memories
+# Each memory clock pin that the common hook took off is driven by a
+# BUFx12f of its own from the input net of the nearest leaf buffer of a
+# register tap, so it sees about the arrival of the registers around it. The
+# buffer sits by the pin, outside the macro, since a memory's clock pin is a
+# heavy load at the end of a long wire.
+set leaves {}
+foreach tap [get_cells clk_core_register_tap*] {
+  foreach buffer [lindex [clock_tree [output_pin $tap]] 0] {
+    set leaf 1
+    foreach pin [loads [output_pin $buffer]] {
+      if {[string match BUF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        set leaf 0
+      }
+    }
+    if {$leaf} {
+      lappend leaves $buffer
+    }
+  }
+}
+set block [ord::get_db_block]
+set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set memory_index 0
+foreach entry $::wba_hung_clock_pins {
+  lassign $entry inst_name pin_name
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set pin_location [list [expr {$pin_x / 1000.0}] [expr {$pin_y / 1000.0}]]
+  set nearest ""
+  set nearest_distance 1e9
+  foreach leaf $leaves {
+    set leaf_input [get_pins -of_objects $leaf -filter "direction == input"]
+    set leaf_distance [distance [pin_xy $leaf_input] $pin_location]
+    if {$leaf_distance < $nearest_distance} {
+      set nearest $leaf_input
+      set nearest_distance $leaf_distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "no register leaf buffer for $inst_name/$pin_name"
+  }
+  set name clk_core_memory$memory_index
+  incr memory_index
+  set buffer [odb::dbInst_create $block $macro_buffer $name]
+  set buffer_net [odb::dbNet_create $block ${name}_net]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect [[sta::sta_to_db_pin $nearest] getNet]
+  [$buffer findITerm Y] connect $buffer_net
+  $iterm connect $buffer_net
+  set box [$inst getBBox]
+  set side [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -3000 : 1000}]
+  $buffer setLocation [expr {int($pin_x) + $side}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+}
+puts "wba: [llength $::wba_hung_clock_pins] memory clock pins hung on register leaf nets"
+set ::wba_hung_clock_pins {}
+estimate_parasitics -placement
+
+# A memory more than a stage after the target moves one tree level up, at
+# most three times. On this outline the nearest leaf nets lie up to 110 um
+# from the memories' pins, and the memories came 577 to 619 ps at the tree
+# stage. A level up is 40 to 60 ps earlier, so that memories half a stage
+# late, moved too, came as early as 527 ps. Hung on the register taps
+# themselves and balanced like taps, they slowed the taps' small drivers and
+# raised the target by 40 ps.
+for {set lift 1} {$lift <= 3} {incr lift} {
+  set lifted 0
+  foreach buffer [get_cells clk_core_memory*] {
+    set arrival [late [lindex [loads [output_pin $buffer]] 0]]
+    if {$arrival - $target <= $stage_delay} {
+      continue
+    }
+    set input [[sta::sta_to_db_inst $buffer] findITerm A]
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets [[$input getNet] getName]] -filter "direction == output"]]
+    if {![string match clkbuf_* [get_name $driver]] && ![string match clk_split_* [get_name $driver]]} {
+      continue
+    }
+    set upper_net [[[sta::sta_to_db_inst $driver] findITerm A] getNet]
+    $input disconnect
+    $input connect $upper_net
+    puts [format "wba: %s at %.1f ps moves up from %s" [get_name $buffer] $arrival [get_name $driver]]
+    incr lifted
+  }
+  if {!$lifted} {
+    break
+  }
+  estimate_parasitics -placement
+}
 
 # result
 # Every tap should end within one delay stage of the target.
@@ -307,7 +390,7 @@ dict for {tap arrival} $arrivals {
   set worst [expr {max($worst, abs($arrival - $target))}]
 }
 set macro_arrivals {}
-foreach cell [get_cells clkbuf_macro_*] {
+foreach cell [get_cells clk_core_memory*] {
   foreach pin [loads [output_pin $cell]] {
     lappend macro_arrivals [late $pin]
   }
