@@ -109,6 +109,7 @@ export SLEW_MARGIN = 20
 # third routed top's ECO left one setup miss of -0.44 ps in its own view,
 # which sign-off read at the same figure.
 export WBA_ECO_SETUP_MARGIN = 10
+export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_detail_route.tcl
 export MIN_ROUTING_LAYER = M2
