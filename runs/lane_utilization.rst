@@ -138,3 +138,20 @@ cells against 17,990, power 10.97 mW, IR drop 0.15%. The wire length grew by
 a third (89,039 to 119,453 um): chains ordered by clock gate jump between the
 gates' groups, and the outline is taller. Not checked: whether the longer
 scan links cost anything but wire.
+
+Built by make signoff and recorded
+----------------------------------
+
+``make signoff`` on 2474b29 built the lane from an empty folder (1 h 49 min;
+detailed routing 8,417 markers at the first iteration, none at the eighth,
+the same counts as the scratch run) and wrote its inputs' key. Routed
+utilization 53.4% (3,024 um2 of cells in 5,668 um2 of rows), 835 clock
+cells, 312 hold buffers: the scratch run's figures exactly. ``signoff run
+signoff/wba_lane.toml --record`` on it::
+
+  SIGNOFF PASS wba_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +246.6 ps at SS, hold +3.7 ps at FF, power 10.97 mW at TT, die
+7,025.2 um2, wire length 119,453 um. The record in ``runs/signoff.csv`` now
+holds this lane. The recorded top still holds a20b5fd's lane; no top has
+been routed with this one yet.

@@ -1,18 +1,18 @@
 name,figure,value
 wba_lane,bench_line_bytes_per_cycle,23.93
-wba_lane,cell_area_um2,3071.12
-wba_lane,core_area_um2,6238.72
-wba_lane,die_area_um2,6636.35
+wba_lane,cell_area_um2,2987.73
+wba_lane,core_area_um2,6610.08
+wba_lane,die_area_um2,7025.2
 wba_lane,excepted_endpoints,216
 wba_lane,exceptions,16
-wba_lane,hold_slack_ns,0.002212
+wba_lane,hold_slack_ns,0.0037
 wba_lane,max_delays_ns,1.25
 wba_lane,period_ns,1.25
-wba_lane,power_mw,10.9549
-wba_lane,setup_slack_ns,0.265897
+wba_lane,power_mw,10.9669
+wba_lane,setup_slack_ns,0.246553
 wba_lane,synth_cells,15892
 wba_lane,timed_endpoints,20506
-wba_lane,wire_length_um,89039.4
+wba_lane,wire_length_um,119453
 wba_top,bench_line_bytes_per_cycle,23.93
 wba_top,cell_area_um2,11617.5
 wba_top,core_area_um2,108231

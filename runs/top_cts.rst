@@ -116,3 +116,85 @@ moves the register next to its D driver: in the tree's hook before the tree,
 and in the ECO stage on a routed database, where it takes the nearest
 register leaf's clock. The input then crosses once, and the crossing that is
 left is a register path with a whole cycle.
+
+Third tree: taps checked against the routed top
+-----------------------------------------------
+
+The fourth routed top (a20b5fd with its ECO stages) was timed flat at SS
+with both levels' extracted parasitics, and each core_clk sink was traced
+back to its tap (``make clock-report``'s reading; the grouping was a
+scratch script). Two faults of the tree stage showed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Count
+     - Min (ps)
+     - Max (ps)
+     - Mean (ps)
+   * - register tap 2, unsplit leaves
+     - 1,075
+     - 557.3
+     - 584.0
+     - 567.9
+   * - register tap 2, split leaves
+     - 36
+     - 579.9
+     - 606.5
+     - 593.6
+   * - gate tap 3_1, unsplit leaves
+     - 200
+     - 552.5
+     - 573.3
+     - 561.9
+   * - gate tap 3_1, split leaves
+     - 116
+     - 579.8
+     - 603.6
+     - 588.0
+   * - gate tap 5_2 (large skid gate)
+     - 145
+     - 486.9
+     - 540.3
+     - 520.8
+
+The split of wide leaves came after the balance and put a buffer below each
+half, a stage that no tap allowed for: the block's latest registers
+(606.5 ps) sat behind such splits. The large gates' taps ended wherever
+their pair node put them: early here, 42 to 47 ps late on the new outline.
+
+b6779aa splits a wide leaf by a copy of its buffer on the same input net,
+ahead of the balance, moves a gate tap that ends more than a stage late up
+the trunk (pair node, then half node), and moves a memory that ends more
+than a stage late one level up its register tree (up to three times). On
+the new outline's placement (scratch build of 2474b29, tree stage, SS,
+placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage
+     - Taps (ps)
+     - Memories (ps)
+   * - 2474b29's hooks
+     - 558.2 to 613.5 (skid gates 608.6 and 613.4)
+     - 576.9 to 618.9
+   * - skid gates moved up to the half node
+     - 558.2 to 575.4
+     - 576.9 to 618.9
+   * - memories on the register taps, balanced as taps
+     - target raised from 566.1 to 606.4 ps; not kept
+     - 
+   * - memories moved up when more than half a stage late
+     - 558.2 to 582.8
+     - 527.6 to 605.6
+   * - memories moved up when more than a stage late, at most twice
+     - 558.2 to 582.8
+     - 534.7 to 605.6
+
+Three memory clock pins still end 37 to 40 ps after the target: each move
+of a memory loads the net that it joins and slows the rest, and the three
+were within a stage when the second round ran. b6779aa allows a third
+round, which has not been run on its own. These figures rest on placement
+parasitics; the routed top of this flow has not been read.
