@@ -282,3 +282,39 @@ estimates.
      - 8,417 at the first iteration, 0 at the eighth
      - 7,025 die
      - ``lane_utilization.rst``
+   * - lane, ``make signoff`` from an empty build, 2474b29 (outline 48.006 x 146.34 um)
+     - GDS; SIGNOFF PASS, 28 checks, recorded
+     - +246.6
+     - 0
+     - +3.7
+     - 0
+     - 8,417 at the first iteration, 0 at the eighth; sign-off DRC passes
+     - 7,025 die
+     - ``lane_utilization.rst``
+   * - top, global-route estimate against extraction on a20b5fd's routed top, scratch sessions
+     - analysis of existing databases
+     - -27.3 (stored global routes), -102.0 (extracted)
+     - not read
+     - not read
+     - 0
+     - not run
+     - 109,645 die
+     - ``top_correlation.rst``
+   * - top, tree stage of 2474b29's flow on the new outline and four variants of its tree hooks, scratch
+     - clock tree
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not run
+     - 113,706 die
+     - ``top_cts.rst``
+   * - top, global route of b6779aa's tree at 25% and 18% layer derating, scratch
+     - global route, before repair
+     - -319.9 (25%), -181.1 (18%)
+     - -148,608, -39,756
+     - -138.6, -57.5
+     - 0 after 29 rounds (25%), 4 rounds (18%)
+     - not run
+     - 113,706 die
+     - ``top_correlation.rst``

@@ -89,3 +89,41 @@ and routes the changed nets again. The estimate's remaining 75 ps is left
 to the ECO stages on the routed database. It was first run on the new
 outline in a scratch build at b6779aa's tree hooks; its figures are in
 ``top_cts.rst``.
+
+Layer derating on the new outline
+---------------------------------
+
+The first top of the 48.006 x 146.34 um lane (scratch build of 2474b29's
+flow with b6779aa's tree hooks) spent 20 min 41 s in global routing: 29
+rounds of rip-up for an overflow of one track in a few dozen cells of the
+band above lanes 2 and 3. Its repair then started from -321.5 ps of setup,
+ended at -176.0 ps with 1,318 endpoints left, and found 5,100 hold misses
+(worst -203.7 ps, on memory write data); the run was stopped there. The
+same tree was routed globally in scratch sessions, each with 30 rounds
+allowed, and timed before any repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer derating
+     - Rounds
+     - Time
+     - Wire (um)
+     - Setup WNS / TNS (ps)
+     - Hold WNS (ps)
+   * - 25% (platform)
+     - 29
+     - 16 min
+     - 992,563
+     - -319.9 / -148,608
+     - -138.6
+   * - 18% (the router's GRT-0704 advice)
+     - 4
+     - 80 s
+     - 952,064
+     - -181.1 / -39,756
+     - -57.5
+
+A third session built the tree without the lanes' own trunk (66aacbb) and
+routed it at 25%: it was still ripping up in its 27th round, so the second
+trunk is not the cause. 09dd27d sets 18% for the top from the floorplan on.

@@ -13,9 +13,11 @@ SRAM macros.
 The top is not signed off. `signoff run signoff/wba_top.toml --record` on
 its latest layout gives SIGNOFF OPEN: 28 checks pass, DRC, LVS, IR, clocks,
 electrical and size among them, and slack is open (setup -15.4 ps at SS on
-three endpoints; hold passes at every corner). The lane is signed off (SIGNOFF PASS, 28 checks, recorded at
-ffa1285 and rebuilt unchanged by `make signoff` on a20b5fd). Release 1.0 has
-not been made. The RTL is frozen at 249020d (the plan's section RTL freeze).
+three endpoints; hold passes at every corner). The lane is signed off:
+SIGNOFF PASS, 28 checks, recorded on the lane that `make signoff` built at
+2474b29 (outline 48.006 x 146.34 um, 53.4% routed). The recorded top still
+holds the earlier lane of a20b5fd; no top has yet been routed with the
+current lane and tree. Release 1.0 has not been made. The RTL is frozen at 249020d (the plan's section RTL freeze).
 
 ![Routed top level](runs/wba_top_small.png)
 
@@ -31,14 +33,14 @@ Top ECO), with a20b5fd's lane. The own checks ran on the same databases.
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, slack open | `signoff run --record`, top ECO layout | open |
 | Top timing, both modes, every corner | 0 or more | setup -15.4 ps at SS (3 endpoints: `be_axis_tready` to `skid_count[0]`, `cmd_valid` to `cmd_ready`, `s3_fwd1` to `ev_err`); hold passes | same | missed |
 | Top slew and size | 320 ps; 110,000 cells planned | no pin over; 54,840 logic cells | same | met |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; setup +265.9 ps, hold +2.2 ps | `signoff run --record`, ffa1285 | met |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; setup +246.6 ps, hold +3.7 ps | `signoff run --record`, lane of `make signoff` at 2474b29 | met |
 | Line throughput | 23.9 bytes a cycle | 23.93 | same | met |
 | Testbench, gate simulation, mutants, coverage | every run, 26/30 and 14/20 mutants, 90% | pass at both levels | both records | met |
 | Flat timing, both modes, SS and FF (own) | no miss | function mode at SS: setup -18.2 ps (the top's three endpoints), rx_clk7 hold -0.4 ps; FF and shift mode pass | `make check-flat`, top ECO layout | missed |
 | core_clk insertion and skew, flat (own) | 595 ps, 100 ps at SS | 486.9 to 608.2 ps, skew 121.3 ps | same | missed |
 | rx_clk capture skew per lane (own) | 40 ps | 5.6 ps in every lane at SS | same | met |
-| Lane utilization, routed (own) | 53%, 3 points | 58.6% built; 53.4% with the committed lane flow (scratch run to GDS, not yet in the top) | `make check-layout`; run record Lane utilization | missed as built, met by the committed flow in a scratch run |
-| Die area | lane 7,300 um2, top 116,500 um2 | lane 6,636 (7,025 committed), top 109,645 (113,706 committed) | sign-off placement figures | met |
+| Lane utilization, routed (own) | 53%, 3 points | 53.4% (3,024 um2 in 5,668 um2 of rows) | `make check-layout CHECK_TOP_DB=` on the recorded lane of 2474b29 (the top's part waits for its build) | met |
+| Die area | lane 7,300 um2, top 116,500 um2 | lane 7,025, top 109,645 (113,706 committed) | sign-off placement figures | met |
 | SLVT share (own) | 32% | lane 4.9%, top 6.9%, block 5.6% | `make check-slvt` | met |
 | IR drop, static, TT | top 2.6%, lane 0.4% | top VDD 1.74% (12.2 mV), VSS 1.61% (11.3 mV); lane 0.12% | top record; lane ffa1285 | met |
 | Power at TT, workload | | 253.6 mW block, 10.95 mW a lane | top record | estimate |
@@ -52,9 +54,13 @@ Open items, each with its figure and reason, are in `signoff/pending`:
   capture register early. The committed tree hooks give the lanes a trunk of
   their own and space the scan clock's repeaters at 50 um; they have not yet
   run.
-- Lane utilization. Scan chains grouped by clock gate cut the lane's hold
-  buffers from 1,420 to 312, and the outline grew to 48.006 x 146.34 um; the
-  top has not been built with that lane.
+- The top with the current lane, tree and routing settings. Its tree now
+  balances large clock gates and memories by moving late ones up the trunk
+  (b6779aa), repairs timing a second time at global route, and derates
+  routing layers by 18% (09dd27d); at 25% the new outline's global route
+  took 29 rip-up rounds and left setup at -319.9 ps and hold at -138.6 ps
+  before repair (run record Top correlation). This top has been built
+  through the tree stage and global route in scratch runs only.
 - `scan_en` reaches the lanes' SE pins about 4.5 ns after the port at SS, and
   no mode times the change between shift and capture; a tester must allow it.
 - Flat timing on lane 7's PHY input hold (-0.4 ps): the lane's hold budget is
@@ -65,8 +71,9 @@ Open items, each with its figure and reason, are in `signoff/pending`:
   after reset until their first transfer, are listed in the integration
   guide's section Open items.
 - `make signoff` with the repair stage's second routing of the top takes
-  about 7 h, more than a working session; the repair should become the
-  exception once the clock skew is closed.
+  about 7 h, more than a working session. It resumes a level that a stopped
+  run left unfinished (the inputs' key is written before the rebuild), so it
+  can span two sessions when `build/` is kept.
 - Release 1.0 waits for one whole `make signoff` with the committed flow.
 
 ## Build, check and sign off
@@ -75,7 +82,7 @@ Open items, each with its figure and reason, are in `signoff/pending`:
 |---|---|---|
 | `make ci` | The test command: function checks with mutants and coverage at both levels, the reset check, the lane through placement with its checks, and early sign-off of both levels | 16 min |
 | `make signoff` | Both levels from RTL to GDS, `signoff run` at each level, and the own checks; a level whose inputs' key matches its folder is not rebuilt | about 7 h |
-| `make lane-final`, `make top-final` | Each level to GDS with its ECO stages | 74 min, about 5 h 40 min |
+| `make lane-final`, `make top-final` | Each level to GDS with its ECO stages | 1 h 49 min, about 5 h 40 min |
 | `make check-flat`, `make check-layout`, `make check-slvt`, `make check-shift-paths` | Flat timing with clock insertion and skew, utilization and channels, SLVT share, shift-path proof; each has a `-selftest` that must fail | 11 min for check-flat |
 | `make clock-report` | Per-lane rx_clk and core_clk arrivals at SS and FF (`runs/clock_report.txt`) | 7 min |
 | `make views`, `make views-check` | Hand-off views of both levels in `build/views/`, read back | 6 and 2.5 min |
