@@ -127,3 +127,12 @@ allowed, and timed before any repair:
 A third session built the tree without the lanes' own trunk (66aacbb) and
 routed it at 25%: it was still ripping up in its 27th round, so the second
 trunk is not the cause. 09dd27d sets 18% for the top from the floorplan on.
+
+In ``make signoff`` at 09dd27d (18% from the floorplan on) the top's global
+route took 4 rounds and 75 s (950,826 um of wire). The flow's repair ended
+at +14.3 ps of setup with 1,186 hold buffers; after its incremental route
+the second repair read +14.2 ps of setup and +9.2 ps of hold, resized 17
+cells and added 5 hold buffers, and the stage ended at +14.2 ps and +10.0
+ps (global-route estimate, 18 min 39 s for the stage). The 65 ps drop of
+the fourth routed top between the repair's last line and the saved
+database did not recur.
