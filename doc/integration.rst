@@ -13,12 +13,14 @@ the Khujand-WBA implementation plan.
 Unless a table or paragraph names another run, the figures below come from
 ``make signoff`` on a20b5fd, which rebuilt both levels from RTL and signed
 each off (run record Whole make signoff). The lane is signed off (SIGNOFF
-PASS, 28 checks). The top is not. Its latest layout, a20b5fd's taken through
+PASS, 28 checks); the lane of the committed flow, built by make signoff on
+2474b29, is signed off and recorded too (run record Lane utilization). The
+top is not. Its latest layout, a20b5fd's taken through
 the ECO stages of 66aacbb (run record Top ECO), reads SIGNOFF OPEN with 28
 checks passing and slack open (section Open items). Clock figures come from
-that layout. The committed flow grows the lane to 48.006 x 146.34 um and the
-top to 470.016 x 241.92 um, which no built layout has yet; the outline and
-pin figures below are those of the built layout. Every timing, power and IR
+that layout. The committed flow grows the lane to 48.006 x 146.34 um (built
+and signed off) and the top to 470.016 x 241.92 um, which no routed top has
+yet; the outline and pin figures below are those of the built top. Every timing, power and IR
 figure that rests on the memories is an estimate (section Memories).
 
 The block at a glance
@@ -838,8 +840,10 @@ Open items
        ``scan_clk`` edge.
      - run record Flat timing across the hierarchy
    * - Lane utilization
-     - 58.6% routed against 53%
-     - ``make check-layout``, make signoff on a20b5fd
+     - 58.6% routed against 53% in the lane of the built top. The lane of
+       the committed flow is 53.4% routed and signed off (recorded), but no
+       top holds it yet.
+     - ``make check-layout``, make signoff on a20b5fd and on 2474b29
    * - Routing ECO
      - A routing ECO that keeps the routed wires stops on a pin without an
        access point, so the top's repair stage routes the whole top again,
