@@ -639,6 +639,54 @@ to the lane pin covers a short wire and a buffer. The lane's own tree gives the
 capture-flop skew, which is reported for each of the eight instances from flat
 timing, together with each lane's ``core_clk`` insertion.
 
+Tree as built
+~~~~~~~~~~~~~
+
+The trunk is two H-trees of BUFx16f from one root at the centre of the logic
+band: one for the eight lane taps alone, so that every lane pin sees the same
+wire and load, and one for the register and gate taps of the eight columns
+above the lanes. Each column's registers hang on a chain of BUFx4f delay
+stages, which the balance step lengthens until the column's mean arrival
+meets the latest group. Clock gates of more than 60 registers have taps of
+their own, and one that ends more than a stage late moves up to the half
+node. Memories hang on the input net of the nearest register leaf, one level
+further up for each stage that they end late.
+
+The stage arrivals of the committed tree at SS, with placement parasitics
+(tree stage of make signoff at 09dd27d, rising edge from the ``core_clk``
+port, 5% late derate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Arrival (ps)
+   * - root input, after the scan clock mux and 60 um of wire
+     - 84.8
+   * - half nodes, input
+     - 177.6 to 178.5
+   * - pair nodes, input
+     - 248.0 to 256.4
+   * - lane pins
+     - 357.4 to 359.1
+   * - register tap outputs, at the head of their tool-built trees
+     - 428.3 to 469.1
+   * - balance target, mean of each group's flops
+     - 566.1
+
+The top reaches the lane pins 7 to 9 ps over its 350 ps share. The lane's
+slow view gives its own tree as 178.7 to 224.1 ps from the pin, 44 ps over
+the 180 ps share at its far end, so the lanes' flops come at about 536 to
+583 ps, and the balance brings each register group's mean to 566.1 ps,
+inside that range. The latest lane flop then keeps 12 ps under the 595 ps
+limit for routing and OCV. The fourth routed top (a20b5fd's tree) read 486.9 to 608.2 ps flat
+at SS, so routing moved single taps by up to 40 ps; the committed tree has
+not been routed yet.
+
+The block's insertion at its ``core_clk`` pin, as chip integration will see
+it, is taken from ``make clock-report`` on the final layout. On the recorded
+top it is 486.9 to 608.2 ps at SS and 298.2 to 385.5 ps at FF.
+
 Power grid
 ~~~~~~~~~~
 
