@@ -318,3 +318,12 @@ estimates.
      - not run
      - 113,706 die
      - ``top_correlation.rst``
+   * - top, ``make signoff`` at 09dd27d (lane of 2474b29, outline 470.016 x 241.92 um), stopped in the repair stage at the session's end
+     - detailed routing and the first swaps (``5_4_eco``); clock report and flat timing read on that database
+     - -52.8 routed, -3.3 after the swaps (stage's reading)
+     - not read
+     - -21.7 after the swaps (FF, stage's reading)
+     - 0 (4 rounds)
+     - 37,152 at the first iteration, 0 at the eighth
+     - 113,706 die
+     - ``top_committed_flow.rst``

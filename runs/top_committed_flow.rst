@@ -1,0 +1,95 @@
+Top of the committed flow
+=========================
+
+``make signoff`` at 09dd27d rebuilt the top from an empty folder with the
+lane of 2474b29 (48.006 x 146.34 um), on the outline of 470.016 x 241.92 um,
+with b6779aa's tree hooks and 18% layer derating. It ran through detailed
+routing and the first round of swaps, and was stopped in the repair stage
+(``5_5_eco_repair``) at the end of the working session. Its folder holds
+the key of its inputs in ``inputs.partial``, so the next ``make signoff``
+with ``build/`` kept resumes it there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - placement, resizing
+     - 12 min 35 s
+     - 
+   * - clock tree
+     - 8 min 6 s
+     - taps 558.2 to 582.8 ps, memories 534.7 to 603.2 ps, target 566.1 ps (SS, placement parasitics)
+   * - global route and its two repairs
+     - 18 min 39 s
+     - 4 rounds, 950,826 um; setup +14.2 ps, hold +10.0 ps (estimate)
+   * - detailed routing, 14 threads
+     - 1 h 23 min
+     - 37,152 markers at the first iteration, 4,914 at the third, 0 at the eighth
+   * - swaps on the routed parasitics (``5_4_eco``)
+     - 3 min
+     - setup 78 misses (-52.8 ps) to 11 (-3.3 ps) at SS, hold 37 misses (-21.2 ps) to 13 (-21.7 ps) at FF, 408 swaps
+
+The fourth routed top came out of detailed routing at -102.0 ps (268
+misses) after 2 h 19 min; this one at -52.8 ps (78 misses) after 1 h 23
+min.
+
+Clock arrivals after routing
+----------------------------
+
+``make clock-report`` and ``make check-flat`` were pointed at the swapped
+database (``CHECK_TOP_NETLIST`` and ``CHECK_TOP_SPEF`` set to a netlist
+written from ``5_4_eco.odb`` and its extraction; the lane of 2474b29). This
+is not the final layout: the repair stage had not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - core_clk, SS
+     - Min (ps)
+     - Max (ps)
+     - Skew (ps)
+   * - lanes 0 and 1
+     - 565.3, 569.5
+     - 594.4, 598.6
+     - 29.1 each
+   * - lanes 2 and 3
+     - 588.7, 591.5
+     - 617.8, 620.6
+     - 29.1 each
+   * - lanes 4 and 5
+     - 555.5, 553.8
+     - 584.7, 582.9
+     - 29.1 each
+   * - lanes 6 and 7
+     - 532.3, 528.2
+     - 561.4, 557.3
+     - 29.1 each
+   * - top registers
+     - 477.2
+     - 627.8
+     - 150.6
+   * - top memories
+     - 483.7
+     - 596.2
+     - 112.5
+   * - whole block
+     - 477.2
+     - 627.8
+     - 150.6
+
+rx_clk skew is 7.5 ps in every lane. Flat timing in function mode: setup
+-7.4 ps at SS (``u_merge_pair3.u_queue.tail_q[330]``), hold -5.1 ps at FF
+(bank 2's memory address input).
+
+The lanes' own trunk gave the eight lane pins 357.4 to 359.1 ps at the tree
+stage; routed, the lanes' flops are offset by up to 63 ps from lane to lane
+(the within-lane skew is the same 29.1 ps), and lanes 2 and 3 are the
+latest. Those two lanes lie under the band's most congested stretch (x 120
+to 190 um, where the trial at 25% derating overflowed), so the trunk's nets
+there are the first suspects. Their routed layers and lengths were not read
+in this session. The tree is worse after routing than a20b5fd's
+(121.3 ps of skew on the recorded top), although its placement-stage
+figures were better. The trunk needs its routing fixed (layers, length) or
+checked before detailed routing, not only its placement-stage arrivals.

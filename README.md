@@ -54,13 +54,18 @@ Open items, each with its figure and reason, are in `signoff/pending`:
   capture register early. The committed tree hooks give the lanes a trunk of
   their own and space the scan clock's repeaters at 50 um; they have not yet
   run.
-- The top with the current lane, tree and routing settings. Its tree now
+- The top with the current lane, tree and routing settings. Its tree
   balances large clock gates and memories by moving late ones up the trunk
-  (b6779aa), repairs timing a second time at global route, and derates
-  routing layers by 18% (09dd27d); at 25% the new outline's global route
-  took 29 rip-up rounds and left setup at -319.9 ps and hold at -138.6 ps
-  before repair (run record Top correlation). This top has been built
-  through the tree stage and global route in scratch runs only.
+  (b6779aa), timing is repaired a second time at global route, and routing
+  layers are derated by 18% (09dd27d); at 25% the new outline's global
+  route took 29 rip-up rounds and left setup at -319.9 ps and hold at
+  -138.6 ps before repair (run record Top correlation). `make signoff` at
+  09dd27d routed this top in 1 h 23 min (setup -52.8 ps, then -3.3 ps after
+  the swaps) and was stopped in its repair stage; it resumes there (run
+  record Top of the committed flow). On that unrepaired database the
+  block's core_clk came 477.2 to 627.8 ps at SS (150.6 ps of skew): the
+  lane pins, 1.7 ps apart at the tree stage, ended up to 63 ps apart after
+  routing.
 - `scan_en` reaches the lanes' SE pins about 4.5 ns after the port at SS, and
   no mode times the change between shift and capture; a tester must allow it.
 - Flat timing on lane 7's PHY input hold (-0.4 ps): the lane's hold budget is
