@@ -88,8 +88,45 @@ stage; routed, the lanes' flops are offset by up to 63 ps from lane to lane
 (the within-lane skew is the same 29.1 ps), and lanes 2 and 3 are the
 latest. Those two lanes lie under the band's most congested stretch (x 120
 to 190 um, where the trial at 25% derating overflowed), so the trunk's nets
-there are the first suspects. Their routed layers and lengths were not read
-in this session. The tree is worse after routing than a20b5fd's
+there are the first suspects. The extracted trunk nets of the lanes' tree
+(``5_4_eco.spef``, summed capacitance and segment resistance) point the
+same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Drives
+     - C (fF)
+     - R, segments summed (ohm)
+   * - ``clk_core_lane_pair0_net``
+     - lanes 0 and 1
+     - 16.9
+     - 2,126
+   * - ``clk_core_lane_pair1_net``
+     - lanes 2 and 3
+     - 26.5
+     - 3,243
+   * - ``clk_core_lane_pair2_net``
+     - lanes 4 and 5
+     - 25.6
+     - 2,452
+   * - ``clk_core_lane_pair3_net``
+     - lanes 6 and 7
+     - 14.4
+     - 1,871
+   * - ``clk_core_lane_half0_net``
+     - pairs 0 and 1
+     - 34.7
+     - 3,836
+   * - ``clk_core_lane_half1_net``
+     - pairs 2 and 3
+     - 31.6
+     - 2,364
+
+Nets of the same shape came out with up to 1.8 times the capacitance and
+1.7 times the resistance of their twins. Their routed layers and lengths
+were not read in this session. The tree is worse after routing than a20b5fd's
 (121.3 ps of skew on the recorded top), although its placement-stage
 figures were better. The trunk needs its routing fixed (layers, length) or
 checked before detailed routing, not only its placement-stage arrivals.
