@@ -81,7 +81,8 @@ is not the final layout: the repair stage had not run.
 
 rx_clk skew is 7.5 ps in every lane. Flat timing in function mode: setup
 -7.4 ps at SS (``u_merge_pair3.u_queue.tail_q[330]``), hold -5.1 ps at FF
-(bank 2's memory address input).
+(bank 2's memory address input); in shift mode the same hold miss at FF,
+and SS passes.
 
 The lanes' own trunk gave the eight lane pins 357.4 to 359.1 ps at the tree
 stage; routed, the lanes' flops are offset by up to 63 ps from lane to lane
