@@ -198,3 +198,89 @@ of a memory loads the net that it joins and slows the rest, and the three
 were within a stage when the second round ran. b6779aa allows a third
 round, which has not been run on its own. These figures rest on placement
 parasitics; the routed top of this flow has not been read.
+
+The committed tree read by register at placement and global route
+------------------------------------------------------------------
+
+Scratch runs on the tree stage of ``make signoff`` at 09dd27d
+(``4_cts.odb``), read with the top's function-mode constraints at SS. Each
+of the top's 13,108 ``core_clk`` registers is traced up its clock net,
+through clock gates, to the first buffer of the project's own tree (a
+register tap, a gate tap or a split leaf), and its arrival is taken with
+placement parasitics and with the parasitics of a global route run in the
+flow's settings (18% derating, ``pin_access`` then ``global_route``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Placement: min to max (mean), ps
+     - Global route: min to max (mean), ps
+   * - under register taps
+     - 7,429
+     - 554.6 to 638.2 (578.1)
+     - 526.8 to 624.8 (571.8)
+   * - behind small gates
+     - 4,001
+     - 548.7 to 587.4 (567.4)
+     - 532.2 to 606.9 (577.2)
+   * - behind large gates
+     - 1,317
+     - 542.6 to 666.1 (581.3)
+     - 503.3 to 590.8 (556.3)
+   * - under split leaves
+     - 361
+     - 548.1 to 653.0 (582.2)
+     - 523.4 to 611.0 (553.6)
+   * - all of the top's registers
+     - 13,108
+     - 542.6 to 666.1
+     - 503.3 to 624.8
+
+The lanes' ``core_clk`` pins, 357.4 to 359.1 ps with placement parasitics,
+came 318.0 to 376.0 ps at global route: lanes 2 and 3 at 373.4 and 376.0
+ps, lanes 6 and 7 at 323.5 and 318.0 ps. The routed and extracted top of the
+same run read them 63 ps apart with the same order (clock report on
+``5_4_eco``), so global route already shows the lane-to-lane spread that
+routing gives, and the tree stage does not. The global routes of the
+lanes' trunk show why (wire length in um)::
+
+  lane tree  pair0   96.3   pair1  148.8   pair2  139.7   pair3   90.6
+             half0  185.3   half1  165.3
+  band tree  pair0   85.5   pair1  144.8   pair2  134.5   pair3  156.2
+
+A pair node sits 2.5 um above its lanes' taps, 57.9 um apart in x, so each
+pair net needs about 60 um. The router took 86 to 96 um for the outer
+lane pairs and 140 to 149 um for the two inner ones, which climb to M6 and
+M7 and come down again through M2 and M3 over lanes 2 to 5. The pair nodes
+and the lane taps sit in the row just above the lanes, through which every
+lane-to-band bus leaves its lane pins. The routed wire of the same run
+(``5_4_eco``, counted in 5 um tiles against each layer's track count,
+before the power grid and the 18% derating) is densest over lanes 2 and 4
+to 5: M4 71 to 76% and M6 66 to 73% at x 120 to 160 um, y 170 to 190 um,
+and M3 50 to 58% in the band's first 15 um at x 250 to 290 um, while M7 is
+under 7% everywhere in the band.
+
+Two causes remain after the trunk: the tree was not balanced at its
+registers even at the tree stage (123.5 ps from earliest to latest with
+placement parasitics, where the balance aimed the taps' means within
+24.6 ps), and the spread inside a tap's own tree grows at global route
+(register tap 2: 601.3 to 624.8 ps; register tap 1: 567.2 to 604.2 ps; the
+large gate 6_0: 503.3 to 568.0 ps).
+
+A trial that kept the clock trunk nets on M5 to M7 (``set_routing_layers
+-clock M5-M7``; the flow's clock range is the platform's M4 to M7, and
+the flow's own global route of the lanes' pair1 net still used 11.4 um of
+M2 and 28.5 um of M3, so the range does not hold a net whose pins sit in a
+full region) needed 17 extra
+rounds against overflow, routed 1,026,795 um against 950,800 um, and took
+the lane pins to 335.6 to 567.0 ps: the inner pair nets still used M2 to
+M4 at their pins (lane pair1: 210.9 um) and the lane half node net 289.0
+um. It was not kept. With M4 to M7, the trial's routes and arrivals are
+the flow's own, as expected.
+
+What this asks of the next tree: the pair nodes and the lanes' trunk out
+of the lanes' pin row, and a balance after global route on the registers'
+arrivals (the trunk's and the taps' spread both show there), not on the
+taps' means at placement.
