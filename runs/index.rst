@@ -327,3 +327,12 @@ estimates.
      - 37,152 at the first iteration, 0 at the eighth
      - 113,706 die
      - ``top_committed_flow.rst``
+   * - top, the tree stage of ``make signoff`` at 09dd27d read by register with placement and global-route parasitics, and a global route with the clock trunk held to M5 to M7, scratch
+     - global route, before repair
+     - not read
+     - not read
+     - not read
+     - 0 (flow's settings); 0 after 17 extra rounds (M5 to M7)
+     - not run
+     - 113,706 die
+     - ``top_cts.rst``
