@@ -14,16 +14,16 @@ wba_lane,synth_cells,15892
 wba_lane,timed_endpoints,20506
 wba_lane,wire_length_um,119453
 wba_top,bench_line_bytes_per_cycle,23.93
-wba_top,cell_area_um2,11617.5
-wba_top,core_area_um2,108231
-wba_top,die_area_um2,109645
+wba_top,cell_area_um2,11070.6
+wba_top,core_area_um2,112277
+wba_top,die_area_um2,113706
 wba_top,excepted_endpoints,252
 wba_top,exceptions,16
-wba_top,hold_slack_ns,0.002702
+wba_top,hold_slack_ns,0.004016
 wba_top,max_delays_ns,1.25
 wba_top,period_ns,1.25
-wba_top,power_mw,253.625
-wba_top,setup_slack_ns,-0.015416
+wba_top,power_mw,253.981
+wba_top,setup_slack_ns,-0.002139
 wba_top,synth_cells,60080
 wba_top,timed_endpoints,57924
-wba_top,wire_length_um,783951
+wba_top,wire_length_um,821520
