@@ -318,11 +318,11 @@ estimates.
      - not run
      - 113,706 die
      - ``top_correlation.rst``
-   * - top, ``make signoff`` at 09dd27d (lane of 2474b29, outline 470.016 x 241.92 um), stopped in the repair stage at the session's end
-     - detailed routing and the first swaps (``5_4_eco``); clock report and flat timing read on that database
-     - -52.8 routed, -3.3 after the swaps (stage's reading)
-     - not read
-     - -21.7 after the swaps (FF, stage's reading)
+   * - top, ``make signoff`` at 09dd27d (lane of 2474b29, outline 470.016 x 241.92 um), stopped in the repair stage and resumed by the next ``make signoff``; recorded, SIGNOFF OPEN
+     - GDS and sign-off; clock report and flat timing on the final netlists (and, before the repair stage, on ``5_4_eco``)
+     - -2.1 (sign-off, SS); -52.8 routed before the ECO stages
+     - -7.6
+     - +4.0 (sign-off, FF)
      - 0 (4 rounds)
      - 37,152 at the first iteration, 0 at the eighth
      - 113,706 die

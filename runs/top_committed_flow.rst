@@ -5,9 +5,10 @@ Top of the committed flow
 lane of 2474b29 (48.006 x 146.34 um), on the outline of 470.016 x 241.92 um,
 with b6779aa's tree hooks and 18% layer derating. It ran through detailed
 routing and the first round of swaps, and was stopped in the repair stage
-(``5_5_eco_repair``) at the end of the working session. Its folder holds
-the key of its inputs in ``inputs.partial``, so the next ``make signoff``
-with ``build/`` kept resumes it there.
+(``5_5_eco_repair``) at the end of a working session. The next ``make
+signoff``, on adeba69's checkout with ``build/`` kept and the top's inputs
+unchanged, found the matching key in ``inputs.partial`` and resumed the top
+at that stage (section Repair, swaps and sign-off below).
 
 .. list-table::
    :header-rows: 1
@@ -131,3 +132,66 @@ were not read in this session. The tree is worse after routing than a20b5fd's
 (121.3 ps of skew on the recorded top), although its placement-stage
 figures were better. The trunk needs its routing fixed (layers, length) or
 checked before detailed routing, not only its placement-stage arrivals.
+
+Repair, swaps and sign-off
+--------------------------
+
+The resumed ``make signoff`` took 1 h 33 min for the top's remaining
+stages and 1 h 57 min in all (lane not rebuilt, its key matching; the
+lane's sign-off, the top's and the own checks as in every run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result (stage's own reading)
+   * - repair on the routed parasitics (``5_5_eco_repair``)
+     - 1 h 28 min, of which detailed routing 1 h 23 min on 14 threads
+     - before: 11 setup misses (-3.34 ps) at SS, 13 hold misses (-21.72 ps) at FF, 9 slew violations; 81 cells new, moved or resized; all 75,720 nets routed again, 37,308 markers at the first iteration, 0 at the eighth
+   * - second swaps (``5_6_eco``)
+     - 2 min
+     - before: 6 setup misses (-2.25 ps), 1 hold miss (-0.64 ps); 10 swaps for setup and 21 for hold; after: 5 setup misses (-2.14 ps), no hold miss
+   * - fill, GDS, final report
+     - 3 min
+
+``signoff run signoff/wba_top.toml --record`` on that layout (the first
+reading, inside ``make signoff``, failed only its record check for the new
+outline's figures, and on the three checks below):
+
+::
+
+  OPEN  electrical   11 of 13 items passed
+        fail slew/func/SS: 1 pins over; worst u_core.u_read_engine.g_skid[1].entry[142]$_DFF_P_/SI 0.3222 ns (at most 0.32)
+  OPEN  slack        41 of 42 items passed
+        fail setup/func/SS: -0.002139 ns (at least 0), u_rstsync_core.rst_n$_DFF_P_/QN to
+        u_stats.drop_count[43]$_SDFFE_PN0P_/D; 5 of 28488 endpoints miss, by 0.007639 ns in all
+  OPEN  clocks       11 of 13 items passed
+        fail port_skew/func/SS/core_clk: 0.080119 ns (at most 0.0625), u_core.u_read_engine.be_axis_tdata[44]$_DFF_P_/CLK
+        at 0.4452, mean 0.5253; 96 of 791 port registers over
+  SIGNOFF OPEN wba_top (not signed off): 26 passed; open: slack, clocks, electrical
+
+Figures written to ``runs/signoff.csv``: die 113,706 um2, core 112,277 um2,
+cells 11,070.6 um2 outside the lanes and memories, 821,520 um of wire,
+253.98 mW at TT, setup -2.1 ps and hold +4.0 ps.
+
+The five setup misses run from the core reset synchronizer through 21
+buffers to the statistics counters (1,074 ps of data path): the launch
+flop is clocked at 623.3 ps under register tap 2 and the capture flops at
+466.8 ps under register tap 0 (sign-off's SS report), 156.5 ps apart. The
+port-skew miss is the same spread seen from the ports: the read engine's
+``be_axis_tdata`` registers behind its gated trees are the earliest. The
+earlier recorded top (a20b5fd's tree) passed the port-skew check and missed
+setup by 15.4 ps. The slew miss is one scan-input pin 2.2 ps over, on a
+net that the repair stage left with a 5 ps margin before it routed the top
+again; the swaps after it do not read slew.
+
+The own checks of the same run: flat timing in function mode at SS fails
+(setup -2.1 ps on the same five endpoints, TNS -7.6 ps; core_clk 478.3 to
+623.7 ps, skew 145.4 ps); function mode at FF (setup +229.3 ps, hold
++2.9 ps) and shift mode at SS (+708.8 ps, +22.3 ps) and FF (+983.0 ps,
++2.9 ps) pass. Scan shift (41 chains), both reset checks, the shift-path
+proof, SLVT share (lane 5.2%, top 7.9%, block 6.1%) and layout (lane
+53.4% routed, 8 lanes and 21 memories, gaps 9.882 um between lanes and
+at most 10.010 um between memories) pass. ``make clock-report`` on the
+final netlists: ``runs/clock_report.txt``.
