@@ -11,17 +11,14 @@ interface specification, and floorplan, clocking and budgets are planned in
 the Khujand-WBA implementation plan.
 
 Unless a table or paragraph names another run, the figures below come from
-``make signoff`` on a20b5fd, which rebuilt both levels from RTL and signed
-each off (run record Whole make signoff). The lane is signed off (SIGNOFF
-PASS, 28 checks); the lane of the committed flow, built by make signoff on
-2474b29, is signed off and recorded too (run record Lane utilization). The
-top is not. Its latest layout, a20b5fd's taken through
-the ECO stages of 66aacbb (run record Top ECO), reads SIGNOFF OPEN with 28
-checks passing and slack open (section Open items). Clock figures come from
-that layout. The committed flow grows the lane to 48.006 x 146.34 um (built
-and signed off) and the top to 470.016 x 241.92 um, which no routed top has
-yet; the outline and pin figures below are those of the built top. Every timing, power and IR
-figure that rests on the memories is an estimate (section Memories).
+``make signoff`` on the committed flow of 09dd27d: the lane built at 2474b29
+and the top built at 09dd27d and finished by the next ``make signoff`` (run
+record Top of the committed flow). Release 1.0 is made from this build
+(commit 2a09442). The lane is signed off (SIGNOFF PASS, 28 checks,
+recorded). The top is not: it reads SIGNOFF OPEN with 26 checks passing
+and slack, clock port skew and one slew pin open (section Open items).
+Every timing, power and IR figure that rests on the memories is an estimate
+(section Memories).
 
 The block at a glance
 ---------------------
@@ -33,22 +30,23 @@ The block at a glance
    * - Item
      - Value
    * - Outline
-     - 470.016 x 233.28 um (109,645 um2). The core spans 0.864 to 469.152 um
-       in x and 1.08 to 232.2 um in y.
+     - 470.016 x 241.92 um (113,706 um2). The core spans 0.864 to 469.152 um
+       in x and 1.08 to 240.84 um in y.
    * - Lane partition
-     - ``wba_lane``, 48.006 x 138.24 um, placed R0 at x = 8.208 + 57.888 N um
+     - ``wba_lane``, 48.006 x 146.34 um, placed R0 at x = 8.208 + 57.888 N um
        and y = 5.13 um for lane N (gaps of 9.882 um), lane 0 at the west
        (floorplan log of the same run).
    * - Macros
      - 21 in the top (16 ``fakeram_256x64``, 4 ``fakeregfile_64x64``, 1
        ``fakeregfile_128x64``) and one ``fakeram_256x64`` in each lane.
    * - Cells
-     - 79,490 placed in the top (54,840 logic cells at synthesis) and 17,990
-       in each lane.
+     - 71,919 in the top and 16,872 in each lane, fill, tap and decap cells
+       left out (``make check-slvt`` on the final netlists); 60,080 and
+       15,892 at synthesis (sign-off's count).
    * - Signal pins
      - 930 (453 inputs, 477 outputs), all on the die edge.
    * - Supply pins
-     - ``VDD`` and ``VSS``, 47 M9 straps each, 1.6 um wide, over the full core
+     - ``VDD`` and ``VSS``, 48 M9 straps each, 1.6 um wide, over the full core
        height.
    * - Layers
      - Signals on M2 to M7 in the top and M1 to M5 in the lanes, supply up to
@@ -60,7 +58,7 @@ The block at a glance
    * - Supply
      - One domain. The static IR analysis at TT takes 0.7 V.
    * - Power at TT
-     - 253.6 mW on the bench's workload run, an estimate (section Power).
+     - 253.98 mW on the bench's workload run, an estimate (section Power).
 
 Pins
 ----
@@ -75,7 +73,7 @@ at its centre, with the core reset, test inputs and chain inputs to its west
 and the chain outputs to its east.
 
 Positions are pin centres along the edge, read from the top's LEF abstract
-(``make views`` on the layout of a20b5fd). The placement rules are those of the
+(``make views`` on the release build). The placement rules are those of the
 top's floorplan script.
 
 .. list-table::
@@ -106,43 +104,43 @@ top's floorplan script.
      - 36
      - west
      - M4, M6
-     - y 144.59 to 161.10
+     - y 152.70 to 169.36
    * - Transfer-readies
      - ``xrdy_*``
      - 58
      - west
      - M4, M6
-     - y 161.58 to 188.50
+     - y 169.79 to 196.88
    * - APB
      - ``apb_clk``, ``apb_irq``, ``apb_p*``, ``apb_rst_n``
      - 91
      - west
      - M4, M6
-     - y 188.99 (``apb_clk``, M4) to 231.47
+     - y 197.34 (``apb_clk``, M4) to 240.11
    * - Back-end events
      - ``be_evt_*``
      - 37
      - east
      - M4, M6
-     - y 144.49 to 152.99
+     - y 152.60 to 161.15
    * - Back-end reads
      - ``be_rd_*``
      - 17
      - east
      - M4, M6
-     - y 153.23 to 157.01
+     - y 161.36 to 165.20
    * - Back-end credits
      - ``be_cred_*``
      - 10
      - east
      - M4, M6
-     - y 157.21 to 159.38
+     - y 165.42 to 167.57
    * - Back-end stream
      - ``be_axis_*``
      - 306
      - east
      - M4, M6
-     - y 159.61 to 231.57
+     - y 167.77 to 240.21
    * - Core clock
      - ``core_clk``
      - 1
@@ -169,7 +167,7 @@ top's floorplan script.
      - x 236.75 to 294.30
    * - Supply
      - ``VDD``, ``VSS``
-     - 47 each
+     - 48 each
      - top face
      - M9
      - straps over the core height (section Power)
@@ -225,12 +223,13 @@ core_clk insertion
 ~~~~~~~~~~~~~~~~~~
 
 The table gives the ``core_clk`` arrival from the block's pin at every clock
-pin, from ``make clock-report`` on the top of the ECO stages and a20b5fd's lane,
-with every net across a lane pin joined from both levels' SPEF files. An arrival
-is the late propagated arrival of the rising edge, with the constraints' 5%
-late derate and a ``BUFx4_ASAP7_75t_R`` driving the port (7.7 ps to the port's
-first loads at SS, 3.8 ps at FF). These are the project's own flat figures,
-not sign-off figures, and the rows with memory clock pins are estimates.
+pin, from ``make clock-report`` on the final netlists of the release build
+(``runs/clock_report.txt``), with every net across a lane pin joined from
+both levels' SPEF files. An arrival is the late propagated arrival of the
+rising edge, with the constraints' 5% late derate and a
+``BUFx4_ASAP7_75t_R`` driving the port (5.2 ps to the port's first loads at
+SS, 2.6 ps at FF). These are the project's own flat figures, not sign-off
+figures, and the rows with memory clock pins are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -244,34 +243,36 @@ not sign-off figures, and the rows with memory clock pins are estimates.
      - FF skew (ps)
    * - whole block
      - 38,532 flops, 29 macros
-     - 486.9, 608.2
-     - 121.3
-     - 298.2, 385.5
-     - 87.3
+     - 478.3, 623.7
+     - 145.4
+     - 287.4, 397.0
+     - 109.6
    * - top registers
      - 13,108 flops
-     - 486.9, 606.5
-     - 119.6
-     - 298.2, 379.6
-     - 81.3
+     - 478.3, 623.7
+     - 145.4
+     - 287.4, 396.7
+     - 109.3
    * - top memories
      - 21 macros
-     - 529.7, 592.5
-     - 62.8
-     - 321.2, 373.5
-     - 52.3
+     - 485.1, 590.3
+     - 105.2
+     - 297.7, 376.4
+     - 78.6
    * - lanes, over all eight
      - 3,178 flops and 1 macro a lane
-     - 526.4, 608.2
-     - 34.4 in each lane
-     - 324.4, 385.5
-     - 23.5 in each lane
+     - 529.4, 617.5
+     - 29.1 in each lane
+     - 324.1, 397.0
+     - 22.4 in each lane
 
-The plan's limits are 595 ps of insertion and 100 ps of skew at SS, which the
-whole block misses (section Open items). A neighbour that exchanges
-``core_clk`` data with the block is balanced against this insertion. The port
-budgets count from the mean clock arrival at the block's registers, which
-sign-off measured as follows (late and early arrival averaged).
+The lanes differ from each other by up to 59 ps at SS (lanes 6 and 7
+earliest, 2 and 3 latest). The plan's limits are 595 ps of insertion and
+100 ps of skew at SS, which the whole block misses (section Open items). A
+neighbour that exchanges ``core_clk`` data with the block is balanced
+against this insertion. The port budgets count from the mean clock arrival
+at the block's registers, which sign-off measured as follows (late and
+early arrival averaged).
 
 .. list-table::
    :header-rows: 1
@@ -282,20 +283,22 @@ sign-off measured as follows (late and early arrival averaged).
      - TT (ps)
      - FF (ps)
    * - ``core_clk``, function mode
-     - 512.2
-     - 386.8
-     - 316.6
+     - 525.3
+     - 398.1
+     - 327.1
    * - ``apb_clk``, function mode
-     - 106.2
-     - 78.1
-     - 63.0
+     - 111.2
+     - 82.3
+     - 67.0
    * - ``scan_clk``, shift mode
-     - 815.6
-     - 638.5
-     - 538.5
+     - 795.8
+     - 613.1
+     - 509.6
 
-In function mode every register on a port path lies within 32.3 ps of the
-``core_clk`` mean and 3.1 ps of the ``apb_clk`` mean at SS.
+In function mode the registers on port paths lie within 80.1 ps of the
+``core_clk`` mean at SS (``be_axis_tdata[44]``'s register at 445.2 ps), over
+the 62.5 ps that sign-off allows (96 of 791 registers over; 63.8 ps at TT,
+53.7 ps at FF), and within 3.7 ps of the ``apb_clk`` mean.
 
 rx_clk at the lanes
 ~~~~~~~~~~~~~~~~~~~
@@ -315,25 +318,25 @@ meet the PHY window of section Port timing at the block's pins.
      - Limit at SS
      - Run
    * - ``rx_clkN``, block pin to lane pin
-     - 44.66 to 45.93 ps
+     - not read on the release build (44.66 to 45.93 ps on a20b5fd's)
      - not read
      - 60 ps
-     - ``make views-check`` on the layout of a20b5fd
+     - views read-back of a20b5fd's layout
    * - ``rx_clkN``, block pin to the capture flops
-     - 208.7 to 214.9 ps
-     - 126.5 to 132.5 ps
+     - 223.0 to 232.3 ps
+     - 133.1 to 141.1 ps
      -
-     - ``make clock-report`` on make signoff's build
+     - ``make clock-report`` on the release build
    * - Capture-flop skew in each lane
-     - 5.6 ps
-     - 5.7 ps
+     - 7.5 ps
+     - 7.0 ps
      - 40 ps, target 25 ps
      - same
-   * - Worst hold slack of the PHY inputs
-     - 23.6 ps
-     - 78.7 ps
+   * - Worst hold slack of the ``rx_clkN`` paths, flat
+     - 26.5 ps
+     - 5.4 ps
      - 0 ps
-     - make signoff on a20b5fd
+     - ``make check-flat`` on the release build
 
 Resets
 ------
@@ -508,8 +511,8 @@ own clock pins. ``scan_en`` drives the scan enable of every scan flop and the
 test enable of every clock gate, so gated clocks run during shift. The
 constraints define these two modes only.
 
-The chains below are those of the final databases (the scan chain reports of
-both levels of make signoff on a20b5fd).
+The chains below are those of the final databases of the release build
+(``make scan-sim`` in its ``make signoff``).
 
 .. list-table::
    :header-rows: 1
@@ -555,11 +558,10 @@ both levels of make signoff on a20b5fd).
 The longest chain has 1,695 flops, so a full load takes 1,695 ``scan_clk``
 cycles. Each ``scan_out`` repeats its ``scan_in`` without inversion after as
 many cycles as its chain has flops, since an odd chain ends in an inverter.
-``make scan-sim`` on the final netlists of make signoff on a20b5fd shifted
+``make scan-sim`` on the final netlists of the release build shifted
 through all 41 chains and found each at its listed length with this polarity
-(SCAN PASS). Sign-off in shift mode reads setup +728.2 ps at SS and hold
-+10.4 ps at SS and -12.3 ps at FF, the last on the same four memory inputs as
-in function mode.
+(SCAN PASS). Sign-off in shift mode reads setup +708.8 ps at SS and hold
++22.7 ps at SS and +4.0 ps at FF.
 
 Power
 -----
@@ -601,13 +603,13 @@ straps that are its supply pins.
      - 4 over the lane row and the macro row, 8 over the logic band
    * - M9
      - four of each rail under each pad column, 2.4 and 7.2 um to each side of
-       its centre, 47 of each rail in all
+       its centre, 48 of each rail in all
      - 1.6
      - columns 40 apart for each rail
 
 The memories' supply pins are M4 bars, joined through their own M5 straps to
 the M6 straps. Each lane's supply pins are its own M5 straps (0.12 um wide,
-2.976 um pitch, 15 of each rail), which the top's M6 straps cross and join.
+2.976 um pitch, 16 of each rail), which the top's M6 straps cross and join.
 
 The block's IR analysis assumes the chip's bump array of 16 um pads, each rail
 on a 40 um pitch in both directions. Pad columns alternate between ``VDD`` and
@@ -624,10 +626,10 @@ rail has 12 columns by 6 rows:
      - Pad row centres, y (um)
    * - ``VDD``
      - 25.008 + 40k, k = 0 to 11
-     - 12.28 + 40k, k = 0 to 5
+     - 20.92 + 40k, k = 0 to 5
    * - ``VSS``
      - 5.008 + 40k, k = 0 to 11
-     - 12.28 + 40k, k = 0 to 5
+     - 20.92 + 40k, k = 0 to 5
 
 Sign-off feeds each rail at 846 points, three on each M9 strap under each pad,
 so the top's IR figures hold for this pattern. The specification's static IR
@@ -645,26 +647,27 @@ the drops of the two levels add.
      - Fed at
    * - top
      - ``VDD``
-     - 1.74% (12.2 mV), at bank 2's link-table clock buffer
+     - 1.75% (12.3 mV), at the clock buffer of the memory in the macro
+       row's west end (``clk_core_memory17``)
      - 2.6%
      - the 846 points of each rail
    * - top
      - ``VSS``
-     - 1.62% (11.3 mV)
+     - 1.52% (10.6 mV)
      - 2.6%
      - same
    * - lane
      - ``VDD``
-     - 0.12% (0.825 mV)
+     - 0.152% (1.06 mV)
      - 0.4%
-     - its 15 M5 pins of each rail
+     - its 16 M5 pins of each rail
    * - lane
      - ``VSS``
-     - 0.12% (0.855 mV)
+     - 0.151% (1.06 mV)
      - 0.4%
      - same
 
-Added, the two levels drop 1.86% on ``VDD`` against the 3% limit.
+Added, the two levels drop 1.91% on ``VDD`` against the 3% limit.
 
 Power is taken at TT over the bench's workload run (``test=workload``,
 ``seed=1``, 30,205 ns of activity from a simulation without cell delays, so
@@ -678,13 +681,14 @@ glitch power is left out).
      - Power at TT
      - Notes
    * - top, whole block
-     - 253.6 mW
-     - 225.7 mW of it in macros, which here include the eight lanes, each
-       counted with its own run's 10.95 mW, and the 21 memories. Leakage
-       2.84 mW.
+     - 253.98 mW
+     - The eight lanes count with their own run's 10.97 mW each, and the
+       memories with their Liberty power and the 4.0 or 3.0 mW that sign-off
+       adds to each (section Memories). Leakage of the top's own cells and
+       memories as the timer reads them: 2.86 mW.
    * - lane
-     - 10.95 mW
-     - 6.32 mW of it in the frame store. Leakage 0.15 mW.
+     - 10.97 mW
+     - Leakage 0.16 mW.
 
 Memories
 --------
@@ -729,7 +733,7 @@ no layout for them, so their cells in the GDS are empty, and DRC and LVS take
 them as black boxes with their LEF pins.
 
 Every timing, power and IR figure that rests on the memories is an estimate.
-Among them are the top's hold miss on bank 2's memory inputs, the memory clock
+Among them are the hold slack at the memories' inputs, the memory clock
 arrivals, the power of the macros and the IR drop.
 
 Views
@@ -776,27 +780,27 @@ the same set.
 
    * - Command
      - What it does
-     - Time on the layout of a20b5fd
+     - Time on the release build
    * - ``make views``
      - Writes all views of both levels into ``build/views/``, two sessions at
        a time, with logs in ``build/views/logs/``.
-     - 359 s
+     - 173 s
    * - ``make views-check``
      - Reads each view back: both abstracts and the lane's Liberty views in
        openroad with the top's netlist, each level's netlist, SPEF and SDC in
        sta at SS in each mode, and each GDS in KLayout against its abstract.
-     - 147 s
+     - 61 s
    * - ``make clock-report``
      - Flat ``rx_clk`` and ``core_clk`` arrivals per lane, top registers,
        memories and the whole block at SS and FF, as in section Clocks.
-     - 204 s (SS) and 189 s (FF)
+     - 336 s (SS) and 410 s (FF), beside other runs
 
 The views stay in ``build/``, which is never committed. ``make`` writes them
 again from the committed files and the final databases. In the read-back of
-a20b5fd's views the top's abstract measured 470.016 x 233.280 um with 930
-signal pins, each Liberty view held all 930 ports, and function-mode timing at
-SS read setup -10.00 ps and hold +10.40 ps, equal to sign-off. The views leave
-these points open (run record Hand-off views):
+the release build's views the top's abstract measured 470.016 x 241.920 um
+with 930 signal pins, each Liberty view held all 930 ports, and
+function-mode timing at SS read setup -2.14 ps and hold +22.67 ps, equal to
+sign-off. The views leave these points open (run record Hand-off views):
 
 - With the kit's sequential libraries unchanged, sta finds fewer shift-mode
   paths in the views than sign-off, which reads copies whose clock-gate arcs
@@ -817,38 +821,43 @@ Open items
      - Best figure
      - Run
    * - Top sign-off
-     - SIGNOFF OPEN, 28 checks pass, slack open
-     - ``signoff run --record`` on the top of the ECO stages
+     - SIGNOFF OPEN, 26 checks pass; slack, clock port skew and one slew
+       pin open
+     - ``signoff run --record`` on the release build
    * - Top setup
-     - -15.4 ps at SS on three endpoints: ``be_axis_tready`` to
-       ``skid_count[0]``, ``cmd_valid`` to ``cmd_ready``, ``s3_fwd1`` to
-       ``ev_err``. Hold, slew and size pass.
+     - -2.1 ps at SS on five endpoints, the core reset synchronizer's
+       fan-out to the statistics counters, whose launch and capture flops
+       are clocked 156.5 ps apart. Hold passes (+4.0 ps at FF).
+     - same
+   * - ``core_clk`` port skew
+     - 80.1 ps at SS and 63.8 ps at TT against 62.5 ps over the registers
+       that face a port (FF passes). The earlier tree of a20b5fd passed.
+     - same
+   * - Slew
+     - One scan input, ``u_core.u_read_engine.g_skid[1].entry[142]/SI``, at
+       322.2 ps against 320 ps at SS; TT and FF pass.
      - same
    * - ``core_clk`` insertion, flat
-     - 486.9 to 608.2 ps with 121.3 ps of skew at SS, against 595 ps and
-       100 ps
-     - ``make clock-report`` on the top of the ECO stages
+     - 478.3 to 623.7 ps with 145.4 ps of skew at SS on the release build,
+       against 595 ps and 100 ps. The best so far is a20b5fd's tree, 486.9 to
+       608.2 ps (121.3 ps).
+     - ``make clock-report``; run records Top clock tree and Top of the
+       committed flow
    * - Flat timing
-     - ``core_clk`` setup -18.2 ps at SS (the top's three endpoints) and
-       ``rx_clk7`` hold -0.4 ps at SS (lane 7's PHY input). FF and shift mode
-       pass.
-     - ``make check-flat``, same
+     - ``core_clk`` setup -2.1 ps at SS (the top's five endpoints). Hold at
+       SS and FF and shift mode pass.
+     - ``make check-flat`` on the release build
    * - ``scan_en`` transition
      - ``scan_en`` reaches the lanes' SE pins about 4.5 ns after the port at
        SS, and no mode times its change between shift and capture. The tester
        must leave that time between a change of ``scan_en`` and the next
        ``scan_clk`` edge.
      - run record Flat timing across the hierarchy
-   * - Lane utilization
-     - 58.6% routed against 53% in the lane of the built top. The lane of
-       the committed flow is 53.4% routed and signed off (recorded), but no
-       top holds it yet.
-     - ``make check-layout``, make signoff on a20b5fd and on 2474b29
    * - Routing ECO
      - A routing ECO that keeps the routed wires stops on a pin without an
-       access point, so the top's repair stage routes the whole top again,
-       another 2 h.
-     - run record Top ECO
+       access point, so the top's repair stage routes the whole top again
+       (1 h 28 min on the release build).
+     - run records Top ECO and Top of the committed flow
    * - Outputs after reset
      - ``xrdy_port`` and ``be_axis_tlast`` unknown until the first transfer
        of their interface
@@ -860,8 +869,12 @@ Open items
      - stated in the testbench
    * - Hand-off views
      - The points listed in section Views.
-     - ``make views`` on the layout of a20b5fd
+     - ``make views`` on the release build
    * - Run time
-     - ``make signoff`` 5 h 12 min whole, with detailed routing of 58 min
-       (lane) and 2 h 14 min (top) on fourteen threads
-     - make signoff on a20b5fd
+     - ``make signoff`` from an empty build takes about 6 h: the lane
+       1 h 49 min, then the top about 3 h 50 min (the sum of its stages'
+       logs, with two detailed routings of 1 h 23 min each on fourteen
+       threads), then the top's sign-off (24 min) beside the own checks. The
+       release build was made in two runs, the second resuming the top at
+       its repair stage.
+     - make signoff at 2474b29 (lane) and at 09dd27d (top)

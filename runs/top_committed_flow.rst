@@ -195,3 +195,21 @@ proof, SLVT share (lane 5.2%, top 7.9%, block 6.1%) and layout (lane
 53.4% routed, 8 lanes and 21 memories, gaps 9.882 um between lanes and
 at most 10.010 um between memories) pass. ``make clock-report`` on the
 final netlists: ``runs/clock_report.txt``.
+
+IR feed points of the new outline
+---------------------------------
+
+The top's IR check feeds each rail at the points in
+``signoff/wba_top.sources.toml``, which ``scripts/bump_sources.tcl`` writes
+from the top's grid and the bump pattern of ``flow/wba_top/bumps.tcl``. The
+committed file still held the pad rows of the earlier outline (233.28 um
+tall: rows at 12.28 + 40k um), while the bump pattern puts the top pad row
+21 um below the north edge, so on the 241.92 um outline the rows lie at
+20.92 + 40k um. The M9 straps run the full core height, so every old point
+still lay on a strap and the check ran, but 8.64 um off the pads. The
+sign-off runs above used the old points: VDD 2.12% (14.8 mV, at
+``clk_core_memory17``), VSS 1.51% (10.5 mV). The file was written again
+from the release build's ``6_final.odb`` (846 points a rail, as before),
+and ``signoff run signoff/wba_top.toml --only ir --out build/signoff_ir``
+gives VDD 1.75% (12.3 mV, same buffer) and VSS 1.52% (10.6 mV), against
+2.6%. The release runs were made after the change.

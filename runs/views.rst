@@ -172,3 +172,32 @@ Open and unchecked
   (STA-1140). Each SDC view repeats the memories' derates three times.
 - The Makefile and the top's SDCs are inputs of ``make signoff``'s rebuild
   keys, so its next run rebuilds both levels.
+
+``make views`` on the release build
+-----------------------------------
+
+On the build of release 1.0 (lane of 2474b29, top of 09dd27d's flow),
+with the machine otherwise idle::
+
+  make views          # 173 s
+  make views-check    # 61 s
+
+The read-back gave:
+
+- abstracts: ``wba_lane`` 48.006 x 146.340 um with 413 signal pins,
+  ``wba_top`` 470.016 x 241.920 um with 930 signal pins; the top's netlist
+  has 8 ``wba_lane`` instances and 930 ports, and no lane pin lacks a
+  Liberty port; each Liberty view of either level holds all its ports.
+- timing in sta at SS from each level's netlist, SPEF and SDC view:
+  ``wba_lane`` function mode +246.31 ps setup and +8.70 ps hold, shift
+  mode +1,103.67 and +22.66 ps; ``wba_top`` function mode -2.14 ps setup
+  and +22.67 ps hold, shift mode +708.84 and +25.73 ps. The top's function
+  mode figures equal sign-off's at SS (setup -2.139 ps, hold +22.665 ps).
+- unannotated drivers: 283 in the lane and 760 in the top (279 and 741 on
+  a20b5fd's views, where each was shown to drive no load); this set's were
+  counted, not traced.
+- GDS: one top cell each, boxes 48.006 x 146.340 um and 470.016 x 241.920
+  um, equal to the abstracts; the only empty cells are the memories'.
+
+The rx_clk pin-to-pin delay of the earlier set (44.66 to 45.93 ps) was not
+read on this set.
