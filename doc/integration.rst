@@ -14,9 +14,11 @@ Unless a table or paragraph names another run, the figures below come from
 ``make signoff`` on the committed flow of 09dd27d: the lane built at 2474b29
 and the top built at 09dd27d and finished by the next ``make signoff`` (run
 record Top of the committed flow). Release 1.0 is made from this build
-(commit 2a09442). The lane is signed off (SIGNOFF PASS, 28 checks,
-recorded). The top is not: it reads SIGNOFF OPEN with 26 checks passing
-and slack, clock port skew and one slew pin open (section Open items).
+at commit de27a37 (run record Release 1.0). The lane is signed off
+(SIGNOFF PASS, 29 checks at the release bars). The top is not: it reads
+SIGNOFF OPEN with 26 checks passing and slack, clock port skew and one slew
+pin open (section Open items), and SIGNOFF FAIL at the release bars, where
+those three fail.
 Every timing, power and IR figure that rests on the memories is an estimate
 (section Memories).
 

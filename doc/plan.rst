@@ -680,12 +680,16 @@ the 180 ps share at its far end, so the lanes' flops come at about 536 to
 583 ps, and the balance brings each register group's mean to 566.1 ps,
 inside that range. The latest lane flop then keeps 12 ps under the 595 ps
 limit for routing and OCV. The fourth routed top (a20b5fd's tree) read 486.9 to 608.2 ps flat
-at SS, so routing moved single taps by up to 40 ps; the committed tree has
-not been routed yet.
+at SS, so routing moved single taps by up to 40 ps. The committed tree,
+routed in the release build, read 478.3 to 623.7 ps: its lane pins came up
+to 59 ps apart and its registers spread over 145.4 ps, both already visible
+at global route (run record Top clock tree), so these budgets were not met
+as built.
 
 The block's insertion at its ``core_clk`` pin, as chip integration will see
-it, is taken from ``make clock-report`` on the final layout. On the recorded
-top it is 486.9 to 608.2 ps at SS and 298.2 to 385.5 ps at FF.
+it, is taken from ``make clock-report`` on the final layout. On the release
+build it is 478.3 to 623.7 ps at SS and 287.4 to 397.0 ps at FF
+(``runs/clock_report.txt``).
 
 Power grid
 ~~~~~~~~~~

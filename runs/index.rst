@@ -336,3 +336,12 @@ estimates.
      - not run
      - 113,706 die
      - ``top_cts.rst``
+   * - release 1.0, ``signoff run --release`` at both levels on de27a37 (build of ``make signoff`` on the committed flow)
+     - sign-off at the release bars
+     - -2.1 (top, SS); +246.6 (lane)
+     - -7.6 (top)
+     - +4.0 (top, FF); +3.7 (lane)
+     - 0
+     - sign-off DRC passes at both levels
+     - 7,025 lane, 113,706 top
+     - ``release.rst``

@@ -8,11 +8,12 @@ data in order over a 256-bit AXI4-Stream. Its transfer-ready generator asks the
 host only for data that already has buffer space. It is built in ASAP7 at
 800 MHz with OpenROAD-flow-scripts in two levels: the lane partition
 `wba_lane`, hardened once and placed eight times, and the top `wba_top` with 21
-SRAM macros.
+SRAM macros. Release 1.0 (commit de27a37): the lane is signed off; **the top
+is not signed off** (SIGNOFF OPEN, SIGNOFF FAIL at the release bars).
 
-Release 1.0 is made from commit 2a09442, whose `make signoff` build (the
-lane built at 2474b29, the top at 09dd27d and finished by a resumed run)
-both levels come from. **The top is not signed off.** `signoff run
+Release 1.0 is made from commit de27a37, from the `make signoff` build of
+the committed flow (the lane built at 2474b29, the top at 09dd27d and
+finished by a resumed run; run record Release 1.0). For the top, `signoff run
 signoff/wba_top.toml` gives SIGNOFF OPEN: 26 checks pass, DRC, LVS, IR,
 hold and size among them, and three are open: setup (-2.1 ps at SS on five
 endpoints), the core_clk skew over the registers that face a port (80.1 ps
@@ -33,7 +34,7 @@ figures come from the release build: sign-off figures from `runs/signoff.csv`
 
 | Target | Limit | Result | Run | State |
 |---|---|---|---|---|
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass; slack, clocks and electrical open; SIGNOFF FAIL at the release bars (27 pass) | `signoff run --record` and `--release` on the release build | open |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass; slack, clocks and electrical open; SIGNOFF FAIL at the release bars (27 pass) | `signoff run --record` on the release build, `--release` on de27a37 | open |
 | Top timing, both modes, every corner | 0 or more | setup -2.1 ps at SS on 5 endpoints (7.6 ps in all: the core reset synchronizer's fan-out to the statistics counters, launch and capture clocked 156.5 ps apart); hold +4.0 ps at FF | same | missed |
 | Top clock port skew | 62.5 ps | core_clk 80.1 ps at SS, 63.8 ps at TT, 53.7 ps at FF | same | missed |
 | Top slew | 320 ps | one scan input at 322.2 ps at SS; TT and FF pass | same | missed |
