@@ -60,10 +60,11 @@ top-route: top-cts
 # timing ECO on the routed top, with the lanes' final views: threshold-voltage
 # swaps that move no wire (5_4_eco.odb), then buffering and sizing for what
 # the swaps leave, with the top routed again (5_5_eco_repair.odb), then a
-# second round of swaps on the new routing (5_6_eco.odb), which stands in for
-# the flow's 5_route.odb
+# second round of swaps on the new routing (5_6_eco.odb), then swaps of
+# capture registers for setup and of drivers for slew (5_7_eco.odb), which
+# stands in for the flow's 5_route.odb
 top-eco: top-route
-	$(MAKE) --no-print-directory -f $(TOP_ROOT)/Makefile $(TOP_WORK)/5_6_eco.odb
+	$(MAKE) --no-print-directory -f $(TOP_ROOT)/Makefile $(TOP_WORK)/5_7_eco.odb
 
 $(TOP_WORK)/5_4_eco.odb: $(TOP_WORK)/5_3_fillcell.odb $(TOP_ROOT)/flow/scripts/eco.tcl
 	rm -f $(TOP_WORK)/5_4_eco.spef
@@ -83,6 +84,11 @@ $(TOP_WORK)/5_6_eco.odb: $(TOP_WORK)/5_5_eco_repair.odb $(TOP_ROOT)/flow/scripts
 	test -s $(TOP_WORK)/5_6_eco.spef
 	WBA_ECO_INPUT=5_5_eco_repair.odb WBA_ECO_OUTPUT=5_6_eco \
 	  $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_6_eco
+	test -s $@
+
+# no new extraction: the swaps move no wire, and 5_6_eco.spef still holds
+$(TOP_WORK)/5_7_eco.odb: $(TOP_WORK)/5_6_eco.odb $(TOP_FLOW_DIR)/eco_final.tcl
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco_final.tcl RUN_LOG_NAME_STEM=5_7_eco
 	test -s $@
 	cp $@ $(TOP_WORK)/5_route.odb
 
