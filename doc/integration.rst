@@ -14,11 +14,16 @@ Unless a table or paragraph names another run, the figures below come from
 ``make signoff`` on the committed flow of 09dd27d: the lane built at 2474b29
 and the top built at 09dd27d and finished by the next ``make signoff`` (run
 record Top of the committed flow). Release 1.0 is made from this build
-at commit de27a37 (run record Release 1.0). The lane is signed off
-(SIGNOFF PASS, 29 checks at the release bars). The top is not: it reads
-SIGNOFF OPEN with 26 checks passing and slack, clock port skew and one slew
-pin open (section Open items), and SIGNOFF FAIL at the release bars, where
-those three fail.
+at commit de27a37 (run record Release 1.0). Release 1.1 is the same build
+with the top's last swap stage of 0e39a72 (8 threshold-voltage swaps of
+registers and drivers; run record Last swaps on the routed top), which
+changes the top's setup, hold and slew figures named in section Open items
+and nothing else in this guide. The lane is signed off (SIGNOFF PASS at the
+release bars). The top is not: it reads SIGNOFF OPEN with 27 checks passing
+and the clock port skew open (section Open items), and SIGNOFF FAIL at the
+release bars, where that check fails. ``make views``, ``make views-check``
+and ``make clock-report`` were run on the release 1.1 build (218 s, 89 s
+and 307 s); the clock report's figures equal release 1.0's.
 Every timing, power and IR figure that rests on the memories is an estimate
 (section Memories).
 
@@ -823,21 +828,14 @@ Open items
      - Best figure
      - Run
    * - Top sign-off
-     - SIGNOFF OPEN, 26 checks pass; slack, clock port skew and one slew
-       pin open
-     - ``signoff run --record`` on the release build
-   * - Top setup
-     - -2.1 ps at SS on five endpoints, the core reset synchronizer's
-       fan-out to the statistics counters, whose launch and capture flops
-       are clocked 156.5 ps apart. Hold passes (+4.0 ps at FF).
-     - same
+     - SIGNOFF OPEN, 27 checks pass (setup +0.18 ps at SS, hold +4.0 ps at
+       FF, slew within 320 ps); the clock port skew open
+     - ``signoff run --record`` on the release 1.1 build
    * - ``core_clk`` port skew
      - 80.1 ps at SS and 63.8 ps at TT against 62.5 ps over the registers
-       that face a port (FF passes). The earlier tree of a20b5fd passed.
-     - same
-   * - Slew
-     - One scan input, ``u_core.u_read_engine.g_skid[1].entry[142]/SI``, at
-       322.2 ps against 320 ps at SS; TT and FF pass.
+       that face a port (FF passes): the read engine's ``be_axis_tdata``
+       registers are clocked at 445.2 ps against a mean of 525.3 ps. The
+       earlier tree of a20b5fd passed.
      - same
    * - ``core_clk`` insertion, flat
      - 478.3 to 623.7 ps with 145.4 ps of skew at SS on the release build,
@@ -846,9 +844,10 @@ Open items
      - ``make clock-report``; run records Top clock tree and Top of the
        committed flow
    * - Flat timing
-     - ``core_clk`` setup -2.1 ps at SS (the top's five endpoints). Hold at
-       SS and FF and shift mode pass.
-     - ``make check-flat`` on the release build
+     - Every mode and corner passes its slack (function mode at SS setup
+       +0.2 ps, hold +22.3 ps); ``make check-flat`` fails on ``core_clk``
+       insertion and skew alone.
+     - ``make check-flat`` on the release 1.1 build
    * - ``scan_en`` transition
      - ``scan_en`` reaches the lanes' SE pins about 4.5 ns after the port at
        SS, and no mode times its change between shift and capture. The tester

@@ -345,3 +345,30 @@ estimates.
      - sign-off DRC passes at both levels
      - 7,025 lane, 113,706 top
      - ``release.rst``
+   * - top, last swap stage of 0e39a72 on release 1.0's ``5_6_eco.odb`` (first sign-off on a copied build: LVS failed on the copy's GDS merge, see record)
+     - sign-off (``--record``): SIGNOFF OPEN, 27 pass; clocks open (port skew)
+     - +0.18 (SS)
+     - 0
+     - +4.0 (FF)
+     - 0
+     - sign-off DRC passes
+     - 113,706 die
+     - ``top_last_swaps.rst``
+   * - release 1.1, ``signoff run --release`` at both levels on 0e39a72's flow
+     - sign-off at the release bars: lane PASS, top FAIL (clocks)
+     - +0.18 (top, SS)
+     - 0
+     - +4.0 (top, FF)
+     - 0
+     - sign-off DRC passes at both levels
+     - 7,025 lane, 113,706 top
+     - ``release.rst``
+   * - top, ``make signoff`` of d442a56 (branch, 10% layer derating)
+     - detailed routing, stopped by memory at the first iteration's 40%
+     - not read
+     - not read
+     - not read
+     - 0 at global route
+     - 26,010 markers when stopped
+     - 113,706 die
+     - ``top_last_swaps.rst``

@@ -80,3 +80,55 @@ What the release holds, and what it leaves open:
    * - views
      - ``make views`` and ``make views-check`` on this build (run record
        Hand-off views)
+
+Release 1.1
+-----------
+
+Release 1.1 is made from the commit that records this section's runs, on
+the flow of 0e39a72: release 1.0's top with the last swap stage and the
+flow's ``finish`` run again (run record Last swaps on the routed top), and
+release 1.0's lane. ``signoff run --release`` was run in a checkout of
+0e39a72 holding the recorded ``runs/signoff.csv`` and the pending rows of
+the top's slack and slew removed, as committed; the lane first, then the
+top::
+
+  wba_lane
+  SIGNOFF PASS wba_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+  wba_top
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        42 of 42 items passed
+  FAIL  clocks       11 of 13 items passed
+        fail port_skew/func/SS/core_clk: 0.080119 ns (at most 0.0625), u_core.u_read_engine.be_axis_tdata[44]$_DFF_P_/CLK at 0.4452, mean 0.5253; 96 of 791 port registers over
+        fail port_skew/func/TT/core_clk: 0.063836 ns (at most 0.0625), u_core.u_read_engine.be_axis_tdata[44]$_DFF_P_/CLK at 0.3342, mean 0.3981; 20 of 791 port registers over
+  PASS  levels       1 of 1 items passed
+  PASS  record       16 of 16 items passed
+  SIGNOFF FAIL wba_top (not signed off): 28 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The checkout lay outside the project's folder, where the lock check finds
+no locked limits to compare and reads N/A; in the project's folder it
+passes (29 checks for the lane at release 1.0). The top's one failing
+check is the pending row ``wba_top:clocks:port_skew``; without the release
+bars the same layout reads SIGNOFF OPEN with 27 checks passing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - outlines, utilization, IR, cells, power
+     - as release 1.0 (the swaps change no outline, wire or cell count;
+       253.98 mW at TT)
+   * - verdicts at the release bars
+     - lane SIGNOFF PASS (28 checks, lock N/A), top SIGNOFF FAIL (28 pass;
+       clocks)
+   * - top setup, hold
+     - +0.18 ps at SS, +4.0 ps at FF (function and shift mode)
+   * - flat timing
+     - every mode and corner passes its slack: function mode SS setup
+       +0.2 ps, hold +22.3 ps; FF +229.3 ps, +2.9 ps; shift mode SS
+       +708.8 ps, +22.3 ps; FF +983.0 ps, +2.9 ps
+   * - core_clk, flat, SS
+     - 478.3 to 623.7 ps, skew 145.4 ps (open, unchanged)
+   * - port skew, core_clk
+     - 80.1 ps at SS, 63.8 ps at TT against 62.5 ps (open)

@@ -22,8 +22,8 @@ wba_top,exceptions,16
 wba_top,hold_slack_ns,0.004016
 wba_top,max_delays_ns,1.25
 wba_top,period_ns,1.25
-wba_top,power_mw,253.981
-wba_top,setup_slack_ns,-0.002139
+wba_top,power_mw,253.982
+wba_top,setup_slack_ns,0.000178
 wba_top,synth_cells,60080
 wba_top,timed_endpoints,57924
 wba_top,wire_length_um,821520

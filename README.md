@@ -8,41 +8,44 @@ data in order over a 256-bit AXI4-Stream. Its transfer-ready generator asks the
 host only for data that already has buffer space. It is built in ASAP7 at
 800 MHz with OpenROAD-flow-scripts in two levels: the lane partition
 `wba_lane`, hardened once and placed eight times, and the top `wba_top` with 21
-SRAM macros. Release 1.0 (commit de27a37): the lane is signed off; **the top
-is not signed off** (SIGNOFF OPEN, SIGNOFF FAIL at the release bars).
+SRAM macros. Release 1.1 (flow of commit 0e39a72): the lane is signed off;
+**the top is not signed off** (SIGNOFF OPEN with one check open, the core_clk
+skew over the registers that face a port; SIGNOFF FAIL at the release bars).
 
-Release 1.0 is made from commit de27a37, from the `make signoff` build of
-the committed flow (the lane built at 2474b29, the top at 09dd27d and
-finished by a resumed run; run record Release 1.0). For the top, `signoff run
-signoff/wba_top.toml` gives SIGNOFF OPEN: 26 checks pass, DRC, LVS, IR,
-hold and size among them, and three are open: setup (-2.1 ps at SS on five
-endpoints), the core_clk skew over the registers that face a port (80.1 ps
-at SS against 62.5 ps) and slew (one pin at 322.2 ps against 320 ps). At the
-release bars, where an open item fails, the top reads SIGNOFF FAIL (27
-checks pass; slack, clocks and electrical fail). The lane
-is signed off: SIGNOFF PASS at the release bars, 29 checks. The RTL is
-frozen at 249020d (the plan's section RTL freeze).
+Release 1.1 is release 1.0's build with the top's last swap stage (8
+threshold-voltage swaps, run record Last swaps on the routed top) and its
+GDS written again; release 1.0 was made at de27a37 from the `make signoff`
+build of the committed flow (the lane built at 2474b29, the top at 09dd27d;
+run record Release 1.0). For the top, `signoff run signoff/wba_top.toml`
+gives SIGNOFF OPEN: 27 checks pass, setup (+0.18 ps at SS), hold (+4.0 ps at
+FF), slew, DRC, LVS, IR and size among them, and one is open: the core_clk
+skew over the registers that face a port (80.1 ps at SS and 63.8 ps at TT
+against 62.5 ps). At the release bars, where an open item fails, the top
+reads SIGNOFF FAIL (28 checks pass; clocks fails). The lane is signed off:
+SIGNOFF PASS at the release bars. A whole `make signoff` at 0e39a72 has not
+been run; the stages before the new one read the same inputs as release
+1.0's. The RTL is frozen at 249020d (the plan's section RTL freeze).
 
 ![Routed top level](runs/wba_top_small.png)
 
 ## Targets and results
 
 Figures that rest on the SRAM macros' typical-only views are estimates. All
-figures come from the release build: sign-off figures from `runs/signoff.csv`
-(written by `signoff run --record` on it) and the own checks from the same
-`make signoff` (run record Top of the committed flow).
+figures come from the release 1.1 build: sign-off figures from `runs/signoff.csv`
+(written by `signoff run --record` on it) and the own checks run on it (run
+record Last swaps on the routed top); the lane's from release 1.0's build.
 
 | Target | Limit | Result | Run | State |
 |---|---|---|---|---|
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass; slack, clocks and electrical open; SIGNOFF FAIL at the release bars (27 pass) | `signoff run --record` on the release build, `--release` on de27a37 | open |
-| Top timing, both modes, every corner | 0 or more | setup -2.1 ps at SS on 5 endpoints (7.6 ps in all: the core reset synchronizer's fan-out to the statistics counters, launch and capture clocked 156.5 ps apart); hold +4.0 ps at FF | same | missed |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks pass; clocks open; SIGNOFF FAIL at the release bars (28 pass) | `signoff run --record` and `--release` on the release 1.1 build | open |
+| Top timing, both modes, every corner | 0 or more | setup +0.18 ps at SS, hold +4.0 ps at FF | same | met |
 | Top clock port skew | 62.5 ps | core_clk 80.1 ps at SS, 63.8 ps at TT, 53.7 ps at FF | same | missed |
-| Top slew | 320 ps | one scan input at 322.2 ps at SS; TT and FF pass | same | missed |
+| Top slew | 320 ps | passes at SS, TT and FF | same | met |
 | Top size | 110,000 cells planned | 60,080 cells at synthesis | same | met |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks at the release bars; setup +246.6 ps, hold +3.7 ps | `signoff run --release` on the release build | met |
 | Line throughput | 23.9 bytes a cycle | 23.93 | both records | met |
 | Testbench, gate simulation, mutants, coverage | every run, 26/30 and 14/20 mutants, 90% | pass at both levels | both records | met |
-| Flat timing, both modes, SS and FF (own) | no miss | function mode at SS: setup -2.1 ps (the top's five endpoints); hold at SS and FF and shift mode pass | `make check-flat` in `make signoff` | missed |
+| Flat timing, both modes, SS and FF (own) | no miss | every mode and corner passes its slack (function mode at SS setup +0.2 ps, hold +22.3 ps); `make check-flat` fails on core_clk insertion and skew alone | `make check-flat` on the release 1.1 build | met (slack) |
 | core_clk insertion and skew, flat (own) | 595 ps, 100 ps at SS | 478.3 to 623.7 ps, skew 145.4 ps (best so far 121.3 ps, a20b5fd's tree) | `make clock-report`, `runs/clock_report.txt` | missed |
 | rx_clk capture skew per lane (own) | 40 ps | 7.5 ps in every lane at SS | same | met |
 | Lane utilization, routed (own) | 53%, 3 points | 53.4% (3,024 um2 in 5,668 um2 of rows) | `make check-layout` in `make signoff` | met |
@@ -64,8 +67,13 @@ Open items, each with its figure and reason, are in `signoff/pending`:
   global route at 10% layer derating instead of 18% brought the lane pins
   to 311.8 to 328.5 ps and the top's registers to 508.2 to 587.6 ps; it has
   not been routed in detail (run record Top clock tree).
-- One scan input 2.2 ps over the slew limit after the repair stage's second
-  routing; the swaps after it do not read slew.
+- The core_clk skew over the registers that face a port (80.1 ps at SS):
+  the read engine's `be_axis_tdata` registers, behind its gated trees, are
+  clocked at 445.2 ps against a mean of 525.3 ps. A swap of their clock cells
+  to a slower flavour was drafted, but its search did not finish and it is
+  not in the flow (run record Last swaps on the routed top).
+- The 10% layer derating at global route is on a branch (d442a56): its
+  `make signoff` was stopped by memory in detailed routing and resumes there.
 - `scan_en` reaches the lanes' SE pins about 4.5 ns after the port at SS, and
   no mode times the change between shift and capture; a tester must allow it.
 - The bench's three loosened checks, and the two outputs that are unknown
