@@ -79,6 +79,10 @@ export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/resize.tcl
 # register tree after it is built.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+# Registers that face a port are kept within this many ps of the mean
+# core_clk arrival at SS after the balance; sign-off allows 5% of the
+# period (62.5 ps) at every corner, and routing moves the arrivals again.
+export WBA_PORT_SKEW_AIM = 25
 
 # reports
 # With the port budgets' reference pins behind the clock muxes, the flow's

@@ -229,6 +229,94 @@ foreach net [get_nets -hierarchical clknet_*] {
 puts "wba: $split_count wide clock leaves split"
 estimate_parasitics -placement
 
+# leaf balance
+# Inside one tap's or one clock gate's tree the tree builder's leaves come
+# apart: on a scratch top at the tree stage (SS, this step's estimate) the
+# read engine's output-register gate had 22 leaves at 511.9 to 603.7 ps, its
+# skid gates 24 leaves over 87 ps, and the register taps 37 to 64 ps. The
+# gate's level-one nets run up to 85 um to 9 to 12 leaf buffers each, so the
+# leaves near the gate come first. The routed top of make signoff at 09dd27d
+# had the earliest of those leaves' be_axis_tdata registers 80.1 ps before
+# the mean arrival, which fails sign-off's port skew, and its core_clk skew
+# was 145.4 ps. Each leaf whose registers come more than half a delay stage
+# before the latest leaf of its tree gets delay stages in front of it, in two
+# rounds, so that each tree's registers arrive together and the balance of
+# the taps below moves them as one. A leaf buffer that drives registers
+# alone is delayed at its input; registers on a net that also feeds buffers
+# get a delay buffer of their own.
+proc tree_leaves {root} {
+  set found {}
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending driver]
+    set registers {}
+    set buffers 0
+    foreach pin [loads $driver] {
+      set cell [get_cells -of_objects $pin]
+      set ref [get_property $cell ref_name]
+      if {[string match BUF* $ref]} {
+        lappend pending [output_pin $cell]
+        incr buffers
+      } elseif {![string match ICG* $ref] && ![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+        lappend registers $pin
+      }
+    }
+    if {[llength $registers] > 0} {
+      lappend found [list $driver $registers [expr {$buffers == 0}]]
+    }
+  }
+  return $found
+}
+
+set leaf_roots {}
+foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+  lappend leaf_roots [get_pins -of_objects $gate -filter "name == GCLK"]
+}
+foreach tap [get_cells clk_core_register_tap*] {
+  lappend leaf_roots [output_pin $tap]
+}
+set leaf_count 0
+set leaf_stages 0
+for {set round 1} {$round <= 2} {incr round} {
+  foreach root $leaf_roots {
+    set leaves [tree_leaves $root]
+    if {[llength $leaves] < 2} {
+      continue
+    }
+    set latest -1e9
+    set means {}
+    foreach leaf $leaves {
+      set mean [mean_late [lindex $leaf 1]]
+      lappend means $mean
+      set latest [expr {max($latest, $mean)}]
+    }
+    foreach leaf $leaves mean $means {
+      lassign $leaf driver registers alone
+      set stages [expr {round(($latest - $mean) / $stage_delay)}]
+      if {$stages < 1} {
+        continue
+      }
+      set driver_cell [get_cells -of_objects $driver]
+      set name clk_core_leaf_delay${leaf_count}_$round
+      if {$alone && [string match BUF* [get_property $driver_cell ref_name]]} {
+        set input [get_pins -of_objects $driver_cell -filter "direction == input"]
+        set location [pin_xy $input]
+        set loads $input
+      } else {
+        set location [centroid $registers]
+        set loads $registers
+      }
+      for {set stage 1} {$stage <= $stages} {incr stage} {
+        set loads [clock_buffer ${name}_$stage $delay_cell $loads $location]
+      }
+      incr leaf_count
+      incr leaf_stages $stages
+    }
+  }
+  estimate_parasitics -placement
+}
+puts "wba: $leaf_count clock leaves delayed by $leaf_stages stages in all"
+
 # balance
 # The latest of the lanes' and the registers' mean arrivals is the target. Every tap
 # whose registers come earlier, lanes and clock gates included, gets delay
@@ -380,6 +468,18 @@ for {set lift 1} {$lift <= 3} {incr lift} {
   }
   estimate_parasitics -placement
 }
+
+# port registers
+# Registers that face a port are held near the mean arrival of all the
+# core_clk registers (flow/wba_top/port_registers.tcl): those more than
+# WBA_PORT_SKEW_AIM ps before it at SS get delay stages of their own.
+source $::env(TOP_FLOW_DIR)/port_registers.tcl
+set port_bar [expr {0.05 * [get_property [get_clocks core_clk] period]}]
+set port_pins [::wba_ports::registers [::wba_ports::arrivals core_clk]]
+::wba_ports::report core_clk $port_pins $port_bar "before the port delays,"
+set port_groups [::wba_ports::balance core_clk $port_pins slow $::env(WBA_PORT_SKEW_AIM) $stage_delay $delay_cell]
+puts "wba: $port_groups groups of port registers delayed"
+::wba_ports::report core_clk $port_pins $port_bar "after the port delays,"
 
 # result
 # Every tap should end within one delay stage of the target.
