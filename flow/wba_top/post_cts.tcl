@@ -421,6 +421,17 @@ foreach entry $::wba_hung_clock_pins {
   if {$nearest eq ""} {
     error "no register leaf buffer for $inst_name/$pin_name"
   }
+  # A memory is no leaf sink, so it hangs above the leaf balance's delay
+  # stages. Hung below them, on the tree of 4dcad99, the memories came at
+  # 572.6 to 626.9 ps against a target of 578.6 ps, and none could move up,
+  # since their drivers were delay stages.
+  while {1} {
+    set upper [get_pins -of_objects [get_nets -of_objects $nearest] -filter "direction == output"]
+    if {[llength $upper] != 1 || ![string match clk_core_leaf_delay* [get_name [get_cells -of_objects $upper]]]} {
+      break
+    }
+    set nearest [get_pins -of_objects [get_cells -of_objects $upper] -filter "direction == input"]
+  }
   set name clk_core_memory$memory_index
   incr memory_index
   set buffer [odb::dbInst_create $block $macro_buffer $name]

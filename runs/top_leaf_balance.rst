@@ -1,0 +1,146 @@
+Leaf balance in the top's clock tree
+====================================
+
+Commit 4dcad99 changes the top's tree stage and global route, for the two
+clock misses that the top of ``make signoff`` at 09dd27d (release 1.1)
+kept:
+
+- port skew, core_clk: the read engine's ``be_axis_tdata`` output
+  registers at 445.2 ps at SS against a mean of 525.3 ps (80.1 ps, against
+  62.5 ps; 96 of 791 port registers over; 63.8 ps at TT);
+- core_clk skew over the whole block, flat: 478.3 to 623.7 ps at SS
+  (145.4 ps, against 100 ps).
+
+Cause, read at the tree stage
+-----------------------------
+
+A scratch top (checkout of f143812, its own build folder) was built to the
+tree stage from the lane's placed database (``LANE_VIEW_STAGE=3_place``).
+A placed lane has no tree, so the lane's insertion was given as 0 ps
+(``WBA_LANE_CLOCK_INSERTION=0``); with 230 ps the lane taps came at
+785.3 ps against registers at 515 ps, and the balance stopped on its
+eight-stage bound. The lane taps' figures below are therefore not the real
+lane's; the top's own registers are.
+
+A walk of the output-register gate's tree (``u_core.u_read_engine.u_out_gate``)
+on that ``4_cts.odb``, at SS with the tree stage's estimate (clock wires at
+M5's resistance, ``set_wire_rc -clock -layer M5``), late arrival at each
+buffer's output::
+
+  u_core.u_read_engine.u_out_gate.u_icg ICGx1_ASAP7_75t_R (376.8,211.3) arr 431.3 regs 0 bufs 1
+    clkbuf_0_u_core.u_read_engine.out_clk BUFx16f_ASAP7_75t_L (380.5,210.5) arr 465.7 regs 0 bufs 2
+      clkbuf_1_1_0_u_core.u_read_engine.out_clk BUFx16f_ASAP7_75t_L (417.5,210.5) arr 507.9 regs 1 bufs 9
+      ...
+      clkbuf_1_0_0_u_core.u_read_engine.out_clk BUFx16f_ASAP7_75t_L (372.9,183.5) arr 502.0 regs 0 bufs 12
+        clkbuf_leaf_15_u_core.u_read_engine.out_clk BUFx16f_ASAP7_75t_L (287.8,194.5) arr 600.1 regs 10 bufs 0
+        clkbuf_leaf_10_u_core.u_read_engine.out_clk BUFx16f_ASAP7_75t_L (382.3,187.8) arr 546.3 regs 20 bufs 0
+        clkbuf_leaf_0_u_core.u_read_engine.out_clk BUFx16f_ASAP7_75t_L (303.6,195.9) arr 601.4 regs 20 bufs 0
+
+Each level-one buffer drives 9 to 12 leaf buffers over up to 85 um of
+wire, and the leaves near it come first. ``be_axis_tdata[44]``, the
+register that sign-off names, sits on ``clkbuf_leaf_10``, the earliest.
+Over every tree below a clock gate or a register tap, the leaves' mean
+arrivals came apart by::
+
+  u_core.u_read_engine.u_out_gate.u_icg/GCLK          leaves  22  511.9..603.7 spread 91.7
+  u_core.u_read_engine.g_skid[1].u_gate.u_icg/GCLK    leaves  24  507.2..594.8 spread 87.6
+  u_core.u_read_engine.g_skid[0].u_gate.u_icg/GCLK    leaves  24  502.2..589.3 spread 87.1
+  clk_core_register_tap1/Y                            leaves  63  544.5..608.5 spread 64.0
+  clk_core_register_tap4/Y                            leaves  74  522.4..585.5 spread 63.0
+  clk_core_register_tap2/Y                            leaves  58  533.7..591.4 spread 57.8
+  clk_core_register_tap6/Y                            leaves  31  537.6..593.0 spread 55.5
+  u_core.u_write_path.g_fifo[0].u_gate.u_icg/GCLK     leaves  20  528.8..578.0 spread 49.2
+
+(the platform's default clock-wire resistance, which this probe read
+first, spread the output gate's leaves over 124 ps). The tap balance of
+``flow/wba_top/post_cts.tcl`` evens out the taps' mean arrivals and leaves
+these spreads inside each tap.
+
+Changes
+-------
+
+- ``flow/wba_top/post_cts.tcl``, leaf balance: after the wide leaves are
+  split and before the taps are balanced, each leaf whose registers come
+  more than half a delay stage (21.6 ps) before the latest leaf of its
+  tree gets delay stages (BUFx4f) in front of it, in two rounds. A leaf
+  buffer that drives registers alone is delayed at its input; registers on
+  a net that also feeds buffers get a delay buffer of their own.
+- ``flow/wba_top/port_registers.tcl``: after the balance and the memories,
+  the registers that face a port are found as sign-off finds them (start
+  points of paths to the outputs, end points of paths from the data
+  inputs, with scan_en, scan_mode and the resets left out), their arrival
+  is reported at each corner against the mean of all core_clk registers,
+  and those more than ``WBA_PORT_SKEW_AIM`` (25 ps) before it at SS get
+  delay stages of their own.
+- ``flow/wba_top/fastroute.tcl``: layer derating at global route 10%
+  instead of 18%, the setting measured at global route in the last session
+  (lane pins 318.0 to 376.0 ps at 18% against 311.8 to 328.5 ps at 10%;
+  signoff/pending) and never carried through detailed routing.
+
+Figures at the tree stage (scratch)
+-----------------------------------
+
+The same scratch top, its tree stage run again with the new hook on the
+same placement. Both ``4_cts.odb`` files read afresh with the tree stage's
+estimate at SS and FF (sign-off's arrival: midway between early and late),
+over the 13,108 core_clk registers of the top and its 791 port registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - f143812's tree
+     - 4dcad99's tree
+   * - core_clk registers, SS
+     - 503.8 to 567.3 ps (63.5 ps)
+     - 517.4 to 575.4 ps (58.0 ps)
+   * - core_clk registers, FF
+     - 309.3 to 378.1 ps (68.9 ps)
+     - 323.4 to 363.9 ps (40.5 ps)
+   * - port registers, SS, worst off the mean
+     - 31.9 ps
+     - 37.9 ps
+   * - port registers, FF, worst off the mean
+     - 44.7 ps
+     - 26.7 ps
+   * - tap target (stage's own figure)
+     - 567.2 ps
+     - 577.7 ps
+   * - setup / hold after the stage's repair
+     - +8.0 / -79.2 ps
+     - +17.2 / -16.7 ps
+   * - cells (BUFx4f among them)
+     - 78,180 (1,979)
+     - 80,648 (2,575)
+
+The stage's own lines::
+
+  wba: 507 clock leaves delayed by 579 stages in all
+  wba: core_clk target 577.7 ps at SS, one delay stage 21.6 ps
+  wba: 791 port registers, 479 of them behind the inputs
+  wba: before the port delays, port registers at slow: 526.4 to 574.1 ps against a mean of 536.0 ps (worst 38.1 ps off), 0 of 791 more than 62.5 ps off
+  wba: before the port delays, port registers at fast: 330.9 to 363.5 ps against a mean of 336.6 ps (worst 26.9 ps off), 0 of 791 more than 62.5 ps off
+  wba: 5 port registers more than 25.0 ps after the mean of 536.0 ps at slow
+  wba: 0 groups of port registers delayed
+
+In the tree stage's estimate both trees pass the port-skew bar: the
+estimate does not show the routed miss, so the figures above judge the
+structure (each tree's leaves together), not the routed skew. The port
+step did nothing here; it stays as the stage's report of the figure and
+acts where a routed top's estimate puts port registers early.
+
+The scratch top was then routed globally (18% derating, which the scratch
+floorplan had stored; the new setting is read at the floorplan). After
+the second repair: setup +11.0 ps, hold +10.0 ps. Read with global-route
+parasitics: core_clk registers 502.3 to 600.2 ps at SS (97.9 ps), 305.4 to
+371.8 ps at FF (66.4 ps); port registers within 38.4 ps of the mean at SS
+and 19.6 ps at FF. Of the 13,108 registers, 42 lie above 580 ps and 60
+below 510 ps; the latest six (the core reset synchronizer and two write
+path registers on ``clkbuf_leaf_9_clk_core_register_tap2_net``) sit behind
+a leaf delay that the global route reads at 62 ps where the tree stage read
+one stage, and the earliest are the output gate's ``be_axis_tid``
+registers and the statistics counters of register tap 0.
+
+What the probe scripts read is not committed: they ran in the scratch
+session only. The whole top of 4dcad99 is built by ``make signoff`` (run
+record to follow); its routed figures decide.
