@@ -372,3 +372,30 @@ estimates.
      - 26,010 markers when stopped
      - 113,706 die
      - ``top_last_swaps.rst``
+   * - scratch top at the tree stage, f143812's tree and 4dcad99's leaf balance (placed lane views, lane insertion 0)
+     - tree stage; the second also global route (18% derating)
+     - +8.0 and +17.2 (tree), +11.0 (global route)
+     - 0
+     - -79.2 and -16.7 (tree), +10.0 (global route)
+     - not read
+     - not routed
+     - 113,706 die
+     - ``top_leaf_balance.rst``
+   * - lane, ``make signoff`` at 4dcad99 from an empty build
+     - sign-off: SIGNOFF PASS, 28 checks, record equal (16 of 16)
+     - +246.6
+     - 0
+     - +3.7
+     - 0
+     - sign-off DRC passes
+     - 7,025 die
+     - ``top_leaf_balance.rst``
+   * - top, ``make signoff`` at 4dcad99
+     - tree stage (stopped at global route: memories 48.3 ps after the taps' target)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - 113,706 die
+     - ``top_leaf_balance.rst``

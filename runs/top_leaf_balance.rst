@@ -144,3 +144,57 @@ registers and the statistics counters of register tap 0.
 What the probe scripts read is not committed: they ran in the scratch
 session only. The whole top of 4dcad99 is built by ``make signoff`` (run
 record to follow); its routed figures decide.
+
+make signoff at 4dcad99
+-----------------------
+
+Started from an empty build folder (a fresh checkout; the earlier build
+was not on this machine). The lane's inputs have the same content as at
+2474b29, and the lane was built again from empty: ``lane_final`` passed in
+13,469 s (3 h 44 min, against 1 h 49 min at 2474b29), of which detailed
+routing 3 h 25 min (89,164 s of CPU). The router went the same way as at
+2474b29, marker for marker at the iterations recorded there::
+
+  Start 0th optimization iteration.   Number of violations = 8417.
+  Start 1st optimization iteration.   Number of violations = 1576.
+  Start 2nd optimization iteration.   Number of violations = 1173.
+  Start 3rd optimization iteration.   Number of violations = 84.
+  Start 4th guides tiles iteration.   Number of violations = 14.
+  Start 5th guides tiles iteration.   Number of violations = 10.
+  Start 6th guides tiles iteration.   Number of violations = 10.
+  Start 7th stubborn tiles iteration. Number of violations = 0.
+
+The guide-tile iterations ran on about one thread each (31 min for the
+fourth). The lane's sign-off (``signoff_lane``, 632 s)::
+
+  PASS  slack        42 of 42 items passed, 86 s
+  PASS  clocks       13 of 13 items passed, 172 s
+  PASS  drc          3 of 3 items passed, 506 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS wba_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+so the lane repeats within the record bar from an empty folder (hold
++3.7 ps at FF, 16,872 placed cells, 10.967 mW, as recorded). The lock reads
+N/A because this checkout lay outside the project folder.
+
+The top's tree stage, with the routed lane's views (lane insertion 178.7 to
+224.1 ps, balanced at 201.4 ps)::
+
+  wba: 547 clock leaves delayed by 617 stages in all
+  wba: core_clk target 578.6 ps at SS, one delay stage 21.6 ps
+  wba: 791 port registers, 479 of them behind the inputs
+  wba: before the port delays, port registers at slow: 523.8 to 562.5 ps against a mean of 537.2 ps (worst 25.3 ps off), 0 of 791 more than 62.5 ps off
+  wba: before the port delays, port registers at fast: 328.0 to 357.2 ps against a mean of 337.5 ps (worst 19.6 ps off), 0 of 791 more than 62.5 ps off
+  wba: 0 groups of port registers delayed
+  wba: 26 memory clock pins 572.6 to 626.9 ps
+  wba: balance miss, core_clk taps up to 48.3 ps off the target of 578.6 ps
+
+Lane taps came at 575.6 to 577.3 ps, register taps at 569.0 to 586.4 ps
+and gate taps at 572.6 to 585.0 ps. The miss is the memories': each hangs
+on the input net of its nearest register leaf, which the leaf balance had
+put behind delay stages, and the memory lift moves a memory only above a
+``clkbuf_`` or ``clk_split_`` driver, so none moved. Commit d340161 hangs
+a memory at the top of its leaf's delay chain. The run was stopped in
+global route and ``make signoff`` started again at d340161: the lane was
+not rebuilt (its key matched), its sign-off ran again, and the top started
+from empty.

@@ -65,15 +65,20 @@ Open items, each with its figure and reason, are in `signoff/pending`:
   both (lane pins 318.0 to 376.0 ps: the inner pair nets routed 140 to 149
   um against 86 to 96 um around the band's most congested stretch). A
   global route at 10% layer derating instead of 18% brought the lane pins
-  to 311.8 to 328.5 ps and the top's registers to 508.2 to 587.6 ps; it has
-  not been routed in detail (run record Top clock tree).
+  to 311.8 to 328.5 ps and the top's registers to 508.2 to 587.6 ps (run
+  record Top clock tree).
 - The core_clk skew over the registers that face a port (80.1 ps at SS):
   the read engine's `be_axis_tdata` registers, behind its gated trees, are
-  clocked at 445.2 ps against a mean of 525.3 ps. A swap of their clock cells
-  to a slower flavour was drafted, but its search did not finish and it is
-  not in the flow (run record Last swaps on the routed top).
-- The 10% layer derating at global route is on a branch (d442a56): its
-  `make signoff` was stopped by memory in detailed routing and resumes there.
+  clocked at 445.2 ps against a mean of 525.3 ps. The cause is inside the
+  gate's tree: its leaves came up to 92 ps apart at the tree stage.
+- The committed flow (4dcad99 and d340161) balances the leaves inside each
+  tap's and each clock gate's tree, reports the port registers' skew at the
+  tree stage, hangs the memories above the leaf delays, and derates layers
+  by 10% at global route (run record Leaf balance in the top's clock tree).
+  Its top has not been routed: the figures in the table above come from
+  release 1.1's flow. `make signoff` at d340161 rebuilt nothing of the lane
+  (same inputs as the lane rebuilt from empty at 4dcad99, SIGNOFF PASS with
+  its record equal) and had the top at the tree stage when this was written.
 - `scan_en` reaches the lanes' SE pins about 4.5 ns after the port at SS, and
   no mode times the change between shift and capture; a tester must allow it.
 - The bench's three loosened checks, and the two outputs that are unknown
@@ -87,8 +92,8 @@ Open items, each with its figure and reason, are in `signoff/pending`:
 | Command | What it does | Time |
 |---|---|---|
 | `make ci` | The test command: function checks with mutants and coverage at both levels, the reset check, the lane through placement with its checks, and early sign-off of both levels | 16 min |
-| `make signoff` | Both levels from RTL to GDS, `signoff run` at each level, and the own checks; a level whose inputs' key matches its folder is not rebuilt, and one that a stopped run left unfinished is resumed | about 6 h |
-| `make lane-final`, `make top-final` | Each level to GDS with its ECO stages | 1 h 49 min, about 3 h 50 min |
+| `make signoff` | Both levels from RTL to GDS, `signoff run` at each level, and the own checks; a level whose inputs' key matches its folder is not rebuilt, and one that a stopped run left unfinished is resumed | about 7 to 10 h from empty; more than one working session, so it is resumed |
+| `make lane-final`, `make top-final` | Each level to GDS with its ECO stages | lane 1 h 49 min (2474b29) and 3 h 44 min (4dcad99) on inputs of the same content; top about 3 h 50 min to 5 h 40 min |
 | `make check-flat`, `make check-layout`, `make check-slvt`, `make check-shift-paths` | Flat timing with clock insertion and skew, utilization and channels, SLVT share, shift-path proof; each has a `-selftest` that must fail | 11 min for check-flat |
 | `make clock-report` | Per-lane rx_clk and core_clk arrivals at SS and FF (`runs/clock_report.txt`) | 7 min |
 | `make views`, `make views-check` | Hand-off views of both levels in `build/views/`, read back | 6 and 2.5 min |
