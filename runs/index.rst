@@ -399,3 +399,12 @@ estimates.
      - not routed
      - 113,706 die
      - ``top_leaf_balance.rst``
+   * - top, ``make signoff`` at d340161 (lane not rebuilt, key matched)
+     - tree stage; stopped in global route at the session's end, resumes there
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - 113,706 die
+     - ``top_leaf_balance.rst``

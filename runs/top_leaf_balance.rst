@@ -198,3 +198,23 @@ a memory at the top of its leaf's delay chain. The run was stopped in
 global route and ``make signoff`` started again at d340161: the lane was
 not rebuilt (its key matched), its sign-off ran again, and the top started
 from empty.
+
+make signoff at d340161
+-----------------------
+
+The top's tree stage (16 min 21 s), with memories hung above the leaf
+delays::
+
+  wba: 547 clock leaves delayed by 617 stages in all
+  wba: core_clk target 578.6 ps at SS, one delay stage 21.6 ps
+  wba: before the port delays, port registers at slow: 523.8 to 557.3 ps against a mean of 537.6 ps (worst 19.7 ps off), 0 of 791 more than 62.5 ps off
+  wba: before the port delays, port registers at fast: 329.2 to 357.2 ps against a mean of 337.8 ps (worst 19.4 ps off), 0 of 791 more than 62.5 ps off
+  wba: 26 memory clock pins 559.9 to 597.5 ps
+
+The memories now lie within one delay stage of the target and the stage
+reports no balance miss; lane taps 575.6 to 577.3 ps, register taps 569.1
+to 588.0 ps. The run was stopped in global route at the end of this
+working session, before detailed routing, which takes about two hours
+here. Its build folder keeps the key in ``inputs.partial``, so the next
+``make signoff`` on a commit of the same flow resumes at global route. No
+routed figure of this flow exists yet; the release 1.1 figures stand.

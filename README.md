@@ -78,7 +78,7 @@ Open items, each with its figure and reason, are in `signoff/pending`:
   Its top has not been routed: the figures in the table above come from
   release 1.1's flow. `make signoff` at d340161 rebuilt nothing of the lane
   (same inputs as the lane rebuilt from empty at 4dcad99, SIGNOFF PASS with
-  its record equal) and had the top at the tree stage when this was written.
+  its record equal) and was stopped in global route at the end of a working session; it resumes there (tree stage: port registers within 19.7 ps of the mean at SS in its estimate, memories 559.9 to 597.5 ps against a target of 578.6 ps).
 - `scan_en` reaches the lanes' SE pins about 4.5 ns after the port at SS, and
   no mode times the change between shift and capture; a tester must allow it.
 - The bench's three loosened checks, and the two outputs that are unknown
