@@ -400,11 +400,11 @@ estimates.
      - 113,706 die
      - ``top_leaf_balance.rst``
    * - top, ``make signoff`` at d340161 (lane not rebuilt, key matched)
-     - tree stage; stopped in global route at the session's end, resumes there
+     - tree stage; global route resumed in the next session; detailed routing in its seventh iteration at this record
+     - +40.0 (global route, estimate)
+     - 0
+     - +10.0 (global route, estimate)
      - not read
-     - not read
-     - not read
-     - not read
-     - not routed
+     - 0 overflow at global route; 130 markers after the sixth detailed iteration
      - 113,706 die
      - ``top_leaf_balance.rst``

@@ -218,3 +218,65 @@ working session, before detailed routing, which takes about two hours
 here. Its build folder keeps the key in ``inputs.partial``, so the next
 ``make signoff`` on a commit of the same flow resumes at global route. No
 routed figure of this flow exists yet; the release 1.1 figures stand.
+
+Global route (5_1_grt, resumed at d340161, 32 min 39 s, 8 threads): no
+overflow on any layer (M2 24.3%, M4 26.6%, M6 18.2% used; 930,554 um of
+wire). Setup read -188.2 ps at SS with global-route parasitics before
+repair, on the statistics counters' drop counts, and the stage's repair
+brought it to +40.0 ps with 1,081 hold buffers (hold +10.0 ps at FF)::
+
+  wba: after the second repair
+  worst slack max 40.0
+  worst slack min 10.0
+
+A probe script in a scratch folder (not committed) read the clock arrivals
+of 5_1_grt.odb with global-route parasitics, as ``::wba_ports`` reads them
+at the tree stage (midway between early and late, macros excluded)::
+
+  grtprobe slow registers 13108: 478.9..539.3 skew 60.4 mean 511.4
+  grtprobe fast registers 13108: 280.6..335.1 skew 54.5 mean 306.0
+  wba: 791 port registers, 479 of them behind the inputs
+  wba: grtprobe port registers at slow: 478.9 to 525.5 ps against a mean of 511.4 ps (worst 32.5 ps off), 0 of 791 more than 62.5 ps off
+  wba: grtprobe port registers at fast: 287.8 to 315.6 ps against a mean of 306.0 ps (worst 18.2 ps off), 0 of 791 more than 62.5 ps off
+
+The earliest port registers are still the read engine's ``be_axis_tdata``
+registers on leaves of its output-register gate (478.9 to 481.5 ps), the
+latest the event queue's (523.8 to 525.5 ps). The top's registers spread
+60.4 ps at SS against 97.9 ps in the scratch top of the same tree with the
+lane's placed views, and against 503.3 to 624.8 ps (121.5 ps) for the tree
+of 09dd27d at global route. The same probe tried threshold-voltage swaps
+of the early registers' leaf buffers; ``replace_cell`` drops the estimated
+parasitics of the nets it touches (setup read -675.7 ps after 25 swaps), so
+that reading says nothing, and no swap is in the flow.
+
+The same scratch probe read the clock pins at global route (latest arrival
+at SS, earliest at FF): the eight lanes' ``core_clk`` pins at 329.9 to
+351.6 ps at SS (21.7 ps apart; 173.1 to 188.9 ps at FF), against 318.0 to
+376.0 ps for the tree of 09dd27d; the 16 bank memories at 534.4 to
+567.5 ps at SS. With the lane's own insertion of 178.7 to 224.1 ps at SS
+(its final views), the lanes' flops would come at about 508.6 to 575.7 ps
+and the top's registers at 478.9 to 539.3 ps: about 97 ps of skew and
+576 ps of insertion in this estimate, against 100 and 595 ps. Only the
+routed top's flat timing (``make check-flat``) decides.
+
+Detailed routing (5_2_route, 8 threads, from 03:51 UTC), markers at the end
+of each iteration:
+
+========== ============ ==============
+Iteration  Violations   Elapsed (min)
+========== ============ ==============
+0          41,267       54.2
+1          8,051        75.4
+2          6,927        54.6
+3          539          36.3
+4          213          18.1
+5          130          14.1
+========== ============ ==============
+
+The sixth iteration had reached 80% with 84 markers at 08:16 UTC, at
+22.7 GB, when this record was written; the first three iterations took
+longer and left more markers than the 30,159, 4,654 and 3,010 of the first
+routed top of the run record Top routing, also on eight threads. Routing goes on in the
+same build folder; it is stopped with the session, and ``make signoff`` on a
+commit of the same flow resumes the top at detailed routing. No routed
+figure of this flow is recorded yet.
