@@ -400,11 +400,11 @@ estimates.
      - 113,706 die
      - ``top_leaf_balance.rst``
    * - top, ``make signoff`` at d340161 (lane not rebuilt, key matched)
-     - tree stage; global route resumed in the next session; detailed routing in its seventh iteration at this record
-     - +40.0 (global route, estimate)
-     - 0
-     - +10.0 (global route, estimate)
+     - tree stage; global route; detailed routing (4 h 57 min, 0 markers) and the first swap stage in the sessions after; the repair stage stopped with the session
+     - -10.2 (routed, after the first swaps; -89.4 before)
+     - 8
+     - 0 misses (routed, after the first swaps)
      - not read
-     - 0 overflow at global route; 130 markers after the sixth detailed iteration
+     - 0 overflow at global route; 0 markers routed; port registers within 47.9 ps of the mean at SS (scratch probe, routed extraction)
      - 113,706 die
      - ``top_leaf_balance.rst``

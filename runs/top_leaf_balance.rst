@@ -259,24 +259,82 @@ and the top's registers at 478.9 to 539.3 ps: about 97 ps of skew and
 576 ps of insertion in this estimate, against 100 and 595 ps. Only the
 routed top's flat timing (``make check-flat``) decides.
 
-Detailed routing (5_2_route, 8 threads, from 03:51 UTC), markers at the end
-of each iteration:
+Detailed routing (5_2_route, 8 threads) was stopped with the session in
+its ninth iteration and ran again from the global-route database in the
+next session (``make signoff`` at 64bfe4c, same key, from 09:12 UTC). It
+repeated the stopped run marker for marker and ended with no marker after
+4 h 57 min (806,032 um of wire, 875,536 vias; peak 26.9 GB)::
+
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO DRT-0267] cpu time = 50:42:04, elapsed time = 04:57:14, memory = 21473.72 (MB), peak = 26909.29 (MB)
 
 ========== ============ ==============
 Iteration  Violations   Elapsed (min)
 ========== ============ ==============
-0          41,267       54.2
-1          8,051        75.4
-2          6,927        54.6
-3          539          36.3
-4          213          18.1
-5          130          14.1
+0          41,267       59.2
+1          8,051        78.9
+2          6,927        60.0
+3          539          37.1
+4          213          15.5
+5          130          10.2
+6          76           10.8
+7 (guide)  22           19.0
+8 (guide)  16           2.1
+9          0            4.3
 ========== ============ ==============
 
-The sixth iteration had reached 80% with 84 markers at 08:16 UTC, at
-22.7 GB, when this record was written; the first three iterations took
-longer and left more markers than the 30,159, 4,654 and 3,010 of the first
-routed top of the run record Top routing, also on eight threads. Routing goes on in the
-same build folder; it is stopped with the session, and ``make signoff`` on a
-commit of the same flow resumes the top at detailed routing. No routed
-figure of this flow is recorded yet.
+The first three iterations take two thirds of the time and leave more
+markers than the 30,159, 4,654 and 3,010 of the first routed top of the
+run record Top routing (also eight threads); the cause is not yet read.
+
+Routed top, first ECO stage
+---------------------------
+
+The first swap stage (``5_4_eco``, on the routed top's own extraction)
+read 144 setup misses, the worst -89.4 ps at SS (the top of 09dd27d:
+-52.8 ps on 78), and 21 hold misses, the worst -3.8 ps at FF; 543
+threshold-voltage swaps for setup and 51 for hold in nine rounds left 8
+setup misses (worst -10.2 ps) and no hold miss::
+
+  eco before: 144 setup misses (worst -89.38 ps at SS), 21 hold misses (worst -3.84 ps at FF)
+  eco: 543 swaps for setup and 51 for hold in all
+  eco after: 8 setup misses (worst -10.16 ps at SS), 0 hold misses (worst none ps at FF)
+
+The repair stage (``5_5_eco_repair``) then found 42 endpoints to repair
+and 11 slew violations, changed 56 cells and routes the whole top again
+(75,909 nets); it was running when the session stopped, and ``make
+signoff`` on a commit of the same flow resumes the top there.
+
+The scratch probe read the clock arrivals of ``5_4_eco.odb`` with its own
+extraction (``5_4_eco.spef``, both corners), as sign-off reads them
+(midway between early and late, macros excluded). These are the routed
+figures of this tree, read before the repair stage; they are not sign-off
+figures::
+
+  routedprobe slow registers 13108: 457.3..543.4 skew 86.1 mean 506.2
+  routedprobe fast registers 13108: 267.3..343.3 skew 75.9 mean 308.6
+  wba: routedprobe port registers at slow: 458.3 to 517.4 ps against a mean of 506.2 ps (worst 47.9 ps off), 0 of 791 more than 62.5 ps off
+  wba: routedprobe port registers at fast: 280.6 to 316.7 ps against a mean of 308.6 ps (worst 28.0 ps off), 0 of 791 more than 62.5 ps off
+
+- Port registers: worst 47.9 ps off the mean at SS and 28.0 ps at FF,
+  none over the 62.5 ps bar (release 1.1's tree: 80.1 ps at SS, 96 over).
+  TT was not read.
+- The earliest registers are still the read engine's ``be_axis_tdata``
+  and ``be_axis_tid`` registers on leaves of its output-register gate
+  (``out_clk``), from 458.3 ps; at global route they came at 478.9 ps, so
+  routing made that gate's tree 20 ps faster. The latest are the read
+  engine's and event queue's registers on register tap 5 and a write-path
+  FIFO gate, 512.9 to 517.4 ps, and ``u_xrdy_gen.queue_wr[0]`` on tap 0
+  at 517.4 ps.
+- The top's registers span 457.3 to 543.4 ps at SS (86.1 ps; 60.4 ps at
+  global route).
+- The eight lanes' ``core_clk`` pins: 337.8 to 363.1 ps at SS (25.3 ps;
+  lanes 4 and 5 latest, 6 and 7 earliest), 183.1 to 201.5 ps at FF.
+  Release 1.1's tree reached them up to 59 ps apart.
+- The 21 memories: 516.2 to 571.2 ps at SS.
+- With the lane's own insertion of 178.7 to 224.1 ps at SS, the lanes'
+  flops would come at about 516.5 to 587.2 ps. The block would then span
+  about 457.3 to 587.2 ps: insertion under 595 ps, but about 130 ps of
+  skew against 100 ps. The early end is the output-register gate's tree.
+  This is an estimate from the top's extraction and the lane's figures,
+  not ``make check-flat``, which needs the final database.

@@ -78,7 +78,7 @@ Open items, each with its figure and reason, are in `signoff/pending`:
   Its top has not been routed: the figures in the table above come from
   release 1.1's flow. `make signoff` at d340161 rebuilt nothing of the lane
   (same inputs as the lane rebuilt from empty at 4dcad99, SIGNOFF PASS with
-  its record equal) and was resumed at global route in the next session (tree stage: port registers within 19.7 ps of the mean at SS in its estimate, memories 559.9 to 597.5 ps against a target of 578.6 ps). Global route had no overflow, and its repair left setup +40.0 ps and hold +10.0 ps in the flow's estimate; read there with global-route parasitics (a scratch probe), the port registers lay within 32.5 ps of the mean at SS, the top's registers spread 60.4 ps and the lanes' pins 21.7 ps. Detailed routing (8 threads) was in its seventh iteration with 84 markers when this was written, 4 h 25 min in, so no routed or signed-off figure of this flow exists yet.
+  its record equal) and was resumed at global route in the next session (tree stage: port registers within 19.7 ps of the mean at SS in its estimate, memories 559.9 to 597.5 ps against a target of 578.6 ps). Global route had no overflow, and its repair left setup +40.0 ps and hold +10.0 ps in the flow's estimate; read there with global-route parasitics (a scratch probe), the port registers lay within 32.5 ps of the mean at SS, the top's registers spread 60.4 ps and the lanes' pins 21.7 ps. Detailed routing (8 threads) ended with no marker after 4 h 57 min, and the first swap stage left setup at -10.2 ps on 8 endpoints and no hold miss; read there with the routed extraction (scratch probe), the port registers lay within 47.9 ps of the mean at SS (bar 62.5 ps), the top's registers spread 457.3 to 543.4 ps and the lanes' pins 25.3 ps, which with the lane's own insertion puts the block's core_clk skew at about 130 ps, over the 100 ps target (estimate; the early end is the read engine's output-register gate). The repair stage was stopped with the session; no signed-off figure of this flow exists yet (run record Leaf balance in the top's clock tree).
 - `scan_en` reaches the lanes' SE pins about 4.5 ns after the port at SS, and
   no mode times the change between shift and capture; a tester must allow it.
 - The bench's three loosened checks, and the two outputs that are unknown
