@@ -29,48 +29,96 @@ step() {
 # its inputs' content (sources, constraints, flow files and tool versions)
 # that the last whole rebuild by this script wrote, and its GDS. A checkout
 # laid anew gives every file a new date, which the flow's own rules would
-# take as a change; the key compares content only.
-inputs_key() {
-  {
-    find "$@" -type f -print0 | LC_ALL=C sort -z | xargs -0 sha256sum
-    openroad -version 2>&1 | head -n 1
-    yosys -V 2>&1 | head -n 1
-    echo "${FLOW_HOME:-/opt/orfs/flow}"
-  } | sha256sum | cut -d ' ' -f 1
+# take as a change; the key compares content only. The key is the hash of
+# a manifest, a line for each file's content and one for each tool, which
+# the folder keeps beside the key.
+manifest() {
+  find "$@" -type f -print0 | LC_ALL=C sort -z | xargs -0 sha256sum
+  openroad -version 2>&1 | head -n 1
+  yosys -V 2>&1 | head -n 1
+  echo "${FLOW_HOME:-/opt/orfs/flow}"
 }
 lane_inputs=(rtl constraints/wba_lane.func.sdc constraints/wba_lane.shift.sdc Makefile
              flow/common.mk flow/wba_lane flow/scripts)
 top_inputs=("${lane_inputs[@]}" constraints/wba_top.func.sdc constraints/wba_top.shift.sdc flow/wba_top)
-lane_key=$(inputs_key "${lane_inputs[@]}")
+# Files that only a level's last stages read, each with the results that
+# those stages write: when such files are all that changed, the level is
+# resumed with those results removed, and the flow's rules redo the stages
+# from there. The top's last swaps (5_7_eco) read eco_final.tcl and write
+# 5_7_eco.odb and its copy 5_route.odb, from which the finish writes 6_*.
+top_results=build/top/results/asap7/wba_top/base
+declare -A top_late=(
+  [flow/wba_top/eco_final.tcl]="$top_results/5_7_eco.odb $top_results/5_route.odb $top_results/6_*"
+)
+declare -A lane_late=()
 
-# level folder key gds rebuild-command...
-# A rebuild writes the key to inputs.partial first. A folder whose partial
-# key matches (a rebuild that an earlier run left unfinished) is resumed:
-# its files get one common date, later than the checkout's, so that the
-# flow's own rules redo only the stages that are missing.
+# level folder manifest-file late-array gds rebuild-command...
+# A rebuild writes the key and manifest to inputs.partial and
+# inputs.manifest first. A folder whose partial key matches (a rebuild that
+# an earlier run left unfinished) is resumed: its files get one common date,
+# later than the checkout's, so that the flow's own rules redo only the
+# stages that are missing.
 build_level() {
-  local folder=$1 key=$2 gds=$3
-  shift 3
+  local folder=$1 manifest_file=$2 late_name=$3 gds=$4
+  shift 4
+  local key
+  key=$(sha256sum <"$manifest_file" | cut -d ' ' -f 1)
   if [ -s "$folder/inputs.key" ] && [ "$(cat "$folder/inputs.key")" = "$key" ] && [ -s "$gds" ]; then
     echo "$folder was built whole from inputs of this content (key $key); not rebuilt"
     return 0
   fi
   if [ -s "$folder/inputs.partial" ] && [ "$(cat "$folder/inputs.partial")" = "$key" ]; then
     echo "resuming $folder, left unfinished by a rebuild from inputs of this content (key $key)"
+    resume "$folder"
+  elif late_change "$folder" "$manifest_file" "$late_name"; then
+    echo "$key" >"$folder/inputs.partial"
+    cp "$manifest_file" "$folder/inputs.manifest"
     rm -f "$folder/inputs.key"
-    local stamp
-    stamp=$(date +%s)
-    find "$folder" -exec touch -h -d "@$stamp" {} +
+    resume "$folder"
   else
     echo "rebuilding $folder from empty (inputs key $key)"
     rm -rf "$folder"
     mkdir -p "$folder"
     echo "$key" >"$folder/inputs.partial"
+    cp "$manifest_file" "$folder/inputs.manifest"
   fi
   "$@" || return 1
   test -s "$gds" || return 1
   echo "$key" >"$folder/inputs.key"
   rm -f "$folder/inputs.partial"
+}
+resume() {
+  rm -f "$1/inputs.key"
+  local stamp
+  stamp=$(date +%s)
+  find "$1" -exec touch -h -d "@$stamp" {} +
+}
+# True when the folder's manifest, whose hash is its key, differs from the
+# new one only in files of the late array; their results are then removed.
+late_change() {
+  local folder=$1 manifest_file=$2
+  local -n late=$3
+  local old
+  old=$(cat "$folder/inputs.key" 2>/dev/null || cat "$folder/inputs.partial" 2>/dev/null) || return 1
+  [ -s "$folder/inputs.manifest" ] || return 1
+  [ "$(sha256sum <"$folder/inputs.manifest" | cut -d ' ' -f 1)" = "$old" ] || return 1
+  local changed
+  changed=$(diff <(sort "$folder/inputs.manifest") <(sort "$manifest_file") | sed -n 's/^[<>] //p' | sort -u)
+  [ -n "$changed" ] || return 1
+  local line path paths=()
+  while IFS= read -r line; do
+    path=${line#*  }
+    if [ "$path" = "$line" ] || [ -z "${late[$path]+set}" ]; then
+      return 1
+    fi
+    paths+=("$path")
+  done <<<"$changed"
+  for path in $(printf '%s\n' "${paths[@]}" | sort -u); do
+    echo "resuming $folder from the results of $path, the only inputs that changed: removing ${late[$path]}"
+    # shellcheck disable=SC2086
+    rm -f ${late[$path]}
+  done
+  return 0
 }
 rebuild_top() {
   make top-views LANE_VIEW_STAGE=6_final && make top-final LANE_VIEW_STAGE=6_final
@@ -78,13 +126,14 @@ rebuild_top() {
 # The lane's sign-off runs beside the top's layout, which reads only the
 # lane's views, and the own checks beside the top's sign-off. Each step
 # writes its own log and result.
-step lane_final build_level build/lane "$lane_key" build/lane/results/asap7/wba_lane/base/6_final.gds make lane-final
+manifest "${lane_inputs[@]}" >"$out/lane.manifest"
+step lane_final build_level build/lane "$out/lane.manifest" lane_late build/lane/results/asap7/wba_lane/base/6_final.gds make lane-final
 steps+=(signoff_lane)
 step signoff_lane signoff run signoff/wba_lane.toml &
 lane_signoff=$!
-# the top's key is taken when its layout starts
-top_key=$(inputs_key "${top_inputs[@]}")
-step top_final build_level build/top "$top_key" build/top/results/asap7/wba_top/base/6_final.gds rebuild_top
+# the top's manifest is taken when its layout starts
+manifest "${top_inputs[@]}" >"$out/top.manifest"
+step top_final build_level build/top "$out/top.manifest" top_late build/top/results/asap7/wba_top/base/6_final.gds rebuild_top
 wait "$lane_signoff"
 
 # sign-off of the top, after the lane's, since its levels check reads the

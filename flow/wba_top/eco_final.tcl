@@ -1,8 +1,16 @@
 # Last swaps on the routed top, after the second round (5_6_eco.odb), for
-# the two kinds of miss that the swap rounds of flow/scripts/eco.tcl cannot
+# the three kinds of miss that the swap rounds of flow/scripts/eco.tcl cannot
 # reach. Like them, each change is a threshold-voltage swap, which moves no
 # wire, so the parasitics extracted for the second round still hold.
 #
+# - core_clk skew over the whole block. On the routed top of d340161's flow
+#   (5_4_eco, read with its extraction) the top's registers came from
+#   490.0 ps at SS, latest arrival, and the lanes' flops up to about
+#   587.3 ps (the lanes' pins plus the lane view's longest tree path): about
+#   97 ps against 100 ps, with the read engine's gated trees, all on the
+#   trunk's second half, earliest. Clock cells whose every sink is early
+#   are made slower (see core_clk skew below); first, so that the setup
+#   and slew swaps see the clock that stays.
 # - Setup at the capture register. The rounds walk a failing path from its
 #   endpoint back to its startpoint and never take the capturing register
 #   itself. The top of 09dd27d's flow kept five misses of up to -2.14 ps on
@@ -17,7 +25,8 @@
 #   driver one flavour faster, under the same hold rule.
 #
 # The stage reports the misses before and after, in its own view (setup at
-# SS, hold at FF, slew at SS), and writes 5_7_eco.odb.
+# SS, hold at FF, slew at SS; core_clk skew in the estimate above), and
+# writes 5_7_eco.odb.
 set input [expr {[info exists ::env(WBA_ECO_INPUT)] ? $::env(WBA_ECO_INPUT) : "5_6_eco.odb"}]
 set spef_stem [expr {[info exists ::env(WBA_ECO_SPEF)] ? $::env(WBA_ECO_SPEF) : "5_6_eco"}]
 set output [expr {[info exists ::env(WBA_ECO_OUTPUT)] ? $::env(WBA_ECO_OUTPUT) : "5_7_eco"}]
@@ -143,6 +152,207 @@ proc try_faster {inst} {
 }
 
 report_state before
+
+# core_clk skew
+# The whole block's core_clk skew is judged on the flat design: the latest
+# arrival at every flop and memory clock pin, the top's and the lanes'
+# together, within 100 ps, and none after 595 ps, at SS. Here the lanes'
+# flops are estimated as the latest arrival at each lane's core_clk pin
+# plus the lane view's shortest and longest tree paths. When the estimate's
+# skew is over WBA_CLOCK_SKEW_AIM ps (the target less a margin for the
+# estimate), the clock cells whose every sink comes before the late end
+# less the aim, and that reach no lane pin, are made one flavour slower
+# (SLVT to LVT, LVT to RVT), the highest such cell of each branch first.
+# A swap stays only if the block's late end does not move later and no
+# setup or hold miss appears or grows; otherwise it is undone.
+set skew_aim [expr {[info exists ::env(WBA_CLOCK_SKEW_AIM)] ? $::env(WBA_CLOCK_SKEW_AIM) : 85.0}]
+set lane_view $::env(LANE_VIEW_DIR)/wba_lane_slow.lib
+set view [open $lane_view]
+set text [read $view]
+close $view
+if {![regexp {pin\("core_clk"\)(.*?)\n    pin\(} $text -> pin_text]
+    || ![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $pin_text -> lane_shortest]
+    || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $pin_text -> lane_longest]} {
+  error "eco_final: no min_clock_tree_path and max_clock_tree_path on core_clk in $lane_view"
+}
+puts [format "eco_final: lane core_clk tree paths %.1f to %.1f ps from %s" $lane_shortest $lane_longest $lane_view]
+
+set skew_sinks {}
+set skew_lane_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq "wba_lane"} {
+    continue
+  }
+  lappend skew_sinks $pin
+}
+foreach inst [get_cells -filter "ref_name == wba_lane"] {
+  lappend skew_lane_pins [get_pins [get_full_name $inst]/core_clk]
+}
+if {![llength $skew_sinks] || [llength $skew_lane_pins] != 8} {
+  error "eco_final: [llength $skew_sinks] core_clk sinks and [llength $skew_lane_pins] lane pins"
+}
+
+# {sink late} for the top's sinks, and the block's early and late ends
+proc skew_state {} {
+  set late {}
+  set low 1e9
+  set high -1e9
+  foreach pin $::skew_sinks {
+    set time [get_property $pin arrival_max_rise]
+    dict set late [get_full_name $pin] $time
+    set low [expr {min($low, $time)}]
+    set high [expr {max($high, $time)}]
+  }
+  foreach pin $::skew_lane_pins {
+    set time [get_property $pin arrival_max_rise]
+    set low [expr {min($low, $time + $::lane_shortest)}]
+    set high [expr {max($high, $time + $::lane_longest)}]
+  }
+  return [list $late $low $high]
+}
+
+proc worst_ps {side} {
+  return [expr {[sta::worst_slack_cmd $side] * 1e12}]
+}
+
+# the cell that drives a pin's net, or ""
+proc clock_driver {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return ""
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {$driver eq ""} {
+    return ""
+  }
+  return [get_cells -of_objects [lindex $driver 0]]
+}
+
+# the input of a clock cell that the clock comes through
+proc clock_input {inst} {
+  set inputs [get_pins -of_objects $inst -filter "direction == input"]
+  if {[llength $inputs] == 1} {
+    return $inputs
+  }
+  foreach pin $inputs {
+    if {[sta::is_clock $pin]} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+proc slower {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem vt]} {
+    return ""
+  }
+  set next $stem[dict get {SL L L R} $vt]
+  if {[[ord::get_db] findMaster $next] eq "NULL"} {
+    return ""
+  }
+  return $next
+}
+
+set skew_swaps 0
+for {set round 1} {$round <= 4} {incr round} {
+  lassign [skew_state] late low high
+  puts [format "eco_final: core_clk round %d, block %.1f to %.1f ps at SS in this estimate, skew %.1f ps (aim %.1f)" \
+          $round $low $high [expr {$high - $low}] $skew_aim]
+  if {$high - $low <= $skew_aim} {
+    break
+  }
+  set early [expr {$high - $skew_aim}]
+  # the earliest and latest sink under each clock cell, up the tree from
+  # every sink; a cell above a lane pin is never taken
+  set parent {}
+  set cone_low {}
+  set cone_high {}
+  set cone_size {}
+  dict for {name time} $late {
+    set inst [clock_driver [get_pins $name]]
+    while {$inst ne ""} {
+      set key [get_full_name $inst]
+      if {![dict exists $cone_low $key] || $time < [dict get $cone_low $key]} {
+        dict set cone_low $key $time
+      }
+      if {![dict exists $cone_high $key] || $time > [dict get $cone_high $key]} {
+        dict set cone_high $key $time
+      }
+      dict incr cone_size $key
+      if {![dict exists $parent $key]} {
+        set input [clock_input $inst]
+        dict set parent $key [expr {$input eq "" ? "" : [clock_driver $input]}]
+      }
+      set inst [dict get $parent $key]
+    }
+  }
+  foreach pin $::skew_lane_pins {
+    set inst [clock_driver $pin]
+    while {$inst ne ""} {
+      set key [get_full_name $inst]
+      dict set cone_high $key 1e9
+      if {![dict exists $parent $key]} {
+        set input [clock_input $inst]
+        dict set parent $key [expr {$input eq "" ? "" : [clock_driver $input]}]
+      }
+      set inst [dict get $parent $key]
+    }
+  }
+  set candidates {}
+  dict for {key low_time} $cone_low {
+    if {$low_time >= $early || [dict get $cone_high $key] > $high - 5.0
+        || [slower [get_property [get_cells $key] ref_name]] eq ""} {
+      continue
+    }
+    # the highest such cell of its branch
+    set up [dict get $parent $key]
+    set higher 0
+    while {$up ne ""} {
+      set up_key [get_full_name $up]
+      if {[dict exists $cone_low $up_key] && [dict get $cone_low $up_key] < $early
+          && [dict get $cone_high $up_key] <= $high - 5.0
+          && [slower [get_property $up ref_name]] ne ""} {
+        set higher 1
+        break
+      }
+      set up [expr {[dict exists $parent $up_key] ? [dict get $parent $up_key] : ""}]
+    }
+    if {!$higher} {
+      lappend candidates [list $key [dict get $cone_size $key]]
+    }
+  }
+  set round_swaps 0
+  foreach item [lsort -integer -decreasing -index 1 $candidates] {
+    lassign $item key size
+    set inst [get_cells $key]
+    set master [get_property $inst ref_name]
+    set target [slower $master]
+    set setup_before [worst_ps max]
+    set hold_before [worst_ps min]
+    replace_cell $inst $target
+    lassign [skew_state] late_after low_after high_after
+    set setup_after [worst_ps max]
+    set hold_after [worst_ps min]
+    if {$high_after > $high + 0.5 || $setup_after < min($setup_before, 0.0)
+        || $hold_after < min($hold_before, $hold_margin)} {
+      replace_cell $inst $master
+      puts [format "eco_final: %s %s to %s undone (%d sinks; late end %.1f ps, setup %.1f, hold %.1f ps)" \
+              $key $master $target $size $high_after $setup_after $hold_after]
+      continue
+    }
+    puts [format "eco_final: %s %s to %s (%d sinks; block %.1f to %.1f ps, setup %.1f, hold %.1f ps)" \
+            $key $master $target $size $low_after $high_after $setup_after $hold_after]
+    incr round_swaps
+  }
+  incr skew_swaps $round_swaps
+  if {$round_swaps == 0} {
+    break
+  }
+}
+lassign [skew_state] late low high
+puts [format "eco_final: %d core_clk swaps; block %.1f to %.1f ps at SS in this estimate, skew %.1f ps" \
+        $skew_swaps $low $high [expr {$high - $low}]]
+
 set swaps 0
 
 # setup at the capture register
