@@ -3,14 +3,16 @@
 # reach. Like them, each change is a threshold-voltage swap, which moves no
 # wire, so the parasitics extracted for the second round still hold.
 #
-# - core_clk skew over the whole block. On the routed top of d340161's flow
-#   (5_4_eco, read with its extraction) the top's registers came from
-#   490.0 ps at SS, latest arrival, and the lanes' flops up to about
-#   587.3 ps (the lanes' pins plus the lane view's longest tree path): about
-#   97 ps against 100 ps, with the read engine's gated trees, all on the
-#   trunk's second half, earliest. Clock cells whose every sink is early
-#   are made slower (see core_clk skew below); first, so that the setup
-#   and slew swaps see the clock that stays.
+# - core_clk insertion and skew over the whole block. On the routed top of
+#   d340161's flow (5_4_eco with its extraction; scratch runs of this stage
+#   and of the flat check) the flat check found the top's registers from
+#   490.0 ps at SS, latest arrival, with the read engine's gated trees on
+#   the trunk's second half earliest, and the lanes' flops up to 600.7 ps,
+#   lanes 4 and 5 latest: 110.6 ps of skew and 600.7 ps of insertion,
+#   against 100 and 595 ps. The late lanes' own branches are made faster
+#   and the early registers' branches slower (see core_clk insertion and
+#   skew below); first, so that the setup and slew swaps see the clock that
+#   stays.
 # - Setup at the capture register. The rounds walk a failing path from its
 #   endpoint back to its startpoint and never take the capturing register
 #   itself. The top of 09dd27d's flow kept five misses of up to -2.14 ps on
@@ -153,19 +155,32 @@ proc try_faster {inst} {
 
 report_state before
 
-# core_clk skew
-# The whole block's core_clk skew is judged on the flat design: the latest
-# arrival at every flop and memory clock pin, the top's and the lanes'
-# together, within 100 ps, and none after 595 ps, at SS. Here the lanes'
-# flops are estimated as the latest arrival at each lane's core_clk pin
-# plus the lane view's shortest and longest tree paths. When the estimate's
-# skew is over WBA_CLOCK_SKEW_AIM ps (the target less a margin for the
-# estimate), the clock cells whose every sink comes before the late end
-# less the aim, and that reach no lane pin, are made one flavour slower
-# (SLVT to LVT, LVT to RVT), the highest such cell of each branch first.
-# A swap stays only if the block's late end does not move later and no
-# setup or hold miss appears or grows; otherwise it is undone.
+# core_clk insertion and skew
+# The block's core_clk is judged on the flat design: the latest arrival at
+# every flop and memory clock pin, the top's and the lanes' together, none
+# after 595 ps and all within 100 ps, at SS. Here the lanes' flops are
+# estimated as the latest arrival at each lane's core_clk pin plus the lane
+# view's shortest and longest tree paths, which the view gives without the
+# constraints' late derate; WBA_LANE_TREE_DERATE (1.05, the constraints'
+# late derate) puts it back. On the routed top of d340161's flow (5_4_eco
+# with its extraction, a scratch run of this stage and of the flat check)
+# the flat check found the lanes' flops 546.3 to 600.7 ps, 2.3 ps after this
+# estimate at the late end, and the top's registers from 490.0 ps, equal to
+# it.
+# - Insertion. A lane whose flops' estimated late end is over
+#   WBA_CLOCK_INSERTION_AIM ps (595 ps less a margin for the estimate) gets
+#   the clock cells of its own branch, those above lane pins only, one
+#   flavour faster, from its pin up, until it is within the aim.
+# - Skew. When the estimate's skew is then over WBA_CLOCK_SKEW_AIM ps (the
+#   target less a margin), the clock cells whose every sink comes before
+#   the late end less the aim, and that reach no lane pin, are made one
+#   flavour slower (SLVT to LVT, LVT to RVT), the highest such cell of each
+#   branch first.
+# A swap stays only if no setup or hold miss appears or grows, and, for the
+# skew, if the block's late end does not move later; otherwise it is undone.
+set insertion_aim [expr {[info exists ::env(WBA_CLOCK_INSERTION_AIM)] ? $::env(WBA_CLOCK_INSERTION_AIM) : 588.0}]
 set skew_aim [expr {[info exists ::env(WBA_CLOCK_SKEW_AIM)] ? $::env(WBA_CLOCK_SKEW_AIM) : 85.0}]
+set lane_derate [expr {[info exists ::env(WBA_LANE_TREE_DERATE)] ? $::env(WBA_LANE_TREE_DERATE) : 1.05}]
 set lane_view $::env(LANE_VIEW_DIR)/wba_lane_slow.lib
 set view [open $lane_view]
 set text [read $view]
@@ -175,7 +190,11 @@ if {![regexp {pin\("core_clk"\)(.*?)\n    pin\(} $text -> pin_text]
     || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $pin_text -> lane_longest]} {
   error "eco_final: no min_clock_tree_path and max_clock_tree_path on core_clk in $lane_view"
 }
-puts [format "eco_final: lane core_clk tree paths %.1f to %.1f ps from %s" $lane_shortest $lane_longest $lane_view]
+puts [format "eco_final: lane core_clk tree paths %.1f to %.1f ps from %s, %.1f to %.1f ps derated by %.2f" \
+        $lane_shortest $lane_longest $lane_view [expr {$lane_shortest * $lane_derate}] \
+        [expr {$lane_longest * $lane_derate}] $lane_derate]
+set lane_shortest [expr {$lane_shortest * $lane_derate}]
+set lane_longest [expr {$lane_longest * $lane_derate}]
 
 set skew_sinks {}
 set skew_lane_pins {}
@@ -211,6 +230,10 @@ proc skew_state {} {
   return [list $late $low $high]
 }
 
+proc lane_end {pin} {
+  return [expr {[get_property $pin arrival_max_rise] + $::lane_longest}]
+}
+
 proc worst_ps {side} {
   return [expr {[sta::worst_slack_cmd $side] * 1e12}]
 }
@@ -242,6 +265,11 @@ proc clock_input {inst} {
   return ""
 }
 
+proc clock_parent {inst} {
+  set input [clock_input $inst]
+  return [expr {$input eq "" ? "" : [clock_driver $input]}]
+}
+
 proc slower {master} {
   if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem vt]} {
     return ""
@@ -253,6 +281,65 @@ proc slower {master} {
   return $next
 }
 
+# a clock swap, kept only if no setup or hold miss appears or grows; returns
+# 1 when kept
+proc clock_swap {inst target label} {
+  set master [get_property $inst ref_name]
+  set setup_before [worst_ps max]
+  set hold_before [worst_ps min]
+  replace_cell $inst $target
+  set setup_after [worst_ps max]
+  set hold_after [worst_ps min]
+  if {$setup_after < min($setup_before, 0.0) || $hold_after < min($hold_before, $::hold_margin)} {
+    replace_cell $inst $master
+    puts [format "eco_final: %s %s to %s undone (%s; setup %.1f, hold %.1f ps)" \
+            [get_full_name $inst] $master $target $label $setup_after $hold_after]
+    return 0
+  }
+  puts [format "eco_final: %s %s to %s (%s; setup %.1f, hold %.1f ps)" \
+          [get_full_name $inst] $master $target $label $setup_after $hold_after]
+  return 1
+}
+
+# the clock cells above the top's sinks
+proc top_clock_cells {} {
+  set found {}
+  foreach pin $::skew_sinks {
+    set inst [clock_driver $pin]
+    while {$inst ne ""} {
+      set key [get_full_name $inst]
+      if {[dict exists $found $key]} {
+        break
+      }
+      dict set found $key 1
+      set inst [clock_parent $inst]
+    }
+  }
+  return $found
+}
+
+# insertion
+set insertion_swaps 0
+set above_top [top_clock_cells]
+foreach pin $skew_lane_pins {
+  set lane [get_full_name [get_cells -of_objects $pin]]
+  set inst [clock_driver $pin]
+  while {[lane_end $pin] > $insertion_aim && $inst ne ""} {
+    set up [clock_parent $inst]
+    if {[dict exists $above_top [get_full_name $inst]]} {
+      break
+    }
+    set target [faster [get_property $inst ref_name]]
+    if {$target ne ""} {
+      incr insertion_swaps [clock_swap $inst $target $lane]
+    }
+    set inst $up
+  }
+  puts [format "eco_final: %s flops end at %.1f ps at SS in this estimate (aim %.1f)" $lane [lane_end $pin] $insertion_aim]
+}
+puts "eco_final: $insertion_swaps core_clk insertion swaps"
+
+# skew
 set skew_swaps 0
 for {set round 1} {$round <= 4} {incr round} {
   lassign [skew_state] late low high
@@ -280,8 +367,7 @@ for {set round 1} {$round <= 4} {incr round} {
       }
       dict incr cone_size $key
       if {![dict exists $parent $key]} {
-        set input [clock_input $inst]
-        dict set parent $key [expr {$input eq "" ? "" : [clock_driver $input]}]
+        dict set parent $key [clock_parent $inst]
       }
       set inst [dict get $parent $key]
     }
@@ -292,8 +378,7 @@ for {set round 1} {$round <= 4} {incr round} {
       set key [get_full_name $inst]
       dict set cone_high $key 1e9
       if {![dict exists $parent $key]} {
-        set input [clock_input $inst]
-        dict set parent $key [expr {$input eq "" ? "" : [clock_driver $input]}]
+        dict set parent $key [clock_parent $inst]
       }
       set inst [dict get $parent $key]
     }
@@ -326,22 +411,16 @@ for {set round 1} {$round <= 4} {incr round} {
     lassign $item key size
     set inst [get_cells $key]
     set master [get_property $inst ref_name]
-    set target [slower $master]
-    set setup_before [worst_ps max]
-    set hold_before [worst_ps min]
-    replace_cell $inst $target
-    lassign [skew_state] late_after low_after high_after
-    set setup_after [worst_ps max]
-    set hold_after [worst_ps min]
-    if {$high_after > $high + 0.5 || $setup_after < min($setup_before, 0.0)
-        || $hold_after < min($hold_before, $hold_margin)} {
-      replace_cell $inst $master
-      puts [format "eco_final: %s %s to %s undone (%d sinks; late end %.1f ps, setup %.1f, hold %.1f ps)" \
-              $key $master $target $size $high_after $setup_after $hold_after]
+    if {![clock_swap $inst [slower $master] "$size sinks"]} {
       continue
     }
-    puts [format "eco_final: %s %s to %s (%d sinks; block %.1f to %.1f ps, setup %.1f, hold %.1f ps)" \
-            $key $master $target $size $low_after $high_after $setup_after $hold_after]
+    lassign [skew_state] late_after low_after high_after
+    if {$high_after > $high + 0.5} {
+      replace_cell $inst $master
+      puts [format "eco_final: %s back to %s, the block's late end moved to %.1f ps" $key $master $high_after]
+      continue
+    }
+    puts [format "eco_final: block %.1f to %.1f ps" $low_after $high_after]
     incr round_swaps
   }
   incr skew_swaps $round_swaps
@@ -350,7 +429,7 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 lassign [skew_state] late low high
-puts [format "eco_final: %d core_clk swaps; block %.1f to %.1f ps at SS in this estimate, skew %.1f ps" \
+puts [format "eco_final: %d core_clk skew swaps; block %.1f to %.1f ps at SS in this estimate, skew %.1f ps" \
         $skew_swaps $low $high [expr {$high - $low}]]
 
 set swaps 0
