@@ -408,3 +408,21 @@ estimates.
      - 0 overflow at global route; 0 markers routed; port registers within 47.9 ps of the mean at SS (scratch probe, routed extraction)
      - 113,706 die
      - ``top_leaf_balance.rst``
+   * - scratch: routed top of d340161's flow after its first swap stage (``5_4_eco``), flat check without and with f2e2286's last swap stage
+     - first swap stage; last swap stage run on it out of order
+     - -14.0 flat without, -5.7 flat with the stage (function mode, SS)
+     - -101.5 and -30.3
+     - +21.5 and +13.7 (function mode, SS)
+     - not read
+     - core_clk flat 490.0 to 600.7 ps (110.6 ps) without, 510.2 to 590.1 ps (80.0 ps) with the stage
+     - 113,706 die
+     - ``top_block_clock.rst``
+   * - lane, ``signoff run --release`` at ae9145b (lane inputs unchanged since 4dcad99)
+     - sign-off at the release bars: SIGNOFF PASS, 29 checks, record 16 of 16
+     - +246.6
+     - 0
+     - +3.7
+     - 0
+     - sign-off DRC passes
+     - 7,025 die
+     - ``top_block_clock.rst``
