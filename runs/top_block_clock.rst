@@ -111,6 +111,12 @@ output (function mode at SS; scratch, before the repair stage)::
 
   FAIL: core_clk setup worst slack -5.7 ps at u_core.u_gctx_server.answer_crc[0]$_SDFF_PN0_/D
 
+The other three sessions of the same check on the same database pass:
+function mode at FF (setup +230.1 ps, hold +1.7 ps; core_clk 294.6 to
+375.3 ps), shift mode at SS (hold +13.7 ps) and at FF (hold +1.7 ps). The
+trunk swap is made in function mode, and the shift clock runs through the
+same cells, so the shift sessions were read for it: no miss.
+
 Insertion 590.1 ps and skew 80.0 ps meet 595 and 100 ps on this database;
 the estimate put the late end 2.1 ps early (lane 3, 587.8 against
 590.1 ps). The setup miss is the state before the repair stage (the same
