@@ -162,3 +162,23 @@ signoff/wba_lane.toml --release`` on that build, from ae9145b::
   SIGNOFF PASS wba_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 (about 20 min beside the top's detailed routing).
+
+The repair stage of d340161's flow
+----------------------------------
+
+``make signoff`` at 389e665 (the flow of d340161) resumed the top at its
+repair stage (5_5_eco_repair) at 15:21. The resizer found 42 endpoints and
+11 slew violations and changed 56 cells; the stage then routes every
+signal net again from the global routes (8 threads). Markers after each
+detailed-routing iteration::
+
+  41,498 / 8,465 / 6,563 / 784 / 264 / 127 / 84 / 33 / 25 / 13 / 8 / 8
+
+The first iteration took 65 min. At 21:07, 5 h 20 min after it began, the
+stage was still in its 13th stubborn-tile iteration, with 8 markers and
+806,109 um of wire (the first route's to within 0.02%). The session's stop
+ends it. The stage writes nothing until it ends, so the next ``make
+signoff`` runs the stage again, about 5.5 h, and then 5_6 and 5_7 with
+this record's stage. The folder holds the manifest of d340161's inputs, so
+a later commit with the same base inputs resumes there rather than from
+empty.

@@ -70,6 +70,10 @@ Open, each a row of `signoff/pending` with its figure and reason:
   no mode times the change between shift and capture.
 - The bench's three loosened checks and the two outputs unknown after reset
   until their first transfer (integration guide, section Open items).
+- The top's repair stage routes the whole top again (about 5.5 h at 8
+  threads), since a routing ECO that keeps the routed wires stopped on a
+  pin without an access point; it is why the committed flow's top has not
+  yet reached sign-off.
 - A whole `make signoff` from an empty build on one commit has not been
   run in one piece: the top alone takes about 10 h, more than a working
   session, and each pass was resumed.
