@@ -63,8 +63,9 @@ check-flat:
 	exit $$status
 
 # a capture flop in lane 3 behind four buffers must fail the rx_clk3 skew,
-# one behind eight the shift hold at its scan input, and the boundary nets
-# left unjoined the annotation check.
+# one behind eight the shift hold at its scan input, a memory's write clock
+# behind sixteen the core_clk insertion, and the boundary nets left unjoined
+# the annotation check.
 check-flat-selftest:
 	mkdir -p $(CHECKS_DIR)/selftest
 	@! FLAT_SELFTEST=1 FLAT_MODE=func FLAT_CORNER=slow FLAT_LIBS="$(CHECK_FLAT_LIBS_slow)" \
@@ -79,6 +80,11 @@ check-flat-selftest:
 	  FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) FLAT_LANE_SPEF=$(CHECK_LANE_SPEF) \
 	  $(FLAT_RUN) > $(CHECKS_DIR)/selftest/flat_scan.log 2>&1
 	grep -q '^FAIL: scan_clk hold worst slack .* at u_lane3/u_capture' $(CHECKS_DIR)/selftest/flat_scan.log
+	@! FLAT_SELFTEST=wclk FLAT_MODE=func FLAT_CORNER=slow FLAT_LIBS="$(CHECK_FLAT_LIBS_slow)" \
+	  FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_LANE_NETLIST=$(CHECK_LANE_NETLIST) \
+	  FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) FLAT_LANE_SPEF=$(CHECK_LANE_SPEF) \
+	  $(FLAT_RUN) > $(CHECKS_DIR)/selftest/flat_wclk.log 2>&1
+	grep -q '^FAIL: core_clk insertion .* at .*/wclk$$' $(CHECKS_DIR)/selftest/flat_wclk.log
 	@! FLAT_SELFTEST=parasitics FLAT_MODE=func FLAT_CORNER=fast FLAT_LIBS="$(CHECK_FLAT_LIBS_fast)" \
 	  FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_LANE_NETLIST=$(CHECK_LANE_NETLIST) \
 	  FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) FLAT_LANE_SPEF=$(CHECK_LANE_SPEF) \

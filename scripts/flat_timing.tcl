@@ -1,8 +1,9 @@
 # run by sta, one mode and corner a session, with FLAT_MODE, FLAT_CORNER,
 # FLAT_LIBS and the netlists and SPEF files of both levels in the
 # environment. FLAT_SELFTEST plants a fault: 1 delays the clock of one
-# capture flop in lane 3, scan the clock of a scan flop in lane 3, and
-# parasitics leaves the lanes' side of the boundary nets unread.
+# capture flop in lane 3, scan the clock of a scan flop in lane 3, wclk the
+# write clock of one two-port memory at the top, and parasitics leaves the
+# lanes' side of the boundary nets unread.
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set constraints [file normalize [file join [file dirname [info script]] .. constraints]]
@@ -35,10 +36,10 @@ if {[llength $lanes] != 8} {
 
 # negative tests
 # four buffers before the clock pin of one capture flop in lane 3, or eight
-# before that of another, whose scan input then misses shift hold.
+# before that of another, whose scan input then misses shift hold, or
+# sixteen before one memory's write clock.
 set planted_drivers {}
-proc delay_clock_pin {flop count} {
-  set clock_pin [get_pins [get_full_name $flop]/CLK]
+proc delay_clock_pin {clock_pin prefix count} {
   set net [get_nets -of_objects $clock_pin]
   foreach driver [get_pins -of_objects $net -filter "direction==output"] {
     lappend ::planted_drivers [get_full_name $driver]
@@ -46,26 +47,59 @@ proc delay_clock_pin {flop count} {
   disconnect_pin $net $clock_pin
   set buffer [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
   for {set index 0} {$index < $count} {incr index} {
-    make_instance u_lane3/selftest_delay$index $buffer
-    connect_pin $net u_lane3/selftest_delay$index/A
-    set net [make_net u_lane3/selftest_delay_net$index]
-    connect_pin $net u_lane3/selftest_delay$index/Y
-    lappend ::planted_drivers u_lane3/selftest_delay$index/Y
+    make_instance ${prefix}selftest_delay$index $buffer
+    connect_pin $net ${prefix}selftest_delay$index/A
+    set net [make_net ${prefix}selftest_delay_net$index]
+    connect_pin $net ${prefix}selftest_delay$index/Y
+    lappend ::planted_drivers ${prefix}selftest_delay$index/Y
   }
   connect_pin $net $clock_pin
   puts "selftest: [get_full_name $clock_pin] behind $count BUFx2"
 }
 
+# memory clock pins
+# every clock pin of a memory's Liberty cell, because all_registers names
+# only the read clock of a two-port memory.
+proc memory_clock_pins {} {
+  set pins [dict create]
+  foreach cell [all_registers -cells] {
+    set ref [get_property $cell ref_name]
+    if {[string match *_ASAP7_75t_* $ref]} {
+      continue
+    }
+    foreach port [get_lib_pins -quiet */$ref/*] {
+      if {[get_property $port is_clock]} {
+        set name [get_full_name $cell]/[get_name $port]
+        dict set pins $name [get_pins $name]
+      }
+    }
+  }
+  return [dict values $pins]
+}
+
 set selftest [expr {[info exists ::env(FLAT_SELFTEST)] ? $::env(FLAT_SELFTEST) : ""}]
-if {$selftest ni {"" 1 scan parasitics}} {
-  puts "FLAT_SELFTEST must be 1, scan or parasitics"
+if {$selftest ni {"" 1 scan wclk parasitics}} {
+  puts "FLAT_SELFTEST must be 1, scan, wclk or parasitics"
   exit 1
 }
 set capture_flops [get_cells {u_lane3/u_capture.capture_data*}]
 if {$selftest eq "1"} {
-  delay_clock_pin [lindex $capture_flops 0] 4
+  delay_clock_pin [get_pins [get_full_name [lindex $capture_flops 0]]/CLK] u_lane3/ 4
 } elseif {$selftest eq "scan"} {
-  delay_clock_pin [lindex $capture_flops 1] 8
+  delay_clock_pin [get_pins [get_full_name [lindex $capture_flops 1]]/CLK] u_lane3/ 8
+} elseif {$selftest eq "wclk"} {
+  set write_clocks {}
+  foreach pin [memory_clock_pins] {
+    if {[string match */wclk [get_full_name $pin]]} {
+      lappend write_clocks [get_full_name $pin]
+    }
+  }
+  set write_clocks [lsort $write_clocks]
+  if {![llength $write_clocks]} {
+    puts "selftest: no memory write clock"
+    exit 1
+  }
+  delay_clock_pin [get_pins [lindex $write_clocks 0]] "" 16
 }
 
 # parasitics
@@ -207,16 +241,16 @@ proc spread {pins} {
   return [list [llength $pins] [llength $times] $low $high [expr {$high - $low}]]
 }
 
-# every register clock pin must see a clock edge.
+# every register and memory clock pin must see a clock edge.
 sta::worst_slack_cmd max
 set unclocked {}
-foreach pin [all_registers -clock_pins] {
+foreach pin [concat [all_registers -clock_pins] [memory_clock_pins]] {
   if {[arrival $pin] eq ""} {
     lappend unclocked [get_full_name $pin]
   }
 }
 if {[llength $unclocked]} {
-  fail "[llength $unclocked] register clock pins without a clock edge [lrange $unclocked 0 2]"
+  fail "[llength $unclocked] clock pins without a clock edge [lrange $unclocked 0 2]"
 }
 
 # the budgets hold at SS, so the fast corner's figures are shown only.
@@ -250,9 +284,14 @@ if {$mode eq "func"} {
   }
 
   # core_clk insertion
-  # every flop and macro clock pin on core_clk, at the top and in the lanes.
+  # every flop clock pin on core_clk and every memory clock pin, at the top
+  # and in the lanes. Every memory is on core_clk.
   puts [format "\n%-12s %6s %10s %10s %9s" group pins "min ps" "max ps" "skew ps"]
-  set all_pins [all_registers -clock core_clk -clock_pins]
+  set all_pins [dict create]
+  foreach pin [concat [all_registers -clock core_clk -clock_pins] [memory_clock_pins]] {
+    dict set all_pins [get_full_name $pin] $pin
+  }
+  set all_pins [dict values $all_pins]
   set groups [list top {}]
   foreach lane $lanes {
     dict set groups $lane {}
@@ -281,7 +320,13 @@ if {$mode eq "func"} {
   if {$figures ne "" && $binding} {
     lassign $figures count timed low high skew
     if {$high > 595.0} {
-      fail "core_clk insertion [format %.1f $high] ps, over 595 ps"
+      set latest {}
+      foreach pin $all_pins {
+        if {[arrival $pin] eq $high} {
+          set latest [get_full_name $pin]
+        }
+      }
+      fail "core_clk insertion [format %.1f $high] ps, over 595 ps, at $latest"
     }
     if {$skew > 100.0} {
       fail "core_clk skew [format %.1f $skew] ps, over 100 ps"
