@@ -372,13 +372,14 @@ alone, in any order, while the other domains carry traffic.
        ``core_clk`` edge after assertion. Tags, bursts, buffer contents and
        the lanes' core sides are cleared. The APB registers are kept.
      - The free chains are built within 70 core cycles, and the ports take
-       transfers from then on. STATUS.CORE_READY reads 1.
+       transfers from the 71st ``core_clk`` edge after the release.
+       STATUS.CORE_READY reads 1.
    * - ``rx_rst_nN``
      - inside lane N, on ``rx_clkN``
      - Lane N ignores its PHY and discards a frame in progress. Frames
        already committed are still sent. The other lanes are not affected.
-     - Lane N takes PHY dwords from the eighth ``rx_clkN`` edge after the
-       release.
+     - Lane N takes PHY dwords from the fourth ``rx_clkN`` edge after the
+       release, or the fifth when the release falls just before an edge.
    * - ``apb_rst_n``
      - in the top, on ``apb_clk``
      - ``apb_pready`` is 0 from the third ``apb_clk`` edge after assertion.

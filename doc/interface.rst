@@ -193,7 +193,7 @@ of the header, which is bits 31:24 of its first dword.
 Field          Bytes      Use
 ============== ========== =====================================================
 FRAME TYPE     0          ``01`` is DATA. Other types are counted and dropped.
-TAG            16 to 17   Bits 6:0 give the tag. Bits 15:7 are ignored.
+TAG            16 to 17   Big-endian. Bits 6:0 give the tag. Bits 15:7 are ignored.
 DATA OFFSET    20 to 23   Big-endian. Bits 23:0 give the offset. Bits 31:24 are ignored.
 ============== ========== =====================================================
 
@@ -204,6 +204,7 @@ dword's bits 31:24 first.
 A DATA frame is *good* when its CRC matches and its payload is 4 to 1024 bytes.
 A DATA frame with a good CRC but a payload outside that range is dropped and
 counted. A frame whose CRC fails is discarded and counted, whatever its type.
+A frame of fewer than seven dwords is counted as a CRC error.
 DATA OFFSET must be a multiple of 4; its bits 1:0 are ignored.
 
 Payload byte ``k`` of a frame has command offset ``DATA OFFSET + k``.
@@ -301,7 +302,9 @@ Bursts are sized and issued by these rules.
   bytes. The burst reserves ``ceil(length / 128)`` segments.
 * A tag's first burst is issued as soon as one segment is available, and its
   transfer-ready is offered within 6 core cycles of the command handshake when
-  segments are available and ``xrdy_ready`` is 1.
+  a segment is available at the handshake and ``xrdy_ready`` stays 1 from then
+  on. A first burst that waits for a segment has its transfer-ready offered
+  within 9 core cycles of the credit handshake that frees the segment.
 * A tag's next burst is issued only when every byte of its previous burst has
   been written, and when fewer than eight bursts of the tag's port are open.
   Bursts count as open from the issue of their transfer-ready until their last
@@ -328,7 +331,8 @@ ABORTED    An abort has finished. The tag can be used again.
 ========== ==========================================================================
 
 Events of one tag keep their order. Events of different tags are in the order
-that their causes reached the write path's update stage.
+that their causes reached the write path's update stage. While the event queue
+is full, ``cmd_ready`` is 0 and no transfer-ready is issued.
 
 After DONE, the tag stays open until the read engine has streamed its last
 segment; it can then be used again. A tag with an error stays open until the
@@ -392,11 +396,14 @@ Reset                     Effect
                           buffer contents and every segment held by the back end are void, and
                           every lane's core side empties its frame store and elastic buffer.
                           After release the free chains are built, which takes 70 core cycles
-                          or fewer. The APB side keeps its registers.
+                          or fewer, and the ports take transfers from the 71st ``core_clk``
+                          edge after the release (the 72nd when the release falls just before
+                          an edge). The APB side keeps its registers.
 ``rx_rst_nN``             Lane N's capture and elastic buffer empty, and a frame in progress is
                           discarded. Frames already committed in the lane's store are still
                           sent. The top and the other lanes are not affected. The lane takes
-                          PHY dwords again from the eighth ``rx_clkN`` edge after the release.
+                          PHY dwords again from the fourth ``rx_clkN`` edge after the release,
+                          or the fifth when the release falls just before an edge.
 ``apb_rst_n``             The registers return to their reset values. The core side takes the
                           reset configuration within 16 ``apb_clk`` cycles of the release.
                           Counters and traffic are not affected.
@@ -478,6 +485,8 @@ Registers
 The APB side answers every access with ``apb_pready`` at 1 in the access
 phase, except SNAPSHOT. An address that is not listed reads 0 and gives
 ``apb_pslverr``. Writes honour ``apb_pstrb``. ``apb_pprot`` is not used.
+Writes to read-only registers are ignored without an error. Bits outside the
+listed fields read 0 and ignore writes.
 
 ========= ============ ====== =========== ============================================================
 Address   Name         Access Reset       Fields
@@ -495,7 +504,8 @@ Address   Name         Access Reset       Fields
 ``020``   FREE_SEGS    RO     0           Snapshot: available segments, bits 8:0.
 ``024``   DROP_CRED    RO     0           Snapshot: dropped credits, bits 15:0.
 ``028``   OFFSET_ERR   RO     0           Snapshot: beats dropped for offset errors, bits 15:0.
-``02C``   GUARD_ERR    RO     0           Snapshot: frames with a guard error, bits 15:0.
+``02C``   GUARD_ERR    RO     0           Snapshot: frames whose written last beat carries a guard
+                                          error, bits 15:0.
 ``030``   LATE_BEATS   RO     0           Snapshot: late beats, bits 15:0.
 ``100``   LANE_FRAMES  RO     0           Snapshot: good DATA frames of lane N at ``100 + 10h * N``.
 ``104``   LANE_CRC     RO     0           Snapshot: frames with a CRC error, at ``104 + 10h * N``.
@@ -509,6 +519,8 @@ the APB side. An IRQ_STATUS bit is set
 when its event occurs and ``apb_irq`` is 1 while any bit set in IRQ_STATUS is
 also set in IRQ_ENABLE. An event reaches IRQ_STATUS within 8 ``apb_clk``
 cycles. A lane whose LANE_ENABLE bit is 0 discards every frame it receives.
+The bit at a frame's SOF decides for the whole frame, and a discarded frame is
+counted nowhere.
 
 Lane partition ports
 --------------------
