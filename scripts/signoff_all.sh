@@ -38,9 +38,18 @@ manifest() {
   yosys -V 2>&1 | head -n 1
   echo "${FLOW_HOME:-/opt/orfs/flow}"
 }
-lane_inputs=(rtl constraints/wba_lane.func.sdc constraints/wba_lane.shift.sdc Makefile
-             flow/common.mk flow/wba_lane flow/scripts)
-top_inputs=("${lane_inputs[@]}" constraints/wba_top.func.sdc constraints/wba_top.shift.sdc flow/wba_top)
+# the lane's key takes only the RTL files that its flow reads, so that a
+# change of the top's RTL alone leaves the lane as it is
+lane_rtl=$(make --no-print-directory -s -f flow/wba_lane/config.mk \
+             -f <(printf 'print-rtl:\n\t@echo $(VERILOG_FILES)\n') print-rtl RTL_DIR=rtl)
+if [ -z "$lane_rtl" ]; then
+  echo "the lane's RTL files could not be read from flow/wba_lane/config.mk"
+  exit 1
+fi
+lane_files=(constraints/wba_lane.func.sdc constraints/wba_lane.shift.sdc Makefile
+            flow/common.mk flow/wba_lane flow/scripts)
+lane_inputs=($lane_rtl "${lane_files[@]}")
+top_inputs=(rtl "${lane_files[@]}" constraints/wba_top.func.sdc constraints/wba_top.shift.sdc flow/wba_top)
 # Files that only a level's last stages read, each with the results that
 # those stages write: when such files are all that changed, the level is
 # resumed with those results removed, and the flow's rules redo the stages
