@@ -41,6 +41,8 @@ module wba_read_engine (
   input  logic          flush_push,
   input  logic [6:0]    flush_tag,
   output logic          abort_done,
+  input  logic          xrdy_valid,
+  input  logic [6:0]    xrdy_tag,
 
   output logic [3:0]    chain_read,
   output logic [5:0]    chain_addr,
@@ -263,6 +265,14 @@ module wba_read_engine (
   assign streamed_valid = be_axis_tvalid && be_axis_tready && out_seg_last;
   assign streamed_seg = be_axis_tuser;
 
+  // the abort's last step waits for a transfer-ready of the tag that is
+  // offered; none can be added while the flush runs
+  logic flush_hold;
+
+  always_ff @(posedge clk) begin
+    flush_hold <= xrdy_valid && xrdy_tag == cur_tag;
+  end
+
   // beat reads
   logic       tail_now;
   logic       tail_sealed;
@@ -373,7 +383,7 @@ module wba_read_engine (
         re_op_kind = 2'd1;
       end
       ST_FDONE: begin
-        re_op_valid = 1'b1;
+        re_op_valid = !flush_hold;
         re_op_kind = 2'd2;
       end
       default: begin

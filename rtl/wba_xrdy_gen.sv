@@ -40,6 +40,8 @@ module wba_xrdy_gen (
   input  logic [1:0]   release_count,
   input  logic         abort_resolved,
   input  logic         abort_done,
+  input  logic         flush_push,
+  input  logic [6:0]   flush_tag,
 
   output logic         xrdy_valid,
   input  logic         xrdy_ready,
@@ -186,20 +188,25 @@ module wba_xrdy_gen (
   // transfer-ready queue behind the port register; a first burst goes to
   // the port register ahead of queued next bursts, to keep its latency bound
   logic [55:0] queue [3];
+  logic [2:0]  queue_void;
   logic [1:0]  queue_rd;
   logic [1:0]  queue_wr;
   logic [1:0]  queue_count;
   logic        out_load;
   logic        iss_direct;
+  logic        head_void;
   logic        queue_pop;
   logic        queue_push;
+  logic        out_take;
   logic [55:0] iss_entry;
 
   assign iss_entry = {iss_tag, iss_port, iss_offset, iss_length};
   assign out_load = !xrdy_valid || xrdy_ready;
   assign iss_direct = iss_valid && out_load && (iss_first || queue_count == 2'd0);
-  assign queue_pop = out_load && (queue_count != 2'd0) && !iss_direct;
+  assign head_void = queue_void[queue_rd];
+  assign queue_pop = (queue_count != 2'd0) && (head_void || (out_load && !iss_direct));
   assign queue_push = iss_valid && !iss_direct;
+  assign out_take = iss_direct || (queue_pop && !head_void);
   assign xrdy_count = {1'b0, queue_count} + {2'b0, xrdy_valid};
 
   always_ff @(posedge clk) begin
@@ -210,7 +217,7 @@ module wba_xrdy_gen (
       queue_count <= 2'd0;
     end else begin
       if (out_load) begin
-        xrdy_valid <= (queue_count != 2'd0) || iss_valid;
+        xrdy_valid <= out_take;
       end
       if (queue_pop) begin
         queue_rd <= (queue_rd == 2'd2) ? 2'd0 : queue_rd + 2'd1;
@@ -219,6 +226,20 @@ module wba_xrdy_gen (
         queue_wr <= (queue_wr == 2'd2) ? 2'd0 : queue_wr + 2'd1;
       end
       queue_count <= queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
+    end
+  end
+
+  // an abort voids the queued transfer-readies of its tag, which then leave
+  // the queue without being offered; one already offered stays until taken
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 3; i++) begin
+      if (!rst_n) begin
+        queue_void[i] <= 1'b0;
+      end else if (queue_push && (queue_wr == 2'(i))) begin
+        queue_void[i] <= 1'b0;
+      end else if (flush_push && (queue[i][55:49] == flush_tag)) begin
+        queue_void[i] <= 1'b1;
+      end
     end
   end
 
@@ -244,7 +265,7 @@ module wba_xrdy_gen (
 
   wba_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (iss_direct || queue_pop),
+    .enable      (out_take),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
