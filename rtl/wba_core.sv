@@ -144,6 +144,8 @@ module wba_core (
   logic [6:0]    flush_tag;
   logic          abort_resolved;
   logic          abort_done;
+  logic [6:0]    probe_tag;
+  logic          probe_streaming;
 
   logic          ev_push;
   logic [6:0]    ev_tag;
@@ -226,6 +228,8 @@ module wba_core (
     .re_set_empty     (re_set_empty),
     .re_close         (re_close),
     .re_mod_tag       (re_mod_tag),
+    .probe_tag        (probe_tag),
+    .probe_streaming  (probe_streaming),
     .evq_count        (evq_count),
     .evq_room         (evq_room),
     .tt_read          (tt_read),
@@ -476,6 +480,8 @@ module wba_core (
     .abort_done     (abort_done),
     .xrdy_valid     (xrdy_valid),
     .xrdy_tag       (xrdy_tag),
+    .probe_tag      (probe_tag),
+    .probe_streaming (probe_streaming),
     .chain_read     (chain_read),
     .chain_addr     (chain_addr),
     .chain_grant    (chain_grant),

@@ -43,6 +43,8 @@ module wba_read_engine (
   output logic          abort_done,
   input  logic          xrdy_valid,
   input  logic [6:0]    xrdy_tag,
+  input  logic [6:0]    probe_tag,
+  output logic          probe_streaming,
 
   output logic [3:0]    chain_read,
   output logic [5:0]    chain_addr,
@@ -265,12 +267,24 @@ module wba_read_engine (
   assign streamed_valid = be_axis_tvalid && be_axis_tready && out_seg_last;
   assign streamed_seg = be_axis_tuser;
 
-  // the abort's last step waits for a transfer-ready of the tag that is
-  // offered; none can be added while the flush runs
+  // beats of a tag between the bank read and the port
+  function automatic logic stream_holds(input logic [6:0] tag);
+    stream_holds = (pend_valid && pend_tid == tag)
+                || (be_axis_tvalid && be_axis_tid == tag)
+                || (skid_count != 2'd0 && skid[skid_rd][295:289] == tag)
+                || (skid_count == 2'd2 && skid[!skid_rd][295:289] == tag);
+  endfunction
+
+  // a closed tag can still have its last segment in flight, since the tag
+  // closes when that segment's read starts
+  assign probe_streaming = stream_holds(probe_tag) || ((state == ST_SEG || state == ST_BEATS) && cur_tag == probe_tag);
+
+  // the abort's last step waits for the tag's beats and for a transfer-ready
+  // of the tag that is offered; neither can be added while the flush runs
   logic flush_hold;
 
   always_ff @(posedge clk) begin
-    flush_hold <= xrdy_valid && xrdy_tag == cur_tag;
+    flush_hold <= stream_holds(cur_tag) || (xrdy_valid && xrdy_tag == cur_tag);
   end
 
   // beat reads
@@ -395,8 +409,13 @@ module wba_read_engine (
   assign re_op_head = head_seg;
   assign release_valid = state == ST_FREL;
   assign release_seg = head_seg;
-  assign flush_pop = (state == ST_IDLE) && (flush_count != 3'd0);
-  assign req_take = (state == ST_IDLE) && (flush_count == 3'd0) && req_held;
+  // a request taken before the abort of its tag is served first, so that
+  // it ends before ABORTED and cannot stream a later command of the tag
+  logic req_first;
+
+  assign req_first = req_held && (req_tag == flush_queue[flush_rd]);
+  assign flush_pop = (state == ST_IDLE) && (flush_count != 3'd0) && !req_first;
+  assign req_take = (state == ST_IDLE) && (flush_count == 3'd0 || req_first) && req_held;
 
   // control
   always_ff @(posedge clk) begin
@@ -437,7 +456,7 @@ module wba_read_engine (
       case (state)
         ST_IDLE: begin
           snapped <= 1'b0;
-          if (flush_count != 3'd0) begin
+          if (flush_count != 3'd0 && !req_first) begin
             job_flush <= 1'b1;
             cur_tag <= flush_queue[flush_rd];
             state <= ST_SNAP_OP;

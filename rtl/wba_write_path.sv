@@ -33,6 +33,8 @@ module wba_write_path (
   input  logic          re_set_empty,
   input  logic          re_close,
   input  logic [6:0]    re_mod_tag,
+  output logic [6:0]    probe_tag,
+  input  logic          probe_streaming,
 
   input  logic [3:0]    evq_count,
   output logic          evq_room,
@@ -524,6 +526,15 @@ module wba_write_path (
     s3_fwd1 <= fwd1_next;
   end
 
+  // beats of a closed tag still in the read engine's stream
+  logic s3_streaming;
+
+  assign probe_tag = s2_tag;
+
+  always_ff @(posedge clk) begin
+    s3_streaming <= probe_streaming;
+  end
+
   // stage 3: current state of the tag, forwarded from stage 4 only
   logic [65:0] cur_tbl;
   logic [13:0] cur_flp;
@@ -755,6 +766,13 @@ module wba_write_path (
           n_res = 7'd0;
           n_abort_return = cur_res;
           n_port_dec = cur_bstate == B_BURST;
+          n_flush = 1'b1;
+        end else if (cur_tstate == T_CLOSED && s3_streaming) begin
+          // last segment still in the stream: flush an empty chain, so that
+          // ABORTED follows its beats
+          n_tstate = T_ABORTING;
+          n_empty = 1'b1;
+          n_res = 7'd0;
           n_flush = 1'b1;
         end else begin
           n_resolved = 1'b1;
