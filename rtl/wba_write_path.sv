@@ -759,6 +759,8 @@ module wba_write_path (
         end
       end
 
+      // while a tag aborts, its reservation count holds the further aborts
+      // taken for it, each finished by a flush of its own
       OP_ABORT: begin
         if (cur_tstate == T_OPEN) begin
           n_tstate = T_ABORTING;
@@ -767,7 +769,9 @@ module wba_write_path (
           n_abort_return = cur_res;
           n_port_dec = cur_bstate == B_BURST;
           n_flush = 1'b1;
-        end else if (cur_tstate == T_CLOSED && s3_streaming) begin
+        end else if (cur_tstate == T_ABORTING) begin
+          n_res = cur_res + 7'd1;
+        end else if (s3_streaming) begin
           // last segment still in the stream: flush an empty chain, so that
           // ABORTED follows its beats
           n_tstate = T_ABORTING;
@@ -776,7 +780,7 @@ module wba_write_path (
           n_flush = 1'b1;
         end else begin
           n_resolved = 1'b1;
-          n_ev_aborted = cur_tstate == T_CLOSED;
+          n_ev_aborted = 1'b1;
           n_ev_bytes = 24'd0;
         end
       end
@@ -796,8 +800,14 @@ module wba_write_path (
       end
 
       OP_ABDONE: begin
-        n_tstate = T_CLOSED;
         n_ev_aborted = 1'b1;
+        n_empty = 1'b1;
+        if (cur_res == 7'd0) begin
+          n_tstate = T_CLOSED;
+        end else begin
+          n_res = cur_res - 7'd1;
+          n_flush = 1'b1;
+        end
       end
 
       default: begin
