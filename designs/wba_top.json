@@ -167,7 +167,12 @@
       "+test=lanes",
       "+test=tail",
       "+test=models",
-      "+test=overflow"
+      "+test=overflow",
+      "+test=xrdyabort",
+      "+test=abortstream +seed=7",
+      "+test=aborttwice",
+      "+test=offsetwrap",
+      "+test=snapreset"
     ],
     "timescale": "1ns/1ps"
   },

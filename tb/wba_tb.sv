@@ -1343,6 +1343,7 @@ module wba_tb;
     logic [63:0] expected;
     int want;
     int alternative;
+    if (directed_event(tag, kind, code, bytes)) return;
     events_seen++;
     last_progress = cyc;
     if (event_log_on) begin
@@ -4323,6 +4324,8 @@ module wba_tb;
       expect_counter($sformatf("LANE_FRAMES%0d at the end", lane), snap_frames[lane], exp_lane_frames[lane]);
   endtask
 
+`include "wba_tb_directed.svh"
+
   // watchdog
   int max_cycles = 200000;
 
@@ -4360,6 +4363,7 @@ module wba_tb;
   initial begin wait (test_number == 6); test_scenario(test_name); test_done = 1'b1; end
   initial begin wait (test_number == 7); test_models(); test_done = 1'b1; end
   initial begin wait (test_number == 8); test_overflow(); test_done = 1'b1; end
+  initial begin wait (test_number == 20); test_directed(test_name); test_done = 1'b1; end
 
   initial begin
     string plus;
@@ -4400,6 +4404,11 @@ module wba_tb;
       "tail": begin max_cycles = 15000; test_number = 6; end
       "models": begin max_cycles = 40000; test_number = 7; end
       "overflow": begin max_cycles = 50000; test_number = 8; end
+      "xrdyabort": begin max_cycles = 20000; test_number = 20; end
+      "abortstream": begin max_cycles = 30000; test_number = 20; end
+      "aborttwice": begin max_cycles = 15000; test_number = 20; end
+      "offsetwrap": begin max_cycles = 15000; test_number = 20; end
+      "snapreset": begin max_cycles = 40000; test_number = 20; end
       default: begin
         fail($sformatf("unknown test %s", test_name));
         test_done = 1'b1;
