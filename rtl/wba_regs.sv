@@ -1,6 +1,7 @@
 module wba_regs (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         core_rst_n,
   // APB4 slave
   input  logic         psel,
   input  logic         penable,
@@ -21,6 +22,7 @@ module wba_regs (
   input  logic         cfg_acknowledge,
   output logic         snap_request,
   input  logic         snap_acknowledge,
+  output logic         snap_hold,
   input  logic [8:0]   snap_free_segs,
   input  logic [15:0]  snap_drop_cred,
   input  logic [15:0]  snap_offset_err,
@@ -56,7 +58,9 @@ module wba_regs (
   logic [31:0] prdata_q;
   logic        irq_q;
 
+  logic        core_ready_sync;
   logic        core_up;
+  logic        snap_hold_q;
   logic        cfg_acknowledge_sync;
   logic        snap_acknowledge_sync;
   logic        cfg_request_q;
@@ -83,7 +87,7 @@ module wba_regs (
   wba_sync u_sync_core_ready (
     .clk (clk),
     .d   (core_ready),
-    .q   (core_up)
+    .q   (core_ready_sync)
   );
 
   wba_sync u_sync_cfg_acknowledge (
@@ -97,6 +101,24 @@ module wba_regs (
     .d   (snap_acknowledge),
     .q   (snap_acknowledge_sync)
   );
+
+  // the core reset also arrives through its own synchronizer on this clock,
+  // so reads of the core domain stop from the third edge after its assertion
+  // instead of waiting for core_ready to fall and cross
+  assign core_up = core_ready_sync && core_rst_n;
+
+  // the core side clears the snapshot registers only while snap_hold is 0,
+  // and it falls one cycle after the last edge that can read them, at either
+  // reset, so no read meets them changing
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snap_hold_q <= 1'b0;
+    end else begin
+      snap_hold_q <= core_up;
+    end
+  end
+
+  assign snap_hold = snap_hold_q;
 
   // address decode
   assign lane_space = (paddr[11:7] == 5'b00010) && (paddr[1:0] == 2'b00);

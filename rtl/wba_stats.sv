@@ -27,6 +27,7 @@ module wba_stats (
   // snapshot
   input  logic         snap_request,
   output logic         snap_acknowledge,
+  input  logic         snap_hold,
   output logic [8:0]   snap_free_segs,
   output logic [15:0]  snap_drop_cred,
   output logic [15:0]  snap_offset_err,
@@ -65,7 +66,7 @@ module wba_stats (
   logic              snap_request_sync;
   logic              snap_ack_q;
   logic              snap_copy;
-  logic              snap_rst_n;
+  logic              snap_hold_sync;
 
   // input capture
   always_ff @(posedge clk) begin
@@ -189,7 +190,7 @@ module wba_stats (
     .q   (snap_request_sync)
   );
 
-  assign snap_copy = snap_request_sync && !snap_ack_q;
+  assign snap_copy = rst_n && snap_request_sync && !snap_ack_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -201,11 +202,17 @@ module wba_stats (
 
   assign snap_acknowledge = snap_ack_q;
 
-  // snapshot registers return to 0 on either reset
-  assign snap_rst_n = rst_n && cfg_rst_n;
+  // the snapshot registers keep their copy through the assertion of either
+  // reset and clear while the register side holds snap_hold at 0, which it
+  // does only once it reads them no more
+  wba_sync u_sync_snap_hold (
+    .clk (clk),
+    .d   (snap_hold),
+    .q   (snap_hold_sync)
+  );
 
   always_ff @(posedge clk) begin
-    if (!snap_rst_n) begin
+    if (!snap_hold_sync) begin
       snap_free_segs <= '0;
       snap_drop_cred <= '0;
       snap_offset_err <= '0;

@@ -109,6 +109,7 @@ module wba_top (
   logic             core_rst_sync_n;
   logic             apb_rst_sync_n;
   logic             cfg_rst_sync_n;
+  logic             core_rst_apb_n;
 
   // lane north-edge buses, lane N at index N
   logic [7:0]       lane_rst_n_q;
@@ -170,6 +171,7 @@ module wba_top (
   logic [6:0]        cfg_max_burst;
   logic              snap_request;
   logic              snap_acknowledge;
+  logic              snap_hold;
   logic [8:0]        snap_free_segs;
   logic [15:0]       snap_drop_cred;
   logic [15:0]       snap_offset_err;
@@ -271,6 +273,14 @@ module wba_top (
     .clk         (clk_core),
     .rst_async_n (apb_rst_n),
     .rst_n       (cfg_rst_sync_n)
+  );
+
+  // the core reset is also synchronized to apb_clk, so that the register
+  // side stops reading the core domain without waiting for core_clk
+  wba_reset_sync u_rstsync_core_apb (
+    .clk         (clk_apb),
+    .rst_async_n (core_rst_n),
+    .rst_n       (core_rst_apb_n)
   );
 
   // one reset and configuration flop a lane; keep stops synthesis from
@@ -809,6 +819,7 @@ module wba_top (
     .cfg_max_burst    (cfg_max_burst),
     .snap_request     (snap_request),
     .snap_acknowledge (snap_acknowledge),
+    .snap_hold        (snap_hold),
     .snap_free_segs   (snap_free_segs),
     .snap_drop_cred   (snap_drop_cred),
     .snap_offset_err  (snap_offset_err),
@@ -835,6 +846,7 @@ module wba_top (
   wba_regs u_regs (
     .clk              (clk_apb),
     .rst_n            (apb_rst_sync_n),
+    .core_rst_n       (core_rst_apb_n),
     .psel             (apb_psel),
     .penable          (apb_penable),
     .pwrite           (apb_pwrite),
@@ -852,6 +864,7 @@ module wba_top (
     .cfg_acknowledge  (cfg_acknowledge),
     .snap_request     (snap_request),
     .snap_acknowledge (snap_acknowledge),
+    .snap_hold        (snap_hold),
     .snap_free_segs   (snap_free_segs),
     .snap_drop_cred   (snap_drop_cred),
     .snap_offset_err  (snap_offset_err),

@@ -87,10 +87,16 @@ scheme = "synchroniser"
 from = ["u_regs.cfg_request", "u_regs.snap_request", "u_stats.cfg_acknowledge", "u_stats.snap_acknowledge", "u_stats.ready_flag"]
 reason = "request and acknowledge levels of the configuration and snapshot handshakes, and the core's ready flag"
 
+# the snapshot registers' clear, listed ahead of the snapshot data
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.snap_hold"]
+reason = "the clear of the snapshot registers at either reset: a level from a flop that the register side drops one apb_clk cycle after its last possible read of them, taken through a two-flop synchronizer to core_clk"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.cfg_value*", "u_stats.snap_*"]
-reason = "configuration word and snapshot counters, held while their request or acknowledge is in flight"
+reason = "the configuration word changes only in the cycle its request toggles or at the register side's reset, and the core side takes it only while the synchronized request differs from its acknowledge; the snapshot counters change only by one copy for each SNAPSHOT request, made while the register side waits for its acknowledge or refuses core registers, or by a clear while the synchronized snap_hold is 0, which the register side drops one apb_clk cycle after the last edge at which it can read them"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -107,7 +113,7 @@ reason = "rx_rst_nN goes straight to lane N's rx_rst_n pin and only to its reset
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
-reason = "asynchronous resets, each entering only reset synchronizers"
+reason = "asynchronous resets, each entering only reset synchronizers: core_rst_n one on core_clk and one on apb_clk, apb_rst_n one on apb_clk and one on core_clk"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
