@@ -327,7 +327,9 @@ Event      When
 READY      A burst has been written in full. ``be_evt_bytes`` is the tag's new count.
 DONE       The command's last byte has been written, after the last burst's READY.
 ERROR      The first error of each code. ``be_evt_bytes`` is the count at that time.
-ABORTED    An abort has finished. The tag can be used again.
+ABORTED    An abort has finished. Each abort gives one, and the tag can be used
+           again after the last. ``be_evt_bytes`` is the tag's count when the
+           abort reaches the update stage, 0 if the tag is no longer open then.
 ========== ==========================================================================
 
 Events of one tag keep their order. Events of different tags are in the order
@@ -366,10 +368,18 @@ Abort
 ~~~~~
 
 An abort of an open tag closes its open burst, returns its reservation, drops
-every later beat of the tag, releases every segment of the tag that has not been
-streamed, and then gives ABORTED. Segments already out are credited as usual.
-An abort of a tag that is not open gives ABORTED at once. A beat of the tag that
-reaches the update stage after the abort is a late beat.
+every later beat of the tag and every transfer-ready of the tag that is queued
+but not yet offered, releases every segment of the tag that has not been
+streamed, and then gives ABORTED. The ABORTED waits until a transfer-ready of
+the tag that is offered has been taken, and until the last beat of the tag's
+read requests has been transferred. Segments already out are credited as usual.
+
+An abort of a tag that is not open gives ABORTED at once, or after the last
+beat of the tag's last request while that request is still streaming. Until
+its ABORTED the tag counts as open: a command for it is refused, and that ERROR
+can come before the ABORTED. An abort of a tag whose abort is under way gives
+its own ABORTED, after the ABORTED of the abort before it. A beat of the tag
+that reaches the update stage after the abort is a late beat.
 
 Host rules
 ----------
@@ -420,6 +430,12 @@ No port takes a transfer while the logic behind it is in reset:
 * A lane ignores its PHY while its receive domain is in reset.
 * ``apb_pready`` is 0 from the third ``apb_clk`` edge after the assertion of
   ``apb_rst_n`` until the APB side has left reset, for the same reason.
+* The APB side sees a core reset through its own synchronizer on ``apb_clk``.
+  An access to a core register sampled at the third ``apb_clk`` edge after the
+  assertion of ``core_rst_n`` or later (the fourth when the assertion falls
+  just before an edge), until STATUS.CORE_READY reads 1 again, is refused: a
+  read gives 0, a write is ignored, and ``apb_pslverr`` is 1. An access
+  sampled at an earlier edge completes normally.
 
 A transfer offered in the first cycle after a domain leaves reset is taken
 normally.
@@ -473,7 +489,7 @@ A guard context request while a last beat of    Held until that beat has updated
 that tag is between the lane and the top
 A command and an abort for one tag              Taken in order at the command port.
 An abort and a beat of that tag in one cycle    Ordered at the update stage as above.
-APB access to a core register while the core    Reads give 0, writes are ignored, and ``apb_pslverr`` is 1.
+APB access to a core register while the core    Refused, as given under `Resets`_.
 domain is in reset
 APB write of a configuration register while     Taken. The core side gets it when it leaves reset.
 the core domain is in reset
@@ -499,8 +515,13 @@ Address   Name         Access Reset       Fields
 ``010``   IRQ_ENABLE   RW     0           Bits 5:0 as IRQ_STATUS.
 ``014``   STATUS       RO     0           Bit 0 CORE_READY: the core domain is out of reset with the
                                           free chains built. Kept on the APB side and never an error.
-``018``   SNAPSHOT     WO     n/a         A write copies every counter into the snapshot registers.
-                                          ``apb_pready`` stays 0 until the copy is complete.
+                                          Reads 0 from the edge at which core registers are refused
+                                          after the assertion of ``core_rst_n`` (see `Resets`_).
+``018``   SNAPSHOT     WO     n/a         A write copies every counter into the snapshot registers,
+                                          whatever its strobes. ``apb_pready`` stays 0 until the copy
+                                          is complete. A read gives 0. A write still waiting when
+                                          ``core_rst_n`` is asserted ends with ``apb_pslverr`` 1
+                                          unless its copy is complete.
 ``020``   FREE_SEGS    RO     0           Snapshot: available segments, bits 8:0.
 ``024``   DROP_CRED    RO     0           Snapshot: dropped credits, bits 15:0.
 ``028``   OFFSET_ERR   RO     0           Snapshot: beats dropped for offset errors, bits 15:0.
@@ -514,8 +535,10 @@ Address   Name         Access Reset       Fields
 ========= ============ ====== =========== ============================================================
 
 The counters are 16 bits wide, wrap, and are cleared by a core reset. The
-snapshot registers live in the core domain. STATUS is a synchronized copy on
-the APB side. An IRQ_STATUS bit is set
+snapshot registers live in the core domain. At either reset they keep their
+values until the APB side has stopped reading them, and are then cleared, so
+a read never meets them changing. STATUS is a synchronized copy on the APB
+side. An IRQ_STATUS bit is set
 when its event occurs and ``apb_irq`` is 1 while any bit set in IRQ_STATUS is
 also set in IRQ_ENABLE. An event reaches IRQ_STATUS within 8 ``apb_clk``
 cycles. A lane whose LANE_ENABLE bit is 0 discards every frame it receives.
