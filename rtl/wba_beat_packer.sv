@@ -8,7 +8,7 @@ module wba_beat_packer (
   input  logic         in_first,
   input  logic         in_last,
   input  logic [6:0]   in_tag,
-  input  logic [20:0]  in_index,
+  input  logic [21:0]  in_index,
   input  logic [15:0]  in_gcrc,
   input  logic         in_gerr,
   output logic         accept,
@@ -18,7 +18,7 @@ module wba_beat_packer (
   output logic [255:0] beat_data,
   output logic [31:0]  beat_mask,
   output logic [6:0]   beat_tag,
-  output logic [18:0]  beat_block,
+  output logic [19:0]  beat_block,
   output logic         beat_first,
   output logic         beat_last,
   output logic [15:0]  beat_gcrc,
@@ -31,7 +31,7 @@ module wba_beat_packer (
   logic         build_valid;
   logic         build_complete;
   logic [31:0]  build_mask;
-  logic [18:0]  build_block;
+  logic [19:0]  build_block;
   logic [6:0]   build_tag;
   logic         build_first;
   logic         build_last;
@@ -47,7 +47,7 @@ module wba_beat_packer (
   logic         next_clk;
   logic [255:0] next_data;
   logic [31:0]  next_mask;
-  logic [18:0]  next_block;
+  logic [19:0]  next_block;
   logic [6:0]   next_tag;
   logic         next_first;
   logic         next_last;
@@ -98,7 +98,7 @@ module wba_beat_packer (
   always_ff @(posedge clk) begin
     if (take) begin
       build_mask <= start_new ? word_mask : (build_mask | word_mask);
-      build_block <= in_index[20:2];
+      build_block <= in_index[21:2];
       build_tag <= in_tag;
       build_first <= start_new ? in_first : build_first;
       build_last <= in_last;

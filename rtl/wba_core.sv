@@ -7,7 +7,7 @@ module wba_core (
   input  logic [255:0] mb_data,
   input  logic [31:0]  mb_mask,
   input  logic [6:0]   mb_tag,
-  input  logic [18:0]  mb_block,
+  input  logic [19:0]  mb_block,
   input  logic         mb_first,
   input  logic         mb_last,
   input  logic [15:0]  mb_gcrc,

@@ -18,7 +18,7 @@ module wba_frame_store (
   output logic        word_first,
   output logic        word_last,
   output logic [6:0]  word_tag,
-  output logic [20:0] word_index,
+  output logic [21:0] word_index,
   input  logic        word_pop,
   input  logic        scan_en
 );
@@ -51,7 +51,7 @@ module wba_frame_store (
 
   logic        cursor_active;
   logic [7:0]  cursor_left;
-  logic [20:0] cursor_index;
+  logic [21:0] cursor_index;
   logic        cursor_first;
   logic        cursor_low_first;
   logic        cursor_high_last;
@@ -63,15 +63,15 @@ module wba_frame_store (
   logic [7:0]  sram_addr;
   logic [63:0] sram_read_data;
   logic        pending_valid;
-  logic [31:0] pending_meta;
-  logic [31:0] cursor_meta;
+  logic [32:0] pending_meta;
+  logic [32:0] cursor_meta;
 
-  logic [95:0] fifo_entry [FIFO_DEPTH];
+  logic [96:0] fifo_entry [FIFO_DEPTH];
   logic [FIFO_DEPTH-1:0] fifo_clk;
   logic [1:0]  fifo_write_index;
   logic [FIFO_DEPTH-1:0] fifo_read_select;
   logic [2:0]  fifo_count;
-  logic [95:0] fifo_head;
+  logic [96:0] fifo_head;
 
   // ring words hold the lowest command offset in bits 7:0
   assign payload_swapped = {payload_data[7:0], payload_data[15:8], payload_data[23:16], payload_data[31:24]};
@@ -175,7 +175,7 @@ module wba_frame_store (
   always_ff @(posedge clk) begin
     if (queue_pop) begin
       cursor_tag <= queue_head[37:31];
-      cursor_index <= queue_head[30:10];
+      cursor_index <= {1'b0, queue_head[30:10]};
       cursor_left <= queue_head[9:2];
       cursor_low_first <= queue_head[1];
       cursor_high_last <= queue_head[0];
@@ -231,7 +231,7 @@ module wba_frame_store (
       .gated_clk   (fifo_clk[i])
     );
 
-    logic [95:0] value;
+    logic [96:0] value;
 
     always_ff @(posedge fifo_clk[i]) begin
       value <= {sram_read_data, pending_meta};
@@ -264,13 +264,13 @@ module wba_frame_store (
   always_comb begin
     fifo_head = '0;
     for (int i = 0; i < FIFO_DEPTH; i++) begin
-      fifo_head = fifo_head | (fifo_entry[i] & {96{fifo_read_select[i]}});
+      fifo_head = fifo_head | (fifo_entry[i] & {97{fifo_read_select[i]}});
     end
   end
   assign word_valid = (fifo_count != 3'd0);
-  assign word_data = fifo_head[95:32];
-  assign word_tag = fifo_head[31:25];
-  assign word_index = fifo_head[24:4];
+  assign word_data = fifo_head[96:33];
+  assign word_tag = fifo_head[32:26];
+  assign word_index = fifo_head[25:4];
   assign word_first = fifo_head[3];
   assign word_last = fifo_head[2];
   assign word_high = fifo_head[1];

@@ -8,7 +8,7 @@ module wba_guard_check (
   input  logic        word_first,
   input  logic        word_last,
   input  logic [6:0]  word_tag,
-  input  logic [20:0] word_index,
+  input  logic [21:0] word_index,
   output logic        word_pop,
   output logic        context_req,
   output logic [6:0]  context_tag,
@@ -24,7 +24,7 @@ module wba_guard_check (
   output logic        out_first,
   output logic        out_last,
   output logic [6:0]  out_tag,
-  output logic [20:0] out_index,
+  output logic [21:0] out_index,
   output logic [15:0] out_gcrc,
   output logic        out_gerr
 );
@@ -90,8 +90,9 @@ module wba_guard_check (
 
   // interval position, offset/8 mod 65 from the base-64 digits since
   // 64 = -1 mod 65. It takes three cycles, covered by the request wait below.
+  // A frame's first word is below offset 2^24, so index bit 21 is left out.
   always_ff @(posedge clk) begin
-    start_index <= word_index;
+    start_index <= word_index[20:0];
   end
 
   always_ff @(posedge clk) begin

@@ -13,7 +13,7 @@ module wba_lane #(
   output logic [255:0] beat_data,
   output logic [31:0]  beat_mask,
   output logic [6:0]   beat_tag,
-  output logic [18:0]  beat_block,
+  output logic [19:0]  beat_block,
   output logic         beat_first,
   output logic         beat_last,
   output logic [15:0]  beat_gcrc,
@@ -92,7 +92,7 @@ module wba_lane #(
   logic        word_first;
   logic        word_last;
   logic [6:0]  word_tag;
-  logic [20:0] word_index;
+  logic [21:0] word_index;
   logic        word_pop;
 
   logic        guarded_valid;
@@ -102,7 +102,7 @@ module wba_lane #(
   logic        guarded_first;
   logic        guarded_last;
   logic [6:0]  guarded_tag;
-  logic [20:0] guarded_index;
+  logic [21:0] guarded_index;
   logic [15:0] guarded_gcrc;
   logic        guarded_gerr;
   logic        packer_accept;

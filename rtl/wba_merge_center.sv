@@ -4,14 +4,14 @@ module wba_merge_center (
   // from the four pair arbiters
   input  logic [3:0]    in_valid,
   output logic [3:0]    in_ready,
-  input  logic [1331:0] in_beat,
+  input  logic [1335:0] in_beat,
   // merged beats to the write path
   output logic          mb_valid,
   input  logic          mb_ready,
   output logic [255:0]  mb_data,
   output logic [31:0]   mb_mask,
   output logic [6:0]    mb_tag,
-  output logic [18:0]   mb_block,
+  output logic [19:0]   mb_block,
   output logic          mb_first,
   output logic          mb_last,
   output logic [15:0]   mb_gcrc,
@@ -20,12 +20,12 @@ module wba_merge_center (
   output logic [13:0]   place_tag
 );
 
-  logic [332:0] head_beat;
+  logic [333:0] head_beat;
 
   wba_merge_queue #(
     .SENDERS  (4),
-    .WIDTH    (333),
-    .LAST_BIT (315),
+    .WIDTH    (334),
+    .LAST_BIT (316),
     .TAG_LSB  (288)
   ) u_queue (
     .clk        (clk),
@@ -43,10 +43,10 @@ module wba_merge_center (
   assign mb_data = head_beat[255:0];
   assign mb_mask = head_beat[287:256];
   assign mb_tag = head_beat[294:288];
-  assign mb_block = head_beat[313:295];
-  assign mb_first = head_beat[314];
-  assign mb_last = head_beat[315];
-  assign mb_gcrc = head_beat[331:316];
-  assign mb_gerr = head_beat[332];
+  assign mb_block = head_beat[314:295];
+  assign mb_first = head_beat[315];
+  assign mb_last = head_beat[316];
+  assign mb_gcrc = head_beat[332:317];
+  assign mb_gerr = head_beat[333];
 
 endmodule

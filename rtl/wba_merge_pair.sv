@@ -7,7 +7,7 @@ module wba_merge_pair (
   input  logic [255:0] even_data,
   input  logic [31:0]  even_mask,
   input  logic [6:0]   even_tag,
-  input  logic [18:0]  even_block,
+  input  logic [19:0]  even_block,
   input  logic         even_first,
   input  logic         even_last,
   input  logic [15:0]  even_gcrc,
@@ -18,7 +18,7 @@ module wba_merge_pair (
   input  logic [255:0] odd_data,
   input  logic [31:0]  odd_mask,
   input  logic [6:0]   odd_tag,
-  input  logic [18:0]  odd_block,
+  input  logic [19:0]  odd_block,
   input  logic         odd_first,
   input  logic         odd_last,
   input  logic [15:0]  odd_gcrc,
@@ -26,24 +26,24 @@ module wba_merge_pair (
   // towards the centre
   output logic         out_valid,
   input  logic         out_ready,
-  output logic [332:0] out_beat,
+  output logic [333:0] out_beat,
   output logic [1:0]   place_last,
   output logic [13:0]  place_tag
 );
 
   logic [1:0]   lane_valid;
   logic [1:0]   lane_grant;
-  logic [665:0] lane_beat;
+  logic [667:0] lane_beat;
 
   // beat fields, data in the low bits
-  assign lane_beat[332:0] = {even_gerr, even_gcrc, even_last, even_first, even_block, even_tag, even_mask, even_data};
-  assign lane_beat[665:333] = {odd_gerr, odd_gcrc, odd_last, odd_first, odd_block, odd_tag, odd_mask, odd_data};
+  assign lane_beat[333:0] = {even_gerr, even_gcrc, even_last, even_first, even_block, even_tag, even_mask, even_data};
+  assign lane_beat[667:334] = {odd_gerr, odd_gcrc, odd_last, odd_first, odd_block, odd_tag, odd_mask, odd_data};
   assign lane_valid = {odd_valid, even_valid};
 
   wba_merge_queue #(
     .SENDERS  (2),
-    .WIDTH    (333),
-    .LAST_BIT (315),
+    .WIDTH    (334),
+    .LAST_BIT (316),
     .TAG_LSB  (288)
   ) u_queue (
     .clk        (clk),

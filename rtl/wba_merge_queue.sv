@@ -1,7 +1,7 @@
 module wba_merge_queue #(
   parameter int SENDERS  = 2,
-  parameter int WIDTH    = 333,
-  parameter int LAST_BIT = 315,
+  parameter int WIDTH    = 334,
+  parameter int LAST_BIT = 316,
   parameter int TAG_LSB  = 288
 ) (
   input  logic                       clk,

@@ -119,7 +119,7 @@ module wba_top (
   logic [7:0][255:0] beat_data;
   logic [7:0][31:0] beat_mask;
   logic [7:0][6:0]  beat_tag;
-  logic [7:0][18:0] beat_block;
+  logic [7:0][19:0] beat_block;
   logic [7:0]       beat_first;
   logic [7:0]       beat_last;
   logic [7:0][15:0] beat_gcrc;
@@ -137,7 +137,7 @@ module wba_top (
   // merge
   logic [3:0]        pair_valid;
   logic [3:0]        pair_ready;
-  logic [3:0][332:0] pair_beat;
+  logic [3:0][333:0] pair_beat;
   logic [9:0]        mq_last_valid;
   logic [69:0]       mq_last_tag;
   logic              mb_valid;
@@ -145,7 +145,7 @@ module wba_top (
   logic [255:0]      mb_data;
   logic [31:0]       mb_mask;
   logic [6:0]        mb_tag;
-  logic [18:0]       mb_block;
+  logic [19:0]       mb_block;
   logic              mb_first;
   logic              mb_last;
   logic [15:0]       mb_gcrc;

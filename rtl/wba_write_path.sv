@@ -9,7 +9,7 @@ module wba_write_path (
   input  logic [255:0]  mb_data,
   input  logic [31:0]   mb_mask,
   input  logic [6:0]    mb_tag,
-  input  logic [18:0]   mb_block,
+  input  logic [19:0]   mb_block,
   input  logic          mb_first,
   input  logic          mb_last,
   input  logic [15:0]   mb_gcrc,
@@ -182,14 +182,14 @@ module wba_write_path (
   end
 
   // input skid buffer
-  logic [315:0] fifo_entry [2];
+  logic [316:0] fifo_entry [2];
   logic         fifo_wr_ptr;
   logic         fifo_rd_ptr;
   logic [1:0]   fifo_count;
   logic         fifo_push;
   logic         fifo_pop;
   logic [1:0]   fifo_count_next;
-  logic [315:0] head_beat;
+  logic [316:0] head_beat;
 
   assign fifo_push = mb_valid && mb_ready;
   assign fifo_count_next = fifo_count + {1'b0, fifo_push} - {1'b0, fifo_pop};
@@ -197,7 +197,7 @@ module wba_write_path (
 
   for (genvar i = 0; i < 2; i++) begin : g_fifo
     logic         entry_clk;
-    logic [315:0] entry;
+    logic [316:0] entry;
 
     wba_clock_gate u_gate (
       .clk         (clk),
@@ -238,7 +238,7 @@ module wba_write_path (
   logic [3:0]   head_words;
   logic         h_mask_zero;
   logic [6:0]   h_tag;
-  logic [18:0]  h_block;
+  logic [19:0]  h_block;
   logic         h_first;
   logic         h_last;
   logic [15:0]  h_gcrc;
@@ -246,11 +246,13 @@ module wba_write_path (
 
   assign {h_gerr, h_gcrc, h_last, h_first, h_block, h_tag, h_mask_zero, head_words, last_index, first_index, h_data} = head_beat;
 
-  logic [18:0] end_block;
+  // a frame's bytes run past offset 2^24, beyond any command, so beat offsets
+  // keep bit 24 and such a beat is never written or taken as a duplicate
+  logic [19:0] end_block;
   logic [4:0]  end_low;
   logic        head_rmw;
 
-  assign end_block = (last_index == 5'd31) ? h_block + 19'd1 : h_block;
+  assign end_block = (last_index == 5'd31) ? h_block + 20'd1 : h_block;
   assign end_low = last_index + 5'd1;
   assign head_rmw = h_first && (first_index[2:0] != 3'd0);
 
@@ -261,8 +263,8 @@ module wba_write_path (
   logic [23:0]  s2_arg;
   logic         s2_port;
   logic         s2_protect;
-  logic [23:0]  s2_s;
-  logic [23:0]  s2_e;
+  logic [24:0]  s2_s;
+  logic [24:0]  s2_e;
   logic [5:0]   s2_len;
   logic         s2_alloc_cand;
   logic         s2_rmw;
@@ -280,8 +282,8 @@ module wba_write_path (
   logic         s3_port;
   logic         s3_protect;
   logic         s3_len_ok;
-  logic [23:0]  s3_s;
-  logic [23:0]  s3_e;
+  logic [24:0]  s3_s;
+  logic [24:0]  s3_e;
   logic [5:0]   s3_len;
   logic         s3_alloc_cand;
   logic         s3_rmw;
@@ -595,8 +597,8 @@ module wba_write_path (
 
   assign is_beat = s3_valid && (s3_kind == OP_BEAT);
   assign beat_late = cur_tstate != T_OPEN;
-  assign beat_match = s3_s == cur_x;
-  assign beat_dup_pos = s3_e <= cur_x;
+  assign beat_match = s3_s == {1'b0, cur_x};
+  assign beat_dup_pos = s3_e <= {1'b0, cur_x};
   assign room_len = (cur_rem[23:6] != 18'd0) || (cur_rem[5:0] >= s3_len);
   assign room_seg = (cur_x[6:0] != 7'd0) || (cur_res != 7'd0);
   assign beat_write = is_beat && !beat_late && !s3_mask_zero && beat_match && room_len && room_seg && (cur_bstate == B_BURST);
@@ -683,9 +685,9 @@ module wba_write_path (
       OP_BEAT: begin
         if (beat_write) begin
           n_tbl_dirty = 1'b1;
-          n_x = s3_e;
+          n_x = s3_e[23:0];
           n_rem = cur_rem - {18'd0, s3_len};
-          n_ev_bytes = s3_e;
+          n_ev_bytes = s3_e[23:0];
           if (beat_alloc) begin
             n_tail = new_seg;
             n_empty = 1'b0;
@@ -1057,9 +1059,9 @@ module wba_write_path (
   assign gx_crc = tag_protect[gx_tag] ? tag_crc[gx_tag] : 16'd0;
 
   // last beats that have not yet written their guard state
-  assign hold_valid[0] = (fifo_count != 2'd0) && fifo_entry[fifo_rd_ptr][298];
+  assign hold_valid[0] = (fifo_count != 2'd0) && fifo_entry[fifo_rd_ptr][299];
   assign hold_tag[6:0] = fifo_entry[fifo_rd_ptr][277:271];
-  assign hold_valid[1] = (fifo_count == 2'd2) && fifo_entry[!fifo_rd_ptr][298];
+  assign hold_valid[1] = (fifo_count == 2'd2) && fifo_entry[!fifo_rd_ptr][299];
   assign hold_tag[13:7] = fifo_entry[!fifo_rd_ptr][277:271];
   assign hold_valid[2] = s2_valid && (s2_kind == OP_BEAT) && s2_last;
   assign hold_tag[20:14] = s2_tag;

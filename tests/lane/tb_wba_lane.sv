@@ -30,7 +30,7 @@ module tb_wba_lane #(
   logic [255:0] beat_data;
   logic [31:0]  beat_mask;
   logic [6:0]   beat_tag;
-  logic [18:0]  beat_block;
+  logic [19:0]  beat_block;
   logic         beat_first;
   logic         beat_last;
   logic [15:0]  beat_gcrc;

@@ -1,6 +1,6 @@
 module wba_shell_tb;
 
-  localparam int BEAT_BITS = 333;
+  localparam int BEAT_BITS = 334;
 
   logic clk_core = 1'b0;
   logic clk_apb = 1'b0;
@@ -57,7 +57,7 @@ module wba_shell_tb;
   logic [255:0]               mb_data;
   logic [31:0]                mb_mask;
   logic [6:0]                 mb_tag;
-  logic [18:0]                mb_block;
+  logic [19:0]                mb_block;
   logic                       mb_first;
   logic                       mb_last;
   logic [15:0]                mb_gcrc;
@@ -72,21 +72,21 @@ module wba_shell_tb;
       .even_data  (lane_beat[2*p][255:0]),
       .even_mask  (lane_beat[2*p][287:256]),
       .even_tag   (lane_beat[2*p][294:288]),
-      .even_block (lane_beat[2*p][313:295]),
-      .even_first (lane_beat[2*p][314]),
-      .even_last  (lane_beat[2*p][315]),
-      .even_gcrc  (lane_beat[2*p][331:316]),
-      .even_gerr  (lane_beat[2*p][332]),
+      .even_block (lane_beat[2*p][314:295]),
+      .even_first (lane_beat[2*p][315]),
+      .even_last  (lane_beat[2*p][316]),
+      .even_gcrc  (lane_beat[2*p][332:317]),
+      .even_gerr  (lane_beat[2*p][333]),
       .odd_valid  (lane_valid[2*p+1]),
       .odd_ready  (lane_ready[2*p+1]),
       .odd_data   (lane_beat[2*p+1][255:0]),
       .odd_mask   (lane_beat[2*p+1][287:256]),
       .odd_tag    (lane_beat[2*p+1][294:288]),
-      .odd_block  (lane_beat[2*p+1][313:295]),
-      .odd_first  (lane_beat[2*p+1][314]),
-      .odd_last   (lane_beat[2*p+1][315]),
-      .odd_gcrc   (lane_beat[2*p+1][331:316]),
-      .odd_gerr   (lane_beat[2*p+1][332]),
+      .odd_block  (lane_beat[2*p+1][314:295]),
+      .odd_first  (lane_beat[2*p+1][315]),
+      .odd_last   (lane_beat[2*p+1][316]),
+      .odd_gcrc   (lane_beat[2*p+1][332:317]),
+      .odd_gerr   (lane_beat[2*p+1][333]),
       .out_valid  (pair_valid[p]),
       .out_ready  (pair_ready[p]),
       .out_beat   (pair_beat[p]),
@@ -182,7 +182,7 @@ module wba_shell_tb;
       for (int l = 0; l < 8; l++) begin
         held += in_merge[l].size();
         foreach (in_merge[l][i]) begin
-          if (in_merge[l][i][315]) begin
+          if (in_merge[l][i][316]) begin
             tag_count[in_merge[l][i][294:288]]++;
           end
         end
