@@ -207,7 +207,8 @@ counted. A frame whose CRC fails is discarded and counted, whatever its type.
 A frame of fewer than seven dwords is counted as a CRC error.
 DATA OFFSET must be a multiple of 4; its bits 1:0 are ignored.
 
-Payload byte ``k`` of a frame has command offset ``DATA OFFSET + k``.
+Payload byte ``k`` of a frame has command offset ``DATA OFFSET + k``, which is
+not taken modulo 2^24, so a frame's bytes can reach offset 2^24 + 1,019.
 
 Frame store
 ~~~~~~~~~~~
@@ -563,7 +564,7 @@ Port                  Dir    Description
 ``beat_data[255:0]``  out    Beat data.
 ``beat_mask[31:0]``   out    Valid bytes.
 ``beat_tag[6:0]``     out    Tag.
-``beat_block[18:0]``  out    Block number, command offset divided by 32.
+``beat_block[19:0]``  out    Block number, command offset divided by 32.
 ``beat_first``        out    First beat of a frame.
 ``beat_last``         out    Last beat of a frame.
 ``beat_gcrc[15:0]``   out    With the last beat: the tag's running guard CRC after the frame.
