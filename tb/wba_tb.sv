@@ -4418,7 +4418,10 @@ module wba_tb;
     check_instances();
     note($sformatf("%0d commands, %0d transfer-readies, %0d events, %0d beats streamed", inst_count, xrdys_seen,
                    events_seen, beats_streamed));
+    // $finish ends the run only after this time step, so the exit check is
+    // turned off before it
     if (errors == 0) begin
+      exit_done = 1'b1;
       $display("BENCH PASS");
       $finish;
     end
