@@ -167,7 +167,9 @@
       "+test=lanes",
       "+test=tail",
       "+test=models",
-      "+test=overflow"
+      "+test=overflow",
+      "+test=fairness +seed=7",
+      "+test=throughput +seed=8"
     ],
     "timescale": "1ns/1ps"
   },

@@ -770,12 +770,12 @@ module wba_tb;
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     // the lanes of a port share one clock, because every distinct clock edge is a simulation step.
-    // The workload test gives the lanes of a port phases of their own, because a shared clock ends
-    // the port's bursts together and costs the line figure about 0.04.
+    // The workload and throughput tests give the lanes of a port phases of their own, because a
+    // shared clock ends the port's bursts together and costs the line figure about 0.04.
     initial begin
       string name;
       int phase = 4 * (lane / 4);
-      if ($value$plusargs("test=%s", name) && name == "workload") phase = lane % 4;
+      if ($value$plusargs("test=%s", name) && (name == "workload" || name == "throughput")) phase = lane % 4;
       #(0.13 + 0.21 * phase);
       // spread spectrum as a slow phase wander: low phases of 0.835 and 0.833 ns in turn keep the mean period
       for (int count = 0; ; count++) begin
@@ -1310,8 +1310,9 @@ module wba_tb;
     burst_inst[burst] = inst;
     burst_frames_left[burst] = 0;
     burst_delivered[burst] = 1'b0;
-    burst_open[burst] = 1'b1;
-    port_open[port]++;
+    // a burst issued after its tag's abort was taken is closed by that abort
+    burst_open[burst] = !inst_abort_taken[inst];
+    if (burst_open[burst]) port_open[port]++;
     inst_xend[inst].push_back(offset + length);
     inst_xburst[inst].push_back(burst);
     inst_asked[inst] = offset + length;
@@ -4400,6 +4401,8 @@ module wba_tb;
       "tail": begin max_cycles = 15000; test_number = 6; end
       "models": begin max_cycles = 40000; test_number = 7; end
       "overflow": begin max_cycles = 50000; test_number = 8; end
+      "fairness": begin max_cycles = 60000; test_number = 20; end
+      "throughput": begin max_cycles = 90000; test_number = 21; end
       default: begin
         fail($sformatf("unknown test %s", test_name));
         test_done = 1'b1;
@@ -4415,5 +4418,7 @@ module wba_tb;
     end
     finishing = 1'b1;
   end
+
+  `include "wba_tb_flow.svh"
 
 endmodule
