@@ -172,7 +172,9 @@
       "+test=abortstream +seed=7",
       "+test=aborttwice",
       "+test=offsetwrap",
-      "+test=snapreset"
+      "+test=snapreset",
+      "+test=fairness +seed=7",
+      "+test=throughput +seed=8"
     ],
     "timescale": "1ns/1ps"
   },
