@@ -130,48 +130,114 @@ module wba_xrdy_gen (
 
   assign stat_free_segs = avail;
 
-  // scan for tags waiting for a burst, eight tags a cycle in rotation
-  logic [6:0] scan_pointer;
-  logic       cand_valid;
-  logic [6:0] cand_tag;
-  logic [7:0] group_eligible;
-  logic [7:0] group_masked;
-  logic       group_found;
-  logic [2:0] group_first;
-  logic       cand_take;
+  // tags that can take a burst, registered for one port a cycle in turn
+  logic         search_port;
+  logic [127:0] ready_tags;
 
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      group_eligible[i] = tag_wait_first[{scan_pointer[6:3], 3'(i)}]
-                       || (tag_wait_next[{scan_pointer[6:3], 3'(i)}] && port_below_limit[tag_port_vec[{scan_pointer[6:3], 3'(i)}]]);
-      group_masked[i] = group_eligible[i] && (3'(i) >= scan_pointer[2:0]);
-    end
-    group_found = group_masked != 8'd0;
-    group_first = 3'd0;
-    for (int i = 7; i >= 0; i--) begin
-      if (group_masked[i]) begin
-        group_first = 3'(i);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      search_port <= 1'b0;
+      ready_tags <= '0;
+    end else begin
+      search_port <= !search_port;
+      for (int t = 0; t < 128; t++) begin
+        ready_tags[t] <= (tag_port_vec[t] != search_port)
+                      && (tag_wait_first[t] || (tag_wait_next[t] && port_below_limit[!search_port]));
       end
     end
   end
 
-  assign cand_take = gen_op_take && !cmd_held;
+  // lowest set bit, as a tree
+  function automatic logic [2:0] lowest8(input logic [7:0] bits);
+    logic [1:0] low;
+    logic [1:0] high;
+    low = bits[0] ? 2'd0 : (bits[1] ? 2'd1 : (bits[2] ? 2'd2 : 2'd3));
+    high = bits[4] ? 2'd0 : (bits[5] ? 2'd1 : (bits[6] ? 2'd2 : 2'd3));
+    return (bits[3:0] != 4'd0) ? {1'b0, low} : {1'b1, high};
+  endfunction
 
+  function automatic logic [3:0] lowest16(input logic [15:0] bits);
+    return (bits[7:0] != 8'd0) ? {1'b0, lowest8(bits[7:0])} : {1'b1, lowest8(bits[15:8])};
+  endfunction
+
+  // round robin of each port from the tag after its last one issued
+  logic [6:0]  next_tag [2];
+  logic [6:0]  search_from;
+  logic [15:0] group_any;
+  logic [2:0]  group_low [16];
+  logic [7:0]  here_bits;
+  logic [15:0] later_groups;
+  logic [3:0]  later_group;
+  logic [3:0]  first_group;
+  logic        found;
+  logic [6:0]  found_tag;
+
+  assign search_from = next_tag[search_port];
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      group_any[g] = ready_tags[8*g +: 8] != 8'd0;
+      group_low[g] = lowest8(ready_tags[8*g +: 8]);
+    end
+    here_bits = ready_tags[8*search_from[6:3] +: 8] & (8'hFF << search_from[2:0]);
+    later_groups = group_any & (16'hFFFE << search_from[6:3]);
+    later_group = lowest16(later_groups);
+    first_group = lowest16(group_any);
+    found = group_any != 16'd0;
+    if (here_bits != 8'd0) begin
+      found_tag = {search_from[6:3], lowest8(here_bits)};
+    end else if (later_groups != 16'd0) begin
+      found_tag = {later_group, group_low[later_group]};
+    end else begin
+      found_tag = {first_group, group_low[first_group]};
+    end
+  end
+
+  // one burst op of a port at a time: the taken tag and the port's count
+  // reach ready_tags four cycles after the take (three to the write path's
+  // update stage, one for the register), and a search of the port before then
+  // could offer the same tag again or a tag its port has no room for
+  logic       cand_valid;
+  logic [6:0] cand_tag;
+  logic       cand_port;
+  logic       cand_take;
+  logic [3:0] port_flight [2];
+  logic       search_held;
+  logic       search_load;
+
+  assign cand_take = gen_op_take && !cmd_held;
+  assign search_held = (port_flight[search_port] != 4'd0) || (cand_valid && (cand_port == search_port || !cand_take));
+  assign search_load = found && !search_held;
+
+  // a tag is passed only when its next burst is issued: an op that the write
+  // path refuses leaves the pointer on that tag, and a first burst (offset 0)
+  // leaves it alone, so that a tag that opened without a segment cannot carry
+  // the pointer past one that waits while its port is full
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      scan_pointer <= 7'd0;
+      next_tag[0] <= 7'd0;
+      next_tag[1] <= 7'd0;
+      port_flight[0] <= 4'd0;
+      port_flight[1] <= 4'd0;
       cand_valid <= 1'b0;
-      cand_tag <= 7'd0;
-    end else if (cand_take) begin
-      cand_valid <= 1'b0;
-      scan_pointer <= cand_tag + 7'd1;
-    end else if (!cand_valid) begin
-      if (group_found) begin
-        cand_valid <= 1'b1;
-        cand_tag <= {scan_pointer[6:3], group_first};
-      end else begin
-        scan_pointer <= {scan_pointer[6:3] + 4'd1, 3'd0};
+    end else begin
+      if (iss_valid && iss_offset != 24'd0) begin
+        next_tag[iss_port] <= iss_tag + 7'd1;
       end
+      port_flight[0] <= {port_flight[0][2:0], cand_take && !cand_port};
+      port_flight[1] <= {port_flight[1][2:0], cand_take && cand_port};
+      if (search_load) begin
+        cand_valid <= 1'b1;
+      end else if (cand_take) begin
+        cand_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (search_load) begin
+      cand_tag <= found_tag;
+      cand_port <= search_port;
     end
   end
 
