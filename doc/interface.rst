@@ -310,8 +310,10 @@ Bursts are sized and issued by these rules.
   been written, and when fewer than eight bursts of the tag's port are open.
   Bursts count as open from the issue of their transfer-ready until their last
   byte is written. A first burst counts too, but is not held back by the limit.
-* When several tags can take a burst, the order is free. No tag waits for more
-  than 128 others.
+* When several tags can take a burst, each port serves its tags in turn, from
+  the tag after the last one that was given a next burst. A tag whose previous
+  burst has been written gets its next burst before 128 next bursts of other
+  tags of its port are issued. First bursts go ahead and are not counted.
 
 A burst's reservation drops by one at each allocation for the tag. A segment
 returned by the back end is free again within 3 core cycles of the credit
