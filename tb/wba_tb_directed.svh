@@ -90,6 +90,7 @@
       if (claim_aborted_cycle.size() == 1) begin
         inst_state[claim_aborting] = S_ABORTED;
         inst_finish_cycle[claim_aborting] = cyc;
+        forget_request(claim_aborting);
       end
       return 1'b1;
     end

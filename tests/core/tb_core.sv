@@ -778,14 +778,23 @@ module tb_core;
     if (verbose) $display("section at cycle %0d: tail read racing an append, swept over the request delay", cycle);
     cfg_max_burst = 7'd1;
     wait_cycles(4);
-    for (int d = 0; d < 48; d++) begin
+    // the second half asks for the first segment as soon as its transfer-ready
+    // is out, before it is written, which races the next burst's append too
+    for (int d = 0; d < 96; d++) begin
       int t;
+      int issued;
       t = 20 + (d % 4);
-      host_delay = d / 16;
+      host_delay = (d % 48) / 16;
       ev_log = {};
+      issued = xrdy_log.size();
       open_cmd(t, 384, 128, 1'b1);
-      wait_until_event(t, 0, 128);
-      wait_cycles(d);
+      if (d < 48) begin
+        wait_until_event(t, 0, 128);
+        wait_cycles(d);
+      end else begin
+        while (xrdy_log.size() == issued) @(negedge clk);
+        wait_cycles(d % 16);
+      end
       read_segs(t, 1);
       wait_until_event(t, 0, 256);
       wait_cycles(d % 5);
