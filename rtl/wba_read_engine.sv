@@ -166,6 +166,39 @@ module wba_read_engine (
   logic [6:0]  eff_x;
   logic [23:0] eff_rem;
 
+  // next request: its tag is read through the write pipeline while the
+  // current request streams, and its view is then kept current the same way
+  typedef enum logic [1:0] {
+    AH_NONE,
+    AH_OP,
+    AH_WAIT,
+    AH_READY
+  } ahead_t;
+
+  ahead_t      ahead;
+  logic [1:0]  ahead_tstate;
+  logic        ahead_empty;
+  logic [7:0]  ahead_head;
+  logic [7:0]  ahead_tail;
+  logic [6:0]  ahead_x;
+  logic [23:0] ahead_rem;
+  logic        ahead_upd;
+  logic        ahead_snap;
+  logic        streaming;
+  logic        ahead_launch;
+  logic        ahead_offer;
+  logic        ahead_drop;
+  logic        idle_go;
+  logic        job_last;
+  logic        start_same;
+  logic        start_ahead;
+  logic [1:0]  take_tstate;
+  logic        take_empty;
+  logic [7:0]  take_head;
+  logic [7:0]  take_tail;
+  logic [6:0]  take_x;
+  logic [23:0] take_rem;
+
   // decisions use the registered view, one cycle behind the commit stage;
   // the guard below covers the operation that the view has not yet seen
   assign upd_mine = snapped && upd_valid && (upd_tag == cur_tag);
@@ -361,7 +394,7 @@ module wba_read_engine (
 
   // operations and releases
   always_comb begin
-    re_op_valid = 1'b0;
+    re_op_valid = ahead_offer;
     re_op_kind = 2'd0;
     case (state)
       ST_SNAP_OP: begin
@@ -381,12 +414,73 @@ module wba_read_engine (
     endcase
   end
 
-  assign re_op_tag = cur_tag;
+  assign re_op_tag = ahead_offer ? req_tag : cur_tag;
   assign re_op_head = head_seg;
   assign release_valid = state == ST_FREL;
   assign release_seg = head_seg;
-  assign flush_pop = (state == ST_IDLE) && (flush_count != 3'd0);
-  assign req_take = (state == ST_IDLE) && (flush_count == 3'd0) && req_held;
+  assign idle_go = (state == ST_IDLE) && (ahead != AH_WAIT);
+  assign flush_pop = idle_go && (flush_count != 3'd0);
+  assign req_take = start_same || start_ahead || (idle_go && (flush_count == 3'd0) && (ahead != AH_READY) && req_held);
+
+  // next request; a request of the same tag goes on from where the last one
+  // ended, without a read of the tag or a write of its head
+  assign streaming = (state == ST_SEG) || (state == ST_BEATS);
+  assign ahead_launch = streaming && (ahead == AH_NONE) && req_held && (req_tag != cur_tag) && (req_segs != 8'd0)
+                     && (flush_count == 3'd0);
+  assign ahead_offer = streaming && (ahead == AH_OP) && (flush_count == 3'd0);
+  assign ahead_upd = upd_valid && (upd_tag == req_tag);
+  assign ahead_snap = (ahead == AH_WAIT) && ahead_upd && (upd_kind == OP_SNAP);
+  assign ahead_drop = (state == ST_IDLE) && ((ahead == AH_OP) || ((ahead == AH_READY) && (flush_count != 3'd0)));
+  assign job_last = seg_end && (segs_left == 8'd1);
+  assign start_same = job_last && req_held && (req_tag == cur_tag) && (req_segs != 8'd0) && (flush_count == 3'd0);
+  assign start_ahead = (ahead == AH_READY) && (flush_count == 3'd0)
+                    && ((job_last && seg_tail) || ((state == ST_END) && (!re_op_valid || re_op_take)) || (state == ST_IDLE));
+
+  assign take_tstate = ahead_upd ? upd_tstate : ahead_tstate;
+  assign take_empty = ahead_upd ? upd_empty : ahead_empty;
+  assign take_head = ahead_upd ? upd_head : ahead_head;
+  assign take_tail = ahead_upd ? upd_tail : ahead_tail;
+  assign take_x = ahead_upd ? upd_x_low : ahead_x;
+  assign take_rem = ahead_upd ? upd_rem : ahead_rem;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahead <= AH_NONE;
+    end else if (start_ahead || ahead_drop) begin
+      ahead <= AH_NONE;
+    end else begin
+      case (ahead)
+        AH_NONE: begin
+          if (ahead_launch) begin
+            ahead <= AH_OP;
+          end
+        end
+        AH_OP: begin
+          if (ahead_offer && re_op_take) begin
+            ahead <= AH_WAIT;
+          end
+        end
+        AH_WAIT: begin
+          if (ahead_snap) begin
+            ahead <= AH_READY;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ahead_snap || ((ahead == AH_READY) && ahead_upd)) begin
+      ahead_tstate <= upd_tstate;
+      ahead_empty <= upd_empty;
+      ahead_head <= upd_head;
+      ahead_tail <= upd_tail;
+      ahead_x <= upd_x_low;
+      ahead_rem <= upd_rem;
+    end
+  end
 
   // control
   always_ff @(posedge clk) begin
@@ -427,11 +521,11 @@ module wba_read_engine (
       case (state)
         ST_IDLE: begin
           snapped <= 1'b0;
-          if (flush_count != 3'd0) begin
+          if (flush_pop) begin
             job_flush <= 1'b1;
             cur_tag <= flush_queue[flush_rd];
             state <= ST_SNAP_OP;
-          end else if (req_held) begin
+          end else if (idle_go && req_held && (ahead != AH_READY)) begin
             job_flush <= 1'b0;
             cur_tag <= req_tag;
             segs_left <= req_segs;
@@ -495,7 +589,15 @@ module wba_read_engine (
               next_valid <= 1'b0;
             end
             segs_left <= segs_left - 8'd1;
-            state <= (segs_left == 8'd1) ? ST_END : ST_SEG;
+            if (segs_left != 8'd1) begin
+              state <= ST_SEG;
+            end else begin
+              state <= seg_tail ? ST_IDLE : ST_END;
+            end
+            if (start_same) begin
+              segs_left <= req_segs;
+              state <= ST_SEG;
+            end
           end else if (beat_issue && issue_last_of_seg) begin
             beat_index <= 2'd0;
             beat_count <= 3'd0;
@@ -544,6 +646,24 @@ module wba_read_engine (
           state <= ST_IDLE;
         end
       endcase
+
+      if (start_ahead) begin
+        job_flush <= 1'b0;
+        cur_tag <= req_tag;
+        segs_left <= req_segs;
+        snapped <= 1'b1;
+        view_tstate <= take_tstate;
+        view_empty <= take_empty;
+        view_head <= take_head;
+        view_tail <= take_tail;
+        view_x <= take_x;
+        view_rem <= take_rem;
+        head_seg <= take_head;
+        head_valid <= !take_empty;
+        next_valid <= 1'b0;
+        link_wait <= 1'b0;
+        state <= ST_SEG;
+      end
     end
   end
 
