@@ -1022,8 +1022,10 @@ module wba_write_path (
     end
   end
 
-  assign port_below_limit[0] = port_open[0] < 8'd8;
-  assign port_below_limit[1] = port_open[1] < 8'd8;
+  // three open bursts a lane: a burst stays open through its last frame's
+  // read-out, which can outlast a short next burst on the same lane
+  assign port_below_limit[0] = port_open[0] < 8'd12;
+  assign port_below_limit[1] = port_open[1] < 8'd12;
 
   // stage 4 outputs
   assign upd_valid = s4_valid;

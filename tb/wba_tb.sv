@@ -7,6 +7,7 @@ module wba_tb;
   localparam int MAX_FRAMES = 131072;
   localparam int SCEN_WORDS = 16384;
   localparam int KAT_WORDS = 4096;
+  localparam int PORT_OPEN_LIMIT = 12;
   localparam int REUSE_GAP = 1500;
 
   localparam logic [31:0] PRIM_ALIGN0 = 32'hBC4A4A7B;
@@ -1293,7 +1294,7 @@ module wba_tb;
       previous = inst_xburst[inst][inst_xburst[inst].size() - 1];
       if (!burst_delivered[previous])
         fail($sformatf("tag %0d next transfer-ready before its previous burst was sent", tag));
-      if (port_open[port] >= 8)
+      if (port_open[port] >= PORT_OPEN_LIMIT)
         fail($sformatf("tag %0d next burst with %0d bursts of port %0d still open", tag, port_open[port], port));
     end else begin
       inst_first_seen[inst] = 1'b1;
@@ -3181,8 +3182,8 @@ module wba_tb;
     int held_hold [$];
     xrdy_ready_rate = 1000;
     credit_delay_max = 2;
-    // eight open first bursts on port 0, then a ninth and one on port 1
-    for (int index = 0; index < 8; index++) begin
+    // first bursts of port 0 up to its open-burst limit, then one more and one on port 1
+    for (int index = 0; index < PORT_OPEN_LIMIT; index++) begin
       insts.push_back(random_command(0, 8192, 0, 1));
       repeat (3) @(posedge core_clk);
     end
@@ -3193,7 +3194,7 @@ module wba_tb;
     repeat (30) @(posedge core_clk);
     insts.push_back(random_command(1, 4096, 0, 1));
     repeat (300) @(posedge core_clk);
-    if (first_checks < checks + 2) fail("the first-burst latency check of the ninth command did not run");
+    if (first_checks < checks + 2) fail("the first-burst latency check of the command past the limit did not run");
     foreach (insts[index]) if (inst_xrdys[insts[index]] != 1) fail($sformatf("tag %0d has %0d bursts while none was written", inst_tag[insts[index]], inst_xrdys[insts[index]]));
     foreach (insts[index]) begin
       inst_hold[insts[index]] = 1'b0;

@@ -90,8 +90,8 @@
     end
   endfunction
 
-  // only next bursts of other tags count against a waiting tag. Each was issued with fewer than eight
-  // bursts of the port open and a segment available, so the waiting tag could have had it; a first
+  // only next bursts of other tags count against a waiting tag. Each was issued with the port below its
+  // open-burst limit and a segment available, so the waiting tag could have had it; a first
   // burst is not held back by the limit and shows nothing of the port. A transfer-ready taken within
   // FAIR_MARGIN cycles of the READY can have been issued before the write that READY reports, and is
   // left out.

@@ -963,33 +963,33 @@ module tb_core;
     drain();
     check(stat_free_segs == 9'd256, "aborted tag fully returned");
 
-    // open bursts of a port: first bursts always, next bursts below eight
-    if (verbose) $display("section at cycle %0d: open bursts of a port: first bursts always, next bursts below eight", cycle);
+    // open bursts of a port: first bursts always, next bursts below twelve
+    if (verbose) $display("section at cycle %0d: open bursts of a port: first bursts always, next bursts below twelve", cycle);
     cfg_max_burst = 7'd1;
     wait_cycles(4);
     ev_log = {};
     xrdy_log = {};
-    for (int k = 0; k < 10; k++) begin
+    for (int k = 0; k < 14; k++) begin
       open_cmd(90 + k, 384, 128, 1'b0, 1);
     end
-    wait_cycles(30);
-    check(xrdy_log.size() == 10, $sformatf("ten first bursts issued on one port (%0d)", xrdy_log.size()));
-    check(dut.u_write_path.port_open[1] == 8'd10, "first bursts count as open");
+    wait_cycles(40);
+    check(xrdy_log.size() == 14, $sformatf("fourteen first bursts issued on one port (%0d)", xrdy_log.size()));
+    check(dut.u_write_path.port_open[1] == 8'd14, "first bursts count as open");
     send_frame(90, 0, 128);
     send_frame(91, 0, 128);
     send_frame(92, 0, 128);
     wait_until_event(92, 0, 128);
     wait_cycles(40);
-    check(xrdy_log.size() == 11, $sformatf("one next burst issued while eight are open (%0d)", xrdy_log.size()));
-    check(dut.u_write_path.port_open[1] == 8'd8, "eight bursts open on the port");
-    for (int k = 0; k < 10; k++) auto_host[90 + k] = 1'b1;
-    for (int k = 0; k < 10; k++) begin
+    check(xrdy_log.size() == 15, $sformatf("one next burst issued while twelve are open (%0d)", xrdy_log.size()));
+    check(dut.u_write_path.port_open[1] == 8'd12, "twelve bursts open on the port");
+    for (int k = 0; k < 14; k++) auto_host[90 + k] = 1'b1;
+    for (int k = 0; k < 14; k++) begin
       if (k >= 3) send_frame(90 + k, 0, 128);
     end
     for (int i = 0; i < xrdy_log.size(); i++) begin
       if (xrdy_log[i].offset != 0) send_frame(xrdy_log[i].tag, xrdy_log[i].offset, xrdy_log[i].offset + xrdy_log[i].length);
     end
-    for (int k = 0; k < 10; k++) begin
+    for (int k = 0; k < 14; k++) begin
       wait_until_event(90 + k, 1, 384);
       read_segs(90 + k, 3);
     end
