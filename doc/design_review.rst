@@ -59,10 +59,12 @@ the plan.
        idle for about 15 cycles while the next one is made. With 2 KB bursts
        the line figure comes out near 23.5, under the limit of 23.9.
      - medium
-     - Two bursts are kept open for each lane of a busy port, for different
-       tags. ``MAX_BURST`` is 1 KB after reset, so the open bursts of eight
-       lanes reserve 16 KB.
-     - ``+test=workload`` (``FIGURE line_bytes_per_cycle``)
+     - Three bursts are kept open for each lane of a busy port, for different
+       tags, because a burst stays open through its last frame's read-out.
+       ``MAX_BURST`` is 1 KB after reset, so the open bursts of eight lanes
+       reserve 24 KB.
+     - ``+test=workload`` (``FIGURE line_bytes_per_cycle``),
+       ``+test=throughput +seed=8``
    * - 6
      - A bank macro's smallest write is an 8-byte word. A frame that ends at
        offset 1020 and the next one, which starts there, share a word, and the
@@ -153,7 +155,7 @@ the plan.
        guard state.
      - ``model/wba_messages.m``, ``+test=guard``
    * - 15
-     - A port has eight open bursts and 192 free segments when a ninth command
+     - A port has twelve open bursts and 160 free segments when a thirteenth command
        arrives. The open limit holds its first transfer-ready until a burst is
        written, more than 300 cycles, against the fixed latency of 6 cycles.
      - medium

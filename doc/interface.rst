@@ -307,7 +307,7 @@ Bursts are sized and issued by these rules.
   on. A first burst that waits for a segment has its transfer-ready offered
   within 9 core cycles of the credit handshake that frees the segment.
 * A tag's next burst is issued only when every byte of its previous burst has
-  been written, and when fewer than eight bursts of the tag's port are open.
+  been written, and when fewer than twelve bursts of the tag's port are open.
   Bursts count as open from the issue of their transfer-ready until their last
   byte is written. A first burst counts too, but is not held back by the limit.
 * When several tags can take a burst, each port serves its tags in turn, from
@@ -361,6 +361,15 @@ segment, only the beats that hold bytes of the command. ``be_axis_tkeep`` marks
 the command's bytes. ``be_axis_tuser`` is the segment id on every beat of the
 segment, and ``be_axis_tlast`` marks the last beat of the request. A request of
 0 segments streams nothing.
+
+A request taken while the read engine is idle gives its first beat 8 core
+cycles after its handshake, or later when write-path operations come first.
+While a request streams, the read engine reads the tag of the next request, so
+that the next request's first beat follows the last beat with no gap when the
+current request ends on the last written segment of its tag or the next
+request is for the same tag, and one cycle later otherwise. Within a request
+the stream gives a beat a cycle, and a beat waits a cycle whenever the write
+path uses its segment's bank.
 
 A segment is *out* from its last beat's transfer until its credit. The back end
 credits every segment once it no longer needs it, in any order. A credit for a

@@ -30,7 +30,7 @@ segments                     256 in 4 banks                           3 in 1 ban
 lanes                        8                                        2
 command length               4 B to 16 MB                             1 to 3 blocks
 ``MAX_BURST``                1 KB                                     2 segments
-open bursts of a port        8 before a next burst waits              1
+open bursts of a port        12 before a next burst waits             1
 merge and write path         several beats in flight                  1 beat
 event queue                  not specified                            3 events
 faults in one run            any                                      1

@@ -308,13 +308,18 @@ starts the next burst about 15 core cycles later (an estimate). A 1 KB burst is
 one frame of 265 dwords (SOF, six header dwords, 256 payload dwords, CRC and
 EOF), which is 265 / 0.75 = 353 core cycles on the line. With one open burst a
 lane, every lane would idle 15 of each 368 cycles, about 4%, and the line
-figure would fall by about 1.0 to 23.0. The generator therefore keeps two
-bursts open for each lane of a busy port, for different tags, so that the
-host always has a burst to send while the next transfer-ready is made. Two
-1 KB bursts for each of the eight lanes reserve 16 KB, half the buffer, and the
-other half holds written data until the back end reads and credits it.
+figure would fall by about 1.0 to 23.0. A burst also stays open until its
+last byte is written, which is one frame read-out (224 to 256 cycles, since
+the frame store holds a frame until its CRC passes) after its last dword. A
+lane's next transfer-ready must be issued about 21 cycles before its current
+burst ends (15 for the host and about 6 for the generator), and after a burst
+shorter than about 280 cycles, such as a command's last, the lane's previous
+burst is still open then. The generator therefore allows three open bursts
+for each lane of a busy port, for different tags. Three 1 KB bursts for each
+of the eight lanes reserve 24 KB, and the other 8 KB holds written data until
+the back end reads and credits it.
 
-The limit is eight open bursts for each wide port, two for each of its four
+The limit is twelve open bursts for each wide port, three for each of its four
 lanes. It holds back only a tag's second and later bursts. A first burst is
 issued whenever a segment is available, so that the first transfer-ready keeps
 its fixed latency, and it counts among the open bursts. The two fixed latencies
@@ -339,6 +344,15 @@ dwords are counted, the only loss that the figure shows is lane time spent
 waiting for a transfer-ready. The specification's limit of 23.9 leaves 0.1
 byte a cycle, about 0.4%, which is about 1.5 cycles of waiting in each
 368-cycle burst. The elastic buffer's depth does not enter the figure.
+
+The back end must be able to drain what arrives, 0.72 beats of payload a
+cycle, with requests of one burst each. The read engine reads the next
+request's tag while the current request streams, so a request costs no set-up
+cycles when the engine is busy, and it loses only the cycles in which the write
+path takes its bank, about 14% at line rate. A second sustained run
+(``throughput``) has a back end that asks for every ready segment of a tag at
+each READY or DONE, keeps 64 commands of 8 to 16 KB open, and checks three
+windows of 20,000 cycles, each at 23.9 or more.
 
 Frame store
 ~~~~~~~~~~~
@@ -760,7 +774,9 @@ The reference model (Python) and the self-checking top testbench are written
 from the specification, not from the RTL, by someone other than the RTL's
 author. The lanes are tested where they stand in the top testbench. The bench
 scoreboard fails on any lost, duplicated or wrong byte in every run. The runs
-take less than 40 s together.
+take about 100 s together, of which ``throughput`` alone takes 20 to 28 s,
+more than the 40 s that gate simulation and mutant testing are meant to
+repeat.
 
 .. list-table::
    :header-rows: 1
@@ -790,8 +806,9 @@ take less than 40 s together.
        masked by IRQ_ENABLE. A SNAPSHOT write adds wait states, and its copy
        matches the counts at that write.
    * - ``latency +seed=6``
-     - The first transfer-ready within 6 cycles, a ninth command on a port with
-       eight open bursts, and a credit that becomes available within 3 cycles.
+     - The first transfer-ready within 6 cycles, a command on a port that holds
+       its limit of open bursts, and a credit that becomes available within 3
+       cycles.
    * - ``errors``
      - Model-checked scenario: discarded frames of open bursts on one port,
        aborts, late frames, duplicate and same-cycle credits, with the events
@@ -816,6 +833,31 @@ take less than 40 s together.
      - Floods of 4-byte frames on every lane, two lanes at a time, until their
        elastic buffers overflow, with the counters, the interrupt, the other
        lanes and each lane's recovery checked.
+   * - ``xrdyabort``
+     - Aborts of a tag whose transfer-ready is offered and held, and of tags
+       whose transfer-readies are queued behind it, each tag used again at once.
+   * - ``abortstream +seed=7``
+     - 24 aborts while a read request of the tag streams at a tenth of the
+       rate, with no beat of the request after its ABORTED.
+   * - ``aborttwice``
+     - A second abort of a tag two cycles after the first, then a command for
+       it: two ABORTED events in order, and the command refused or taken as
+       the specification's section Abort gives.
+   * - ``offsetwrap``
+     - Frames whose payload runs past offset 2^24, before the host's frame at
+       offset 0: every such beat an offset error, counted in OFFSET_ERR, and
+       the command's bytes from the host's frame.
+   * - ``snapreset``
+     - Reads of snapshot registers with their setup edge 0.5 to 30 ns after
+       ``core_rst_n`` falls: each gives 0 with ``apb_pslverr`` or the whole
+       value from before the reset.
+   * - ``fairness +seed=7``
+     - Sixteen 64 KB commands on one port at MAX_BURST 8, then 24 commands of
+       3 KB at MAX_BURST 1: no tag whose previous burst is written waits
+       through more than 128 next bursts of other tags of its port.
+   * - ``throughput +seed=8``
+     - The second sustained run of section Line throughput: three windows of
+       20,000 cycles, each at 23.9 bytes a cycle or more.
 
 Two Murphi models, run by ``make model`` outside CI, check segment ownership,
 data, order and deadlock before the allocator's RTL is written.
