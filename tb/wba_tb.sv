@@ -3904,8 +3904,9 @@ module wba_tb;
           apb_read(12'h014, data);
           reads++;
           if (data[0] === 1'b0) status_low = 1'b1;
-          // STATUS is a synchronized copy, which may still read 1 for a few apb_clk cycles
-          if (data[0] === 1'b1 && in_core_reset && apb_result_time - core_assert_time > 40.0)
+          // an access whose setup is sampled at the third apb_clk edge after the
+          // assertion or later reads 0, so a 1 ends at most 30 ns after it
+          if (data[0] === 1'b1 && in_core_reset && apb_result_time - core_assert_time > 30.0)
             fail("STATUS.CORE_READY read 1 before the core ports were ready");
         end while (!(status_low && data[0] === 1'b1) && reads < 30);
         if (data[0] !== 1'b1) fail("STATUS.CORE_READY not set after the core reset");
