@@ -3125,6 +3125,19 @@ module wba_tb;
     if (!inst_err_seen[inst][1]) fail("no guard error to raise its interrupt");
     guard_error_rate = 0;
     protect_rate = 0;
+    // a source whose bit was cleared sets it again at its next event
+    irq_arm(5);
+    refused_command(0);
+    irq_source(5, 5.0, "second refused command");
+    irq_arm(2);
+    offset_error_rate = 1000;
+    small_frame_rate = 1000;
+    inst = random_command(0, 1024);
+    irq_source(2, 5.0, "second frame with a wrong offset");
+    drain(20000);
+    if (!inst_err_seen[inst][0]) fail("no second offset error to raise its interrupt");
+    offset_error_rate = 0;
+    small_frame_rate = 0;
     snapshot_consistency();
     // a disabled lane discards its frames
     apb_write(12'h004, 32'h0000FB01);
