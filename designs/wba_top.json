@@ -167,14 +167,7 @@
       "+test=lanes",
       "+test=tail",
       "+test=models",
-      "+test=overflow",
-      "+test=xrdyabort",
-      "+test=abortstream +seed=7",
-      "+test=aborttwice",
-      "+test=offsetwrap",
-      "+test=snapreset",
-      "+test=fairness +seed=7",
-      "+test=throughput +seed=8"
+      "+test=overflow"
     ],
     "timescale": "1ns/1ps"
   },

@@ -349,10 +349,11 @@ The back end must be able to drain what arrives, 0.72 beats of payload a
 cycle, with requests of one burst each. The read engine reads the next
 request's tag while the current request streams, so a request costs no set-up
 cycles when the engine is busy, and it loses only the cycles in which the write
-path takes its bank, about 14% at line rate. A second sustained run
-(``throughput``) has a back end that asks for every ready segment of a tag at
-each READY or DONE, keeps 64 commands of 8 to 16 KB open, and checks three
-windows of 20,000 cycles, each at 23.9 or more.
+path takes its bank, about 14% at line rate. After its window the sustained
+run measures again with a back end that asks for every ready segment of a tag
+at each READY or DONE, keeps 64 commands of 8 to 16 KB open, and checks three
+windows of 20,000 cycles, each at 23.9 or more. The figure it prints is the
+least of its four windows.
 
 Frame store
 ~~~~~~~~~~~
@@ -773,10 +774,11 @@ Test and verification
 The reference model (Python) and the self-checking top testbench are written
 from the specification, not from the RTL, by someone other than the RTL's
 author. The lanes are tested where they stand in the top testbench. The bench
-scoreboard fails on any lost, duplicated or wrong byte in every run. The runs
-take about 100 s together, of which ``throughput`` alone takes 20 to 28 s,
+scoreboard fails on any lost, duplicated or wrong byte in every run. The twelve
+runs take about 85 s together, of which ``workload`` alone takes about 25 s,
 more than the 40 s that gate simulation and mutant testing are meant to
-repeat.
+repeat. A run's later parts each start with the bench drained, every tag free
+and the random numbers restarted from the run's seed and the part's number.
 
 .. list-table::
    :header-rows: 1
@@ -785,10 +787,11 @@ repeat.
    * - Run
      - Cases
    * - ``workload +seed=1``
-     - The sustained run of section Line throughput. It prints
-       ``FIGURE line_bytes_per_cycle`` and gives the activity for the power
-       analysis. It fails on any elastic-buffer overflow, lost beat or wrong
-       byte.
+     - The sustained run of section Line throughput, its first window and then
+       three with a back end that reads burst by burst. It prints the least
+       window as ``FIGURE line_bytes_per_cycle`` and gives the activity for
+       the power analysis. It fails on any window under 23.9, elastic-buffer
+       overflow, lost beat or wrong byte.
    * - ``random +seed=2``
      - Random traffic with CRC, guard and offset errors, retransmitted and
        duplicate frames, refused commands, aborts and changes of MAX_BURST.
@@ -804,15 +807,24 @@ repeat.
        descrambling off, and accesses while the core domain is in reset. Each
        IRQ_STATUS bit is raised alone by its event, cleared by a write of 1 and
        masked by IRQ_ENABLE. A SNAPSHOT write adds wait states, and its copy
-       matches the counts at that write.
+       matches the counts at that write. Snapshot registers read with their
+       setup edge 0.5 to 30 ns after ``core_rst_n`` falls give 0 with
+       ``apb_pslverr`` or the whole value from before the reset.
    * - ``latency +seed=6``
      - The first transfer-ready within 6 cycles, a command on a port that holds
        its limit of open bursts, and a credit that becomes available within 3
-       cycles.
+       cycles. Then sixteen 64 KB commands on one port at MAX_BURST 8, and 24
+       of 3 KB at MAX_BURST 1: no tag whose previous burst is written waits
+       through more than 128 next bursts of other tags of its port.
    * - ``errors``
      - Model-checked scenario: discarded frames of open bursts on one port,
        aborts, late frames, duplicate and same-cycle credits, with the events
-       and counters of the reference model.
+       and counters of the reference model. Then aborts of a tag whose
+       transfer-ready is offered and of tags queued behind it, each tag used
+       again at once; 24 aborts while a read request of the tag streams at a
+       tenth of the rate, with no beat after its ABORTED; and a second abort
+       two cycles after the first, then a command, giving two ABORTED events
+       and the command refused or taken as section Abort gives.
    * - ``guard``
      - Protected and unprotected tags on one lane, intervals across frames,
        bursts and lanes, one burst as frames of 1,000 and 24 bytes, injected
@@ -821,8 +833,10 @@ repeat.
      - One lane busy and the others idle, back-to-back beats of one tag, frame
        ends on every dword position from different lanes, a 1 KB, a 16-byte
        and a 1 KB frame back to back on one lane, last beats on all eight
-       lanes in the same cycles, runs of short frames on every lane, and
-       offsets one bit away from a valid one.
+       lanes in the same cycles, runs of short frames on every lane, offsets
+       one bit away from a valid one, and frames whose payload runs past
+       offset 2^24 ahead of the host's frame at 0, each such beat an offset
+       error.
    * - ``tail``
      - 128-byte bursts whose tails are read and credited before the next burst
        starts, over a sweep of host and read delays.
@@ -833,31 +847,6 @@ repeat.
      - Floods of 4-byte frames on every lane, two lanes at a time, until their
        elastic buffers overflow, with the counters, the interrupt, the other
        lanes and each lane's recovery checked.
-   * - ``xrdyabort``
-     - Aborts of a tag whose transfer-ready is offered and held, and of tags
-       whose transfer-readies are queued behind it, each tag used again at once.
-   * - ``abortstream +seed=7``
-     - 24 aborts while a read request of the tag streams at a tenth of the
-       rate, with no beat of the request after its ABORTED.
-   * - ``aborttwice``
-     - A second abort of a tag two cycles after the first, then a command for
-       it: two ABORTED events in order, and the command refused or taken as
-       the specification's section Abort gives.
-   * - ``offsetwrap``
-     - Frames whose payload runs past offset 2^24, before the host's frame at
-       offset 0: every such beat an offset error, counted in OFFSET_ERR, and
-       the command's bytes from the host's frame.
-   * - ``snapreset``
-     - Reads of snapshot registers with their setup edge 0.5 to 30 ns after
-       ``core_rst_n`` falls: each gives 0 with ``apb_pslverr`` or the whole
-       value from before the reset.
-   * - ``fairness +seed=7``
-     - Sixteen 64 KB commands on one port at MAX_BURST 8, then 24 commands of
-       3 KB at MAX_BURST 1: no tag whose previous burst is written waits
-       through more than 128 next bursts of other tags of its port.
-   * - ``throughput +seed=8``
-     - The second sustained run of section Line throughput: three windows of
-       20,000 cycles, each at 23.9 bytes a cycle or more.
 
 Two Murphi models, run by ``make model`` outside CI, check segment ownership,
 data, order and deadlock before the allocator's RTL is written.

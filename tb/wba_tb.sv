@@ -258,6 +258,13 @@ module wba_tb;
     return rng;
   endfunction
 
+  // a run's later part restarts the generator from the run's seed and its own number, so that it draws
+  // the same numbers whatever the part before it drew
+  function automatic void restart_random(int part);
+    rng = 32'h9E3779B9 ^ (seed * 32'h2545F491) ^ (32'(part) * 32'h632BE5AB);
+    if (rng == 0) rng = 1;
+  endfunction
+
   function automatic int unsigned urange(int unsigned low, int unsigned high);
     return low + rnd() % (high - low + 1);
   endfunction
@@ -771,12 +778,12 @@ module wba_tb;
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     // the lanes of a port share one clock, because every distinct clock edge is a simulation step.
-    // The workload and throughput tests give the lanes of a port phases of their own, because a
-    // shared clock ends the port's bursts together and costs the line figure about 0.04.
+    // The workload run gives the lanes of a port phases of their own, because a shared clock ends the
+    // port's bursts together and costs the line figure about 0.04.
     initial begin
       string name;
       int phase = 4 * (lane / 4);
-      if ($value$plusargs("test=%s", name) && (name == "workload" || name == "throughput")) phase = lane % 4;
+      if ($value$plusargs("test=%s", name) && name == "workload") phase = lane % 4;
       #(0.13 + 0.21 * phase);
       // spread spectrum as a slow phase wander: low phases of 0.835 and 0.833 ns in turn keep the mean period
       for (int count = 0; ; count++) begin
@@ -2722,6 +2729,7 @@ module wba_tb;
     int window = 20000;
     longint total = 0;
     real figure;
+    real least;
     xrdy_ready_rate = 1000;
     tready_rate = 1000;
     evt_ready_rate = 1000;
@@ -2740,7 +2748,7 @@ module wba_tb;
     lane_counting = 1'b0;
     for (int lane = 0; lane < 8; lane++) total += lane_dwords[lane];
     figure = 4.0 * total / (cyc - start);
-    $display("FIGURE line_bytes_per_cycle %0.3f", figure);
+    note($sformatf("workload window, cycles %0d to %0d: %0.3f bytes a cycle", start, cyc, figure));
     for (int lane = 0; lane < 8; lane++)
       note($sformatf("lane %0d busy %0.2f%% of the window", lane, 100.0 * lane_dwords[lane] * 1.667 / 1.25 / (cyc - start)));
     note($sformatf("%0d dwords over %0d core cycles, %0d transfer-readies, %0d events, %0d beats", total, cyc - start,
@@ -2752,6 +2760,11 @@ module wba_tb;
       if (inst_state[active[index]] == S_OPEN && !inst_done[active[index]]) inst_abort_wanted[active[index]] = 1'b1;
     drain(20000);
     check_counters_bench();
+
+    // three windows with a back end that reads burst by burst; the line figure is the least window
+    begin_part(1, 1'b0);
+    throughput_windows(least);
+    $display("FIGURE line_bytes_per_cycle %0.3f", figure < least ? figure : least);
   endtask
 
   task automatic random_knobs();
@@ -3166,6 +3179,9 @@ module wba_tb;
     run_one(0, 2048);
     run_one(1, 1040, 1'b1);
     check_counters_bench();
+
+    begin_part(1, 1'b1);
+    snapshot_at_core_reset();
   endtask
 
   task automatic exp_drop_credit_note();
@@ -3259,6 +3275,9 @@ module wba_tb;
     note($sformatf("%0d first-burst latencies checked, longest %0d cycles", first_checks, max_first_latency));
     if (first_checks < 20) fail("too few first-burst latency checks ran");
     check_counters_bench();
+
+    begin_part(1, 1'b0);
+    fairness_loads();
   endtask
 
   task automatic test_scenario(string name);
@@ -3271,8 +3290,14 @@ module wba_tb;
     drain(60000);
     check_scenario_counters();
     case (name)
+      "errors": aborts_after_scenario();
       "guard": directed_after_scenario(0);
-      "lanes": directed_after_scenario(1);
+      "lanes": begin
+        directed_after_scenario(1);
+        begin_part(1, 1'b1);
+        write_max_burst(8);
+        offset_past_wrap();
+      end
       default: ;
     endcase
   endtask
@@ -4366,7 +4391,6 @@ module wba_tb;
   initial begin wait (test_number == 6); test_scenario(test_name); test_done = 1'b1; end
   initial begin wait (test_number == 7); test_models(); test_done = 1'b1; end
   initial begin wait (test_number == 8); test_overflow(); test_done = 1'b1; end
-  initial begin wait (test_number == 20); test_directed(test_name); test_done = 1'b1; end
 
   initial begin
     string plus;
@@ -4379,8 +4403,7 @@ module wba_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("negate=%s", negate));
     if ($value$plusargs("period_ns=%s", plus)) period_ns = plus.atoreal();
-    rng = 32'h9E3779B9 ^ (seed * 32'h2545F491);
-    if (rng == 0) rng = 1;
+    restart_random(0);
     $display("test %s seed %0d, clock periods core 1.25 ns, rx 1.667 ns, apb 10 ns (period_ns %0.3f given)",
              test_name, seed, period_ns);
     check_known_answers();
@@ -4395,25 +4418,18 @@ module wba_tb;
     note($sformatf("core ports ready %0d cycles after the reset release", core_ready_cycle - core_release_cycle));
     repeat (20) @(posedge core_clk);
     case (test_name)
-      "workload": begin max_cycles = 50000; test_number = 0; end
+      "workload": begin max_cycles = 140000; test_number = 0; end
       "random": begin max_cycles = 50000; test_number = 1; end
       "backpressure": begin max_cycles = 60000; test_number = 2; end
       "resets": begin max_cycles = 90000; test_number = 3; end
-      "apb": begin max_cycles = 55000; test_number = 4; end
-      "latency": begin max_cycles = 40000; test_number = 5; end
-      "errors": begin max_cycles = 20000; test_number = 6; end
+      "apb": begin max_cycles = 95000; test_number = 4; end
+      "latency": begin max_cycles = 100000; test_number = 5; end
+      "errors": begin max_cycles = 85000; test_number = 6; end
       "guard": begin max_cycles = 25000; test_number = 6; end
-      "lanes": begin max_cycles = 60000; test_number = 6; end
+      "lanes": begin max_cycles = 75000; test_number = 6; end
       "tail": begin max_cycles = 15000; test_number = 6; end
       "models": begin max_cycles = 40000; test_number = 7; end
       "overflow": begin max_cycles = 50000; test_number = 8; end
-      "xrdyabort": begin max_cycles = 20000; test_number = 20; end
-      "abortstream": begin max_cycles = 30000; test_number = 20; end
-      "aborttwice": begin max_cycles = 15000; test_number = 20; end
-      "offsetwrap": begin max_cycles = 15000; test_number = 20; end
-      "snapreset": begin max_cycles = 40000; test_number = 20; end
-      "fairness": begin max_cycles = 60000; test_number = 30; end
-      "throughput": begin max_cycles = 90000; test_number = 31; end
       default: begin
         fail($sformatf("unknown test %s", test_name));
         test_done = 1'b1;

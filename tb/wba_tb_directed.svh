@@ -272,6 +272,7 @@
     int earlier;
     int hit = 0;
     int free_read;
+    int beats_before = beats_after_aborted;
     write_max_burst(8);
     for (int index = 0; index < 24; index++) begin
       insts[index] = directed_command(64 + index, 1024, 1'(index % 8 / 4), index % 8);
@@ -306,9 +307,9 @@
       forget_request(inst);
     end
     tready_rate = 1000;
-    if (beats_after_aborted != 0)
-      fail($sformatf("%0d beats streamed after the ABORTED of their tag, in %0d of 24 aborts", beats_after_aborted,
-                     hit));
+    if (beats_after_aborted != beats_before)
+      fail($sformatf("%0d beats streamed after the ABORTED of their tag, in %0d of 24 aborts",
+                     beats_after_aborted - beats_before, hit));
     wait_credits_back();
     read_counter(12'h020, free_read);
     expect_counter("FREE_SEGS after the aborts while streaming", free_read, 256);
@@ -535,14 +536,28 @@
       fail({"LANE_FRAMES0 read at a core reset gave neither 0 with pslverr nor the old value, at d (ns) =", wrong});
   endtask
 
-  task automatic test_directed(string name);
-    watch_aborts = 1'b1;
-    case (name)
-      "xrdyabort": abort_offered_xrdy();
-      "abortstream": abort_while_streaming();
-      "aborttwice": abort_twice();
-      "offsetwrap": offset_past_wrap();
-      "snapreset": snapshot_at_core_reset();
-      default: fail($sformatf("unknown directed test %s", name));
-    endcase
+  // a later part of a run starts with every command finished, every segment credited back and every
+  // tag free, as after the reset of a run of its own
+  task automatic begin_part(int part, bit watch);
+    int start;
+    bit busy;
+    drain(20000);
+    start = cyc;
+    do begin
+      busy = 1'b0;
+      for (int tag = 0; tag < 128; tag++) if (!tag_free(tag)) busy = 1'b1;
+      if (busy) @(posedge core_clk);
+    end while (busy && !overdue(start, 2 * REUSE_GAP, "every tag free for the next part"));
+    restart_random(part);
+    watch_aborts = watch;
+  endtask
+
+  task automatic aborts_after_scenario();
+    begin_part(1, 1'b1);
+    write_max_burst(8);
+    abort_offered_xrdy();
+    begin_part(2, 1'b1);
+    abort_while_streaming();
+    begin_part(3, 1'b1);
+    abort_twice();
   endtask

@@ -159,7 +159,7 @@
     drain(20000);
   endtask
 
-  task automatic test_fairness();
+  task automatic fairness_loads();
     xrdy_ready_rate = 1000;
     tready_rate = 1000;
     evt_ready_rate = 1000;
@@ -194,7 +194,7 @@
     end
   endtask
 
-  task automatic test_throughput();
+  task automatic throughput_windows(output real least);
     int window = 20000;
     int start;
     int used;
@@ -203,7 +203,7 @@
     longint counted;
     longint total;
     real figure;
-    real least = 100.0;
+    least = 100.0;
     xrdy_ready_rate = 1000;
     tready_rate = 1000;
     evt_ready_rate = 1000;
@@ -240,7 +240,6 @@
       if (figure < 23.9) fail($sformatf("window %0d: line_bytes_per_cycle %0.3f under the specification's 23.9", number, figure));
     end
     lane_counting = 1'b0;
-    $display("FIGURE line_bytes_per_cycle %0.3f", least);
 
     // the open commands would keep the lanes for thousands of cycles, so they are aborted
     flow_commands_stop = 1'b1;
@@ -250,6 +249,3 @@
     drain(20000);
     check_counters_bench();
   endtask
-
-  initial begin wait (test_number == 30); test_fairness(); test_done = 1'b1; end
-  initial begin wait (test_number == 31); test_throughput(); test_done = 1'b1; end
