@@ -63,8 +63,8 @@ the plan.
        tags, because a burst stays open through its last frame's read-out.
        ``MAX_BURST`` is 1 KB after reset, so the open bursts of eight lanes
        reserve 24 KB.
-     - ``+test=workload`` (``FIGURE line_bytes_per_cycle``),
-       ``+test=throughput +seed=8``
+     - ``+test=workload +seed=1`` (``FIGURE line_bytes_per_cycle``), both of
+       its measurements
    * - 6
      - A bank macro's smallest write is an 8-byte word. A frame that ends at
        offset 1020 and the next one, which starts there, share a word, and the

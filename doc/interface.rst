@@ -339,8 +339,9 @@ Events of one tag keep their order. Events of different tags are in the order
 that their causes reached the write path's update stage. While the event queue
 is full, ``cmd_ready`` is 0 and no transfer-ready is issued.
 
-After DONE, the tag stays open until the read engine has streamed its last
-segment; it can then be used again. A tag with an error stays open until the
+After DONE, the tag stays open until the read engine starts to read its last
+segment; it can then be used again, and the beats of that segment come before
+any beat of the new command. A tag with an error stays open until the
 command completes or is aborted.
 
 Reads and stream

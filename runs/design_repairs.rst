@@ -1,0 +1,165 @@
+Design repairs after release 1.1
+================================
+
+Simulation of the RTL at e7f9cc1 and a reading of the flat timing script
+found seven faults in the design and one in a check. Each was repaired at its
+cause, and each design fault has a bench run that fails on e7f9cc1 and passes
+after the repair. The runs below are ``signoff run signoff/wba_top.toml
+--only bench`` on the merged RTL (8adaccf) unless a line names another run;
+the figures marked scratch come from copies of the bench that are not
+committed.
+
+The checks were first written as seven runs of their own, whose names the
+sections below keep. Since the design check allows at most 12 bench runs,
+they were then folded into the twelve runs as parts that start from a
+drained bench and a seed of their own (34b8b2a): the three abort parts into
+``errors``, ``offsetwrap`` into ``lanes``, ``snapreset`` into ``apb``,
+``fairness`` into ``latency`` and ``throughput`` into ``workload``. On the
+RTL of e7f9cc1 with the folded bench, exactly those five runs fail, each at
+its folded part, and the other seven pass.
+
+Transfer-ready fairness
+-----------------------
+
+The generator scanned eight tags a cycle in rotation. While no tag was
+eligible, which is most of the time on a port holding its open bursts, the
+scan kept moving and started each group at its lowest tag, so a port that
+dropped below its limit served whichever tag the scan happened to reach. It
+also moved past a candidate when the write path took its operation, even when
+the write path then issued nothing. Tags 12 to 15 of sixteen 64 KB commands
+on one port got nothing after their first burst.
+
+Each port now has its own pointer, held at the tag after the last one given a
+next burst, and it moves only when a next burst is issued. The ready bits of
+one port a cycle are registered, and a tree of 8- and 16-bit lowest-bit
+finders picks the first ready tag at or after the pointer (5c8a9a0).
+
+========================================= ======================= ==============
+Case (bursts of other tags while waiting) e7f9cc1                 after
+========================================= ======================= ==============
+16 x 64 KB, MAX_BURST 8 (scratch)         324                     11
+24 x 3 KB, MAX_BURST 1 (scratch)          407                     19
+``fairness +seed=7``, 1 KB bursts          fails: 129 at tag 12    longest 4
+``fairness +seed=7``, 128-byte bursts      over 128 at tags 44-55  longest 12
+========================================= ======================= ==============
+
+First bursts are still issued at once and are not counted, so a steady stream
+of new commands on one port can still delay a waiting tag.
+
+Line throughput
+---------------
+
+With a back end that asks for every ready segment of a tag at each READY or
+DONE, three windows of 20,000 cycles read 23.931, 23.808 and 23.488 bytes a
+cycle on e7f9cc1 (``throughput +seed=8``), with the segments held rising from
+171 to 239 on average. Two causes: a burst stays open until its last byte is
+written, one frame read-out (224 to 256 cycles) after its last dword, so two
+open bursts a lane left no transfer-ready waiting after a short burst; and the
+read engine spent about six cycles on each request's set-up, so it streamed
+more slowly than the payload arrived.
+
+The read engine now reads the next request's tag while the current one
+streams, and a request of the same tag goes on without a tag read (5a5cee4).
+The open-burst limit is twelve a port, three a lane, derived in the plan's
+section Buffer space (01286a7).
+
+============================ =========== =========== =========== ===========
+Run                          window 1    window 2    window 3    held (avg)
+============================ =========== =========== =========== ===========
+e7f9cc1                      23.931      23.808      23.488      171 to 239
+read-ahead only (scratch)    23.915      23.813      23.810      137 to 143
+read-ahead and limit twelve  23.995      23.995      23.995      197 to 207
+============================ =========== =========== =========== ===========
+
+With requests of a random number of the ready segments, the scratch figures
+were 16.88, 14.98 and 14.99 on e7f9cc1 and 23.995 after. ``workload +seed=1``
+reads 23.995 (23.930 before). Bank conflicts with the write path still cost
+the read engine about 14% of its cycles.
+
+Aborts
+------
+
+Three faults let ABORTED come while the aborted command still had something
+in flight:
+
+- A transfer-ready of the tag offered or queued behind the output register:
+  the ABORTED came 17 cycles after the abort with the transfer-ready still
+  offered, and a command that reused the tag took it. Queued transfer-readies
+  of the tag are now voided, and the flush's last step waits until an offered
+  one is taken (d723bb8).
+- Beats of the tag's request still in the stream's output register and skid
+  entries: 26 beats in 11 of 24 aborts came after their ABORTED. The last
+  step now waits for them, and an abort of a tag closed by its last read
+  flushes an empty chain while that read still streams. A request taken
+  before the abort but waiting behind another is served before the flush, so
+  it cannot stream a later command of the tag (5131568).
+- A second abort of an aborting tag gave no ABORTED. The tag's reservation
+  count, unused while it aborts, now counts further aborts, and each gets its
+  own flush and ABORTED (4961cca).
+
+``xrdyabort``, ``abortstream +seed=7`` and ``aborttwice`` fail on e7f9cc1
+(ABORTED with the transfer-ready offered; 26 beats after ABORTED; one ABORTED
+for two aborts) and pass after.
+
+Offsets past 2^24
+-----------------
+
+The frame store's word index and the lane's beat block wrapped at 2^24 bytes,
+and the write path computed a beat's end block in the same 19 bits, so bytes
+of a frame at ``FFFFE0`` were written as bytes 0 to 31 of the command. The
+index, the block (``beat_block[19:0]``, a lane pin more), the merge tree and
+the write path's offsets carry one more bit (c3684ea). ``offsetwrap`` fails
+on e7f9cc1 (byte 0 is 81, expected 17; OFFSET_ERR 0 and 1, expected 2 and 2)
+and passes after.
+
+Snapshot reads at a core reset
+------------------------------
+
+The snapshot registers cleared at the third core_clk edge after the core
+reset's assertion, while the APB side learned of the reset only through the
+core's ready flag and its synchronizer, and read them meanwhile. Reads with
+their setup edge 3.5 to 23 ns after the assertion returned 0 without an error.
+The core reset now also has a synchronizer on apb_clk that refuses core
+registers from its third edge, and the snapshot registers keep their values
+until the APB side drops ``snap_hold``, one apb_clk cycle after its last
+possible read of them (aa10f3d). ``snapreset`` fails on e7f9cc1 at d = 3.5 to
+23 ns and passes after: reads give the whole value up to d = 20 ns and 0 with
+``apb_pslverr`` from 20.5 ns. STATUS now reads 1 for at most 20 ns after the
+assertion (the bench's bound is 30 ns at the access's end).
+
+Flat core_clk check
+-------------------
+
+``scripts/flat_timing.tcl`` took its clock pins from ``all_registers
+-clock_pins``, which names only the read clock of a two-port memory, so the
+write clocks of the link tables and the tag table were outside the binding
+insertion and skew figures. It now adds every clock pin of every memory's
+Liberty cell, and ``check-flat-selftest`` has a case that puts sixteen
+buffers before one memory's write clock and must fail on insertion at that
+pin (3ff85fe). The selftest needs a routed build, and has not yet run.
+
+Bench and other benches
+-----------------------
+
+- A passing run could also print ``BENCH FAIL: 0 errors`` when the main
+  process passed at a core_clk edge (seen on ``offsetwrap``); the exit check is
+  now turned off before ``$finish`` (1cc5b35).
+- The core bench's tail-race sweep lost its append-at-commit case when the
+  next burst came sooner, and now also asks for the first segment as soon as
+  its transfer-ready is out (643 of 643 checks, 082f98e).
+- Core bench after every merge: 647 of 647. Lane bench, ``tests/lane``
+  (843) and ``tests/shell`` (24) pass with the 20-bit block.
+
+Found and not repaired
+----------------------
+
+- A tag closes when the read of its last segment starts, so a command for the
+  tag can be taken while that segment's beats still stream. The specification
+  said that the tag stays open until the segment is streamed, and now says
+  what the RTL does: requests are served in order, so no beat of the new
+  command can overtake them.
+- If ``apb_rst_n`` is released 15 to 25 ns after its assertion while a
+  configuration transfer is in flight, the core side can take the
+  configuration word while the APB side resets it.
+- Every abort flush now waits for the back end to take the tag's beats, so a
+  back end that holds ``be_axis_tready`` at 0 until ABORTED never gets it.

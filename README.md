@@ -10,23 +10,27 @@ host only for data that already has buffer space. It is built in ASAP7 at
 `wba_lane`, hardened once and placed eight times, and the top `wba_top` with 21
 SRAM macros.
 
-**Release 1.1 (flow of 0e39a72): the lane is signed off; the top is not.**
-The lane reads SIGNOFF PASS at the release bars. The top reads SIGNOFF OPEN
-(27 checks pass; the core_clk skew over the registers that face a port is
-open) and SIGNOFF FAIL at the release bars, and the block misses its flat
-core_clk insertion and skew. The committed flow (f2e2286) changes the top's
-clock tree and last swap stage for both; its top is routed but has not yet
-reached sign-off, so the figures below are release 1.1's unless a row says
-otherwise. The RTL is frozen at 249020d.
+**The RTL was repaired after release 1.1 (8adaccf) and has not yet been laid
+out again; nothing of it is signed off.** The repairs: transfer-ready
+fairness, line throughput (the read engine's read-ahead and twelve open bursts
+a port), three abort faults, offsets past 2^24 (one more lane pin), and
+snapshot reads at a core reset (run record Design repairs after release 1.1).
+Release 1.1 (flow of 0e39a72, RTL of 249020d) is the last laid-out design:
+its lane reads SIGNOFF PASS at the release bars, its top SIGNOFF OPEN (the
+core_clk skew over the registers that face a port), and it misses the flat
+core_clk insertion and skew. The layout rows of the table below are release
+1.1's; the function rows are the repaired RTL's.
 
 ![Routed top level](runs/wba_top_small.png)
 
 ## Targets and results
 
-Figures that rest on the SRAM macros' typical-only views are estimates. All
-figures come from the release 1.1 build: sign-off figures from `runs/signoff.csv`
-(written by `signoff run --record` on it) and the own checks run on it (run
-record Last swaps on the routed top); the lane's from release 1.0's build.
+Figures that rest on the SRAM macros' typical-only views are estimates. The
+layout figures come from the release 1.1 build: sign-off figures from
+`runs/signoff.csv` (written by `signoff run --record` on it) and the own
+checks run on it (run record Last swaps on the routed top); the lane's from
+release 1.0's build. The line throughput and bench rows come from `signoff
+run --only bench` on the repaired RTL.
 
 | Target | Limit | Result | Run | State |
 |---|---|---|---|---|
@@ -36,8 +40,8 @@ record Last swaps on the routed top); the lane's from release 1.0's build.
 | Top slew | 320 ps | passes at SS, TT and FF | same | met |
 | Top size | 110,000 cells planned | 60,080 cells at synthesis | same | met |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks at the release bars; setup +246.6 ps, hold +3.7 ps | `signoff run --release` on the release build | met |
-| Line throughput | 23.9 bytes a cycle | 23.93 | both records | met |
-| Testbench, gate simulation, mutants, coverage | every run, 26/30 and 14/20 mutants, 90% | pass at both levels | both records | met |
+| Line throughput | 23.9 bytes a cycle | 23.995 in the workload window and in each of three 20,000-cycle windows with a back end that reads burst by burst (23.808 on release 1.1's RTL) | `signoff run --only bench` at 8adaccf | met (RTL) |
+| Testbench, gate simulation, mutants, coverage | every run, 26/30 and 14/20 mutants, 90% | release 1.1: pass at both levels; repaired RTL: every run passes, gate simulation not yet run | both records; run record Design repairs after release 1.1 | open |
 | Flat timing, both modes, SS and FF (own) | no miss | every mode and corner passes its slack (function mode at SS setup +0.2 ps, hold +22.3 ps); `make check-flat` fails on core_clk insertion and skew alone | `make check-flat` on the release 1.1 build | met (slack) |
 | core_clk insertion and skew, flat (own) | 595 ps, 100 ps at SS | 478.3 to 623.7 ps, skew 145.4 ps (best so far 121.3 ps, a20b5fd's tree) | `make clock-report`, `runs/clock_report.txt` | missed |
 | rx_clk capture skew per lane (own) | 40 ps | 7.5 ps in every lane at SS | same | met |
