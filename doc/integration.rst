@@ -865,9 +865,8 @@ Open items
        of their interface
      - ``make reset-xcheck``
    * - Bench tolerances
-     - STATUS may read 1 for 40 ns after a core reset, an overflow run may
-       count one more CRC or drop error, and the overflow interrupt is checked
-       to set but not timed.
+     - An overflow run may count one more CRC or drop error, and the overflow
+       interrupt is checked to set but not timed.
      - stated in the testbench
    * - Hand-off views
      - The points listed in section Views.

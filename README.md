@@ -59,7 +59,25 @@ Closed at release 1.1: the lane's sign-off, the top's timing in both modes
 at every corner, slew, size, die areas, IR, utilization, SLVT share, rx_clk
 skew, scan shift, reset checks and the shift-path proof (table above).
 
-Open, each a row of `signoff/pending` with its figure and reason:
+Open after the design repairs (run record Design repairs after release 1.1):
+
+- Layout and sign-off of the repaired RTL at both levels. The lane changed
+  (one more pin, `beat_block[19]`), so both levels are laid out again by
+  `make signoff`; until then no sign-off figure is of the repaired design.
+- Gate simulation of the repaired RTL, which runs only in the whole sign-off.
+- The bench's runs take about 90 s together, more than the 40 s that gate
+  simulation and mutant testing are meant to repeat; the workload run alone
+  takes about 24 s with its second measurement.
+- `make check-flat-selftest`'s new case (a late memory write clock must fail
+  the core_clk insertion) needs a routed build and has not yet run.
+- Found and not repaired: a configuration write in flight when `apb_rst_n`
+  is released 15 to 25 ns after its assertion can reach the core side mixed;
+  an abort waits for the back end to take the tag's beats, so a back end that
+  holds `be_axis_tready` at 0 until ABORTED never gets it; a steady stream of
+  first bursts on one port is not counted against the 128-burst bound.
+
+Open at release 1.1, each a row of `signoff/pending` with its figure and
+reason:
 
 - core_clk over the whole block (flat): 478.3 to 623.7 ps, skew 145.4 ps on
   release 1.1, against 595 and 100 ps. Four routed trees missed. The fifth
@@ -72,7 +90,7 @@ Open, each a row of `signoff/pending` with its figure and reason:
   yet signed off (run record Leaf balance in the top's clock tree).
 - `scan_en` reaches the lanes' SE pins about 4.5 ns after the port at SS;
   no mode times the change between shift and capture.
-- The bench's three loosened checks and the two outputs unknown after reset
+- The bench's two loosened checks and the two outputs unknown after reset
   until their first transfer (integration guide, section Open items).
 - The top's repair stage routes the whole top again (about 5.5 h at 8
   threads), since a routing ECO that keeps the routed wires stopped on a
