@@ -349,6 +349,7 @@ module wba_tb;
   // traffic knobs, set by each test
   int xrdy_ready_rate = 1000;
   int tready_rate = 1000;
+  int tready_beats = -1;
   int evt_ready_rate = 1000;
   int credit_delay_max = 4;
   int read_delay_max = 0;
@@ -1667,6 +1668,7 @@ module wba_tb;
 
   always @(posedge core_clk) begin
     bit live;
+    bit tready_pick;
     live = core_rst_n === 1'b1 && cyc - core_assert_cycle >= 3;
     cyc <= cyc + 1;
     check_reset_quiet();
@@ -1725,7 +1727,13 @@ module wba_tb;
 
     // ready signals
     xrdy_ready <= xrdy_force ? xrdy_force_value[0] : chance(xrdy_ready_rate);
-    be_axis_tready <= chance(tready_rate);
+    // a directed count of beats, then tready held low
+    tready_pick = chance(tready_rate);
+    if (tready_beats >= 0) begin
+      if (be_axis_tvalid === 1'b1 && be_axis_tready && tready_beats > 0) tready_beats--;
+      tready_pick = tready_beats > 0;
+    end
+    be_axis_tready <= tready_pick;
     be_evt_ready <= chance(evt_ready_rate);
     retire();
   end
@@ -4007,6 +4015,7 @@ module wba_tb;
     abort_with_credits(37, 2048, 1, 5, 1);
     abort_with_credits(38, 2048, 6, 9, 3);
     read_before_data();
+    read_waits_behind_stall();
     drain(20000);
     check_counters_bench();
     credit_across_reset();
@@ -4096,6 +4105,44 @@ module wba_tb;
     wait_xrdys(inst, 2);
     repeat (60) @(posedge core_clk);
     send_held(inst, 2, 200, 312);
+    inst_read_block[inst] = 1'b0;
+    wait_closed(inst);
+    write_max_burst(8);
+  endtask
+
+  // a request one segment longer than the written data, whose last written segment is held on the
+  // stream while the rest of the command arrives
+  task automatic read_waits_behind_stall();
+    int inst;
+    int start = cyc;
+    write_max_burst(2);
+    inst = directed_command(39, 288, 1'b0, 3, 1'b1);
+    inst_read_block[inst] = 1'b1;
+    wait_xrdys(inst, 1);
+    send_held(inst, 3, 128, 128);
+    wait_readies(inst, 1);
+    tready_beats = 4;
+    directed_read(inst, 3);
+    while (tready_beats > 0) begin
+      @(posedge core_clk);
+      if (overdue(start, 3000, "first segment of tag 39")) return;
+    end
+    repeat (20) @(posedge core_clk);
+    wait_xrdys(inst, 2);
+    send_held(inst, 3, 32, 32);
+    while (!inst_done[inst]) begin
+      @(posedge core_clk);
+      if (overdue(start, 4000, "DONE of tag 39")) return;
+    end
+    repeat (40) @(posedge core_clk);
+    if (inst_segs_streamed[inst] != 1)
+      fail($sformatf("tag 39: %0d segments streamed after four beats, expected 1", inst_segs_streamed[inst]));
+    tready_beats = -1;
+    start = cyc;
+    while (inst_segs_streamed[inst] < 3) begin
+      @(posedge core_clk);
+      if (overdue(start, 400, "third segment of tag 39, written while the second was held on the stream")) return;
+    end
     inst_read_block[inst] = 1'b0;
     wait_closed(inst);
     write_max_burst(8);
