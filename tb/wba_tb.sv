@@ -3333,6 +3333,7 @@ module wba_tb;
       lane_fields();
     end else begin
       guard_all_lanes();
+      guard_every_tag();
     end
     drain(20000);
     snapshot();
@@ -3444,6 +3445,31 @@ module wba_tb;
   endfunction
 
   // last beats of eight tags, one a lane, reach the merge in the same cycles, frame after frame
+  // one protected interval on every tag, sent as two frames, so that each tag keeps its running
+  // guard CRC between the frames while fifteen other tags update theirs
+  task automatic guard_every_tag();
+    int insts [32];
+    int pattern [$] = '{260};
+    int tag;
+    int start;
+    write_max_burst(8);
+    for (int round = 0; round < 4 && !finishing; round++) begin
+      for (int index = 0; index < 32; index++) begin
+        tag = 32 * ((round + 2) % 4) + index;
+        start = cyc;
+        while (!tag_free(tag)) begin
+          @(posedge core_clk);
+          if (overdue(start, 2 * REUSE_GAP, $sformatf("tag %0d free", tag))) return;
+        end
+        insts[index] = directed_command(tag, 520, 1'(index % 8 / 4), index % 8, 1'b1, 1'b1);
+      end
+      for (int index = 0; index < 32; index++) wait_xrdys(insts[index], 1);
+      for (int index = 0; index < 32; index++) void'(send_held_pattern(insts[index], index % 8, pattern));
+      for (int index = 0; index < 32; index++) wait_closed(insts[index]);
+    end
+    note("one protected interval in two frames on every tag checked");
+  endtask
+
   task automatic merge_last_beats();
     int insts [8];
     int pattern [$];
