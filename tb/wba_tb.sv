@@ -349,6 +349,7 @@ module wba_tb;
   // traffic knobs, set by each test
   int xrdy_ready_rate = 1000;
   int tready_rate = 1000;
+  int tready_beats = -1;
   int evt_ready_rate = 1000;
   int credit_delay_max = 4;
   int read_delay_max = 0;
@@ -1667,6 +1668,7 @@ module wba_tb;
 
   always @(posedge core_clk) begin
     bit live;
+    bit tready_pick;
     live = core_rst_n === 1'b1 && cyc - core_assert_cycle >= 3;
     cyc <= cyc + 1;
     check_reset_quiet();
@@ -1725,7 +1727,13 @@ module wba_tb;
 
     // ready signals
     xrdy_ready <= xrdy_force ? xrdy_force_value[0] : chance(xrdy_ready_rate);
-    be_axis_tready <= chance(tready_rate);
+    // a directed count of beats, then tready held low
+    tready_pick = chance(tready_rate);
+    if (tready_beats >= 0) begin
+      if (be_axis_tvalid === 1'b1 && be_axis_tready && tready_beats > 0) tready_beats--;
+      tready_pick = tready_beats > 0;
+    end
+    be_axis_tready <= tready_pick;
     be_evt_ready <= chance(evt_ready_rate);
     retire();
   end
@@ -3325,6 +3333,7 @@ module wba_tb;
       lane_fields();
     end else begin
       guard_all_lanes();
+      guard_every_tag();
     end
     drain(20000);
     snapshot();
@@ -3436,6 +3445,31 @@ module wba_tb;
   endfunction
 
   // last beats of eight tags, one a lane, reach the merge in the same cycles, frame after frame
+  // one protected interval on every tag, sent as two frames, so that each tag keeps its running
+  // guard CRC between the frames while fifteen other tags update theirs
+  task automatic guard_every_tag();
+    int insts [32];
+    int pattern [$] = '{260};
+    int tag;
+    int start;
+    write_max_burst(8);
+    for (int round = 0; round < 4 && !finishing; round++) begin
+      for (int index = 0; index < 32; index++) begin
+        tag = 32 * ((round + 2) % 4) + index;
+        start = cyc;
+        while (!tag_free(tag)) begin
+          @(posedge core_clk);
+          if (overdue(start, 2 * REUSE_GAP, $sformatf("tag %0d free", tag))) return;
+        end
+        insts[index] = directed_command(tag, 520, 1'(index % 8 / 4), index % 8, 1'b1, 1'b1);
+      end
+      for (int index = 0; index < 32; index++) wait_xrdys(insts[index], 1);
+      for (int index = 0; index < 32; index++) void'(send_held_pattern(insts[index], index % 8, pattern));
+      for (int index = 0; index < 32; index++) wait_closed(insts[index]);
+    end
+    note("one protected interval in two frames on every tag checked");
+  endtask
+
   task automatic merge_last_beats();
     int insts [8];
     int pattern [$];
@@ -4007,6 +4041,7 @@ module wba_tb;
     abort_with_credits(37, 2048, 1, 5, 1);
     abort_with_credits(38, 2048, 6, 9, 3);
     read_before_data();
+    read_waits_behind_stall();
     drain(20000);
     check_counters_bench();
     credit_across_reset();
@@ -4096,6 +4131,44 @@ module wba_tb;
     wait_xrdys(inst, 2);
     repeat (60) @(posedge core_clk);
     send_held(inst, 2, 200, 312);
+    inst_read_block[inst] = 1'b0;
+    wait_closed(inst);
+    write_max_burst(8);
+  endtask
+
+  // a request one segment longer than the written data, whose last written segment is held on the
+  // stream while the rest of the command arrives
+  task automatic read_waits_behind_stall();
+    int inst;
+    int start = cyc;
+    write_max_burst(2);
+    inst = directed_command(39, 288, 1'b0, 3, 1'b1);
+    inst_read_block[inst] = 1'b1;
+    wait_xrdys(inst, 1);
+    send_held(inst, 3, 128, 128);
+    wait_readies(inst, 1);
+    tready_beats = 4;
+    directed_read(inst, 3);
+    while (tready_beats > 0) begin
+      @(posedge core_clk);
+      if (overdue(start, 3000, "first segment of tag 39")) return;
+    end
+    repeat (20) @(posedge core_clk);
+    wait_xrdys(inst, 2);
+    send_held(inst, 3, 32, 32);
+    while (!inst_done[inst]) begin
+      @(posedge core_clk);
+      if (overdue(start, 4000, "DONE of tag 39")) return;
+    end
+    repeat (40) @(posedge core_clk);
+    if (inst_segs_streamed[inst] != 1)
+      fail($sformatf("tag 39: %0d segments streamed after four beats, expected 1", inst_segs_streamed[inst]));
+    tready_beats = -1;
+    start = cyc;
+    while (inst_segs_streamed[inst] < 3) begin
+      @(posedge core_clk);
+      if (overdue(start, 400, "third segment of tag 39, written while the second was held on the stream")) return;
+    end
     inst_read_block[inst] = 1'b0;
     wait_closed(inst);
     write_max_burst(8);
