@@ -150,6 +150,44 @@ Bench and other benches
 - Core bench after every merge: 647 of 647. Lane bench, ``tests/lane``
   (843) and ``tests/shell`` (24) pass with the 20-bit block.
 
+Synthesis and CI
+----------------
+
+The top synthesizes to 61,478 cells (60,080 at release 1.1) in the CI run of
+6b78ddf on a clean clone with an empty environment, which passed 9 of 9
+steps in 1,387 s; the lane's early sign-off times 20,548 endpoints (20,506
+before). Mutant testing of the top first caught 25 of 30 mutants over all modules,
+under the bar of 26. The apb run now raises the command-error and
+offset-error interrupts a second time after their bits are cleared, which
+catches the mutant that stops the event synchronizer's bit 2 after its first
+toggle (c21378f), and the top then caught 26 of 30 and passed both bars
+(6b78ddf, ``signoff run --only mutants``). Of its survivors, two more are now
+caught by the mutated bench of that run, rebuilt with the new bench:
+
+- ``view_empty`` held at 1 in the read engine's read-ahead: the models run
+  asks for one segment more than is written while the last written segment
+  is held on the stream, and the request must go on to it (3bbfc29);
+- tag 111's guard CRC clock-gate enable inverted: the guard run sends one
+  protected interval on every tag (b171b2f).
+
+The others survive, each for a reason read from the RTL and not proved:
+
+- the snapshot copy made a cycle late and again while its request is high
+  (``wba_stats.sv``): its last copy still holds only counts of events before
+  ``apb_pready``, and the specification fixes no earlier point;
+- the guard checker's request age and ``frame_open`` (lanes 4 and 1): the
+  acknowledge and the last beat come at least 4 cycles later, where the
+  changed values no longer matter;
+- lane 6's descriptor-queue entry 4 written on every push: only a full queue
+  of 24 holds a live descriptor there, and the framer stalls at 22;
+- the merge queue's sender order: it changes only the round robin between
+  senders, for which the specification gives no bound;
+- a flushed segment lost when a credit enters the same bank's release queue
+  in the same cycle (``wba_release.sv``): FREE_SEGS still reads 256, and no
+  bench part tried so far refills all 256 segments at that moment.
+
+The mutant run on the final bench did not finish before this record.
+
 Found and not repaired
 ----------------------
 

@@ -38,7 +38,7 @@ run --only bench` on the repaired RTL.
 | Top timing, both modes, every corner | 0 or more | setup +0.18 ps at SS, hold +4.0 ps at FF | same | met |
 | Top clock port skew | 62.5 ps | core_clk 80.1 ps at SS, 63.8 ps at TT, 53.7 ps at FF | same | missed |
 | Top slew | 320 ps | passes at SS, TT and FF | same | met |
-| Top size | 110,000 cells planned | 60,080 cells at synthesis | same | met |
+| Top size | 110,000 cells planned | 61,478 cells at synthesis (repaired RTL; 60,080 at release 1.1) | CI at 6b78ddf | met |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks at the release bars; setup +246.6 ps, hold +3.7 ps | `signoff run --release` on the release build | met |
 | Line throughput | 23.9 bytes a cycle | 23.995 in the workload window and in each of three 20,000-cycle windows with a back end that reads burst by burst (23.808 on release 1.1's RTL) | `signoff run --only bench` at 8adaccf | met (RTL) |
 | Testbench, gate simulation, mutants, coverage | every run, 26/30 and 14/20 mutants, 90% | release 1.1: pass at both levels; repaired RTL: every run passes, gate simulation not yet run | both records; run record Design repairs after release 1.1 | open |
