@@ -57,8 +57,12 @@ $(LANE_RESULTS)/5_4_eco.odb: $(LANE_RESULTS)/5_3_fillcell.odb flow/scripts/eco.t
 	test -s $@
 	cp $@ $(LANE_RESULTS)/5_route.odb
 
+# The finished lane's clock nets routed far longer than their pins' span
+# (flow/scripts/detours.py), a line each, in clock_detours.txt: a detoured
+# leaf net gives its far clock pins a slew that the tree never planned.
 lane-final: lane-eco
 	$(LANE_ORFS) finish
+	flow/scripts/detours.py $(LANE_RESULTS)/6_final.def --use CLOCK >$(LANE_REPORTS)/clock_detours.txt
 
 # timing and utilization of the placed lane, at SS with scan in
 lane-report: lane-place

@@ -55,6 +55,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
                   -sink_clustering_max_diameter 50 \
                   -buf_list {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
+# repair
+# Buffering and sizing leave 10% of each pin's capacitance and slew limit
+# free. They work from estimated wires, and the routed lane of the repaired
+# RTL had one net over the capacitance limit at FF in sign-off (an
+# AOI21x1 driving 17 pins through 68 um: 23.2 fF against 23.04 fF), which
+# the estimate had kept within it.
+export CAP_MARGIN = 10
+export SLEW_MARGIN = 10
+
 # routing
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/lane_pre_detail_route.tcl
 export MIN_ROUTING_LAYER = M2
