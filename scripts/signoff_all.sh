@@ -59,7 +59,12 @@ top_results=build/top/results/asap7/wba_top/base
 declare -A top_late=(
   [flow/wba_top/eco_final.tcl]="$top_results/5_7_eco.odb $top_results/5_route.odb $top_results/6_*"
 )
-declare -A lane_late=()
+# The lane's swaps (5_4_eco) read eco.tcl and write 5_4_eco.odb, its
+# extraction and the copy 5_route.odb, from which the finish writes 6_*.
+lane_results=build/lane/results/asap7/wba_lane/base
+declare -A lane_late=(
+  [flow/scripts/eco.tcl]="$lane_results/5_4_eco.odb $lane_results/5_4_eco.spef $lane_results/5_route.odb $lane_results/6_*"
+)
 
 # level folder manifest-file late-array gds rebuild-command...
 # A rebuild writes the key and manifest to inputs.partial and

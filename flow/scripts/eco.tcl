@@ -171,6 +171,119 @@ for {set round 1} {$round <= $rounds} {incr round} {
 puts "eco: $total_setup swaps for setup and $total_hold for hold in all"
 report_state after
 
+# Two misses that the data-path swaps cannot reach, each mended by one swap
+# that is kept only if it leaves no more setup or hold misses, and no worse
+# a miss, than before it:
+# - a pin over its slew limit at SS: its net's driver takes the faster
+#   flavour. In the lane routed from the repaired RTL a BUFx5 drove 43 pins
+#   through 163 um of wire, and 17 of them read up to 324.7 ps against
+#   320 ps.
+# - a hold miss whose data path has no cell with a slower flavour, such as a
+#   scan connection from an RVT flop's QN straight to the next flop's SI:
+#   the leaf clock buffer of the capturing flop takes the faster flavour, so
+#   that the capturing clock comes earlier. The same lane had one such miss,
+#   -0.94 ps at FF, whose capturing clock pin hung 18.8 ps behind its leaf.
+proc state_key {} {
+  lassign [summary setup] setup_count setup_worst
+  lassign [summary hold] hold_count hold_worst
+  return [list $setup_count $setup_worst $hold_count $hold_worst]
+}
+proc no_worse {before after} {
+  lassign $before sc0 sw0 hc0 hw0
+  lassign $after sc1 sw1 hc1 hw1
+  if {$sc1 > $sc0 || $hc1 > $hc0} {
+    return 0
+  }
+  foreach {w0 w1} [list $sw0 $sw1 $hw0 $hw1] {
+    if {$w1 ne "none" && ($w0 eq "none" || $w1 < $w0)} {
+      return 0
+    }
+  }
+  return 1
+}
+proc try_swap {inst target why} {
+  set master [[sta::sta_to_db_inst $inst] getMaster]
+  set before [state_key]
+  replace_cell $inst $target
+  set after [state_key]
+  if {[no_worse $before $after]} {
+    puts "eco: [get_full_name $inst] [$master getName] -> $target for $why; kept ($before -> $after)"
+    return 1
+  }
+  replace_cell $inst [$master getName]
+  puts "eco: [get_full_name $inst] -> $target for $why; undone ($before -> $after)"
+  return 0
+}
+
+# the pins over their slew limit at SS, read from the check's report
+proc slew_misses {} {
+  set report $::env(RESULTS_DIR)/eco_slew.rpt
+  report_check_types -max_slew -violators -corner slow > $report
+  set pins {}
+  set stream [open $report]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  close $stream
+  file delete $report
+  return [lsort -unique $pins]
+}
+
+set slew_swaps 0
+set tried [dict create]
+foreach name [slew_misses] {
+  set net [get_nets -of_objects [get_pins $name]]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    set inst [$driver instance]
+    set key [get_full_name $inst]
+    if {[dict exists $tried $key]} {
+      continue
+    }
+    dict set tried $key 1
+    set target [flavour [get_property $inst ref_name] faster]
+    if {$target ne "" && [try_swap $inst $target "the slew at $name"]} {
+      incr slew_swaps
+    }
+  }
+}
+set left [slew_misses]
+puts "eco: $slew_swaps swaps for slew; [llength $left] pins over their slew limit at SS left"
+
+set leaf_swaps 0
+set hold_ends {}
+foreach path_end [misses hold 0] {
+  lappend hold_ends [get_full_name [lindex [[$path_end path] pins] 0]]
+}
+foreach end_name $hold_ends {
+  set flop [[get_pins $end_name] instance]
+  set clock_pin {}
+  foreach pin [get_pins -of_objects $flop -filter "direction == input"] {
+    if {[sta::is_clock $pin]} {
+      set clock_pin $pin
+    }
+  }
+  if {$clock_pin eq ""} {
+    continue
+  }
+  set leaf [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+  if {![llength $leaf]} {
+    continue
+  }
+  set inst [$leaf instance]
+  if {[dict exists $tried [get_full_name $inst]]} {
+    continue
+  }
+  dict set tried [get_full_name $inst] 1
+  set target [flavour [get_property $inst ref_name] faster]
+  if {$target ne "" && [try_swap $inst $target "the hold miss at $end_name"]} {
+    incr leaf_swaps
+  }
+}
+puts "eco: $leaf_swaps leaf clock buffer swaps for hold"
+report_state final
+
 # the swapped cells keep their supply connections
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/$output.odb
