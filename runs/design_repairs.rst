@@ -186,7 +186,128 @@ The others survive, each for a reason read from the RTL and not proved:
   in the same cycle (``wba_release.sv``): FREE_SEGS still reads 256, and no
   bench part tried so far refills all 256 segments at that moment.
 
-The mutant run on the final bench did not finish before this record.
+On the final bench (the CI run of e3c475b on a clean clone with an empty
+environment, 9 of 9 steps in 1,591 s), the top caught 26 of 30 mutants over
+all modules (bar 26) and 18 of 20 in control logic (bar 14); its six
+survivors are the six above.
+
+Layout of the repaired design
+-----------------------------
+
+``make signoff`` on the lane's RTL of a4e9e6e rebuilt the lane from an empty
+folder (first run). Its detailed routing ended with no marker after
+twelve iterations (8,803 / 1,615 / 1,160 / 170 / 119 / 76 / 51 / 47 / 47 /
+1 / 1 / 0 violations, 4 h 2 min on 14 threads on a machine shared with
+bench and CI runs). The lane's sign-off then read SIGNOFF FAIL, 25 checks
+passing, with three misses:
+
+- clocks: slew at TT 104.14 ps against 60 ps at
+  ``u_elastic_buffer.g_entry[45].value[22]$_DFF_P_/CLK``, 2 of 4,892 clock
+  pins, in both modes;
+- electrical: capacitance at FF on ``_21741_/Y``, 23.2 fF against 23.04 fF,
+  in both modes;
+- record: wire length 123,830 um against the recorded 119,450 um.
+
+Figures of that run: setup +243.1 ps, hold +0.6 ps, 20,548 timed
+endpoints, 11.116 mW.
+
+The clock pin's net, read from the routed database and its DEF, is one of
+the four leaf nets under entry 45's clock gate: a BUFx16f driving 12 flops
+whose cell origins lie within 31.7 um of half perimeter, with 20.4 fF of
+wire. Its wire runs 112.1 um on M2 and M3, and reaches y = 46 um while the
+flops lie between y = 6 and 24 um: a detour that detailed routing made in
+its last iterations. The tree gave the leaf no such wire; the slew comes
+from the detour. ``flow/scripts/detours.py``, written for this reading,
+lists the clock nets of a routed DEF whose length exceeds 1.5 times the
+pins' half perimeter plus 20 um; on that lane it listed six, entry 45's leaf
+first and entry 36's leaf (89.7 um over 33.3 um) second.
+
+The capacitance miss is the output of an AOI21x1 (already the largest
+AOI21) driving 17 pins through 68 um of wire. The placement-stage repair
+had kept it under the limit from estimated wires; the routed extraction put
+it 0.7% over. The cell's limit is the same in all three threshold-voltage
+flavours, and swapping the loads' flavours changes their pin capacitance by
+under 0.1 fF in all, so no swap that keeps the routing can mend it.
+
+Two attempts to reroute on the routed lane instead of routing it again:
+
+- the leaf nets of entries 45 and 36 had their wires removed from
+  ``5_3_fillcell.odb`` (fillers removed) and from ``5_2_route.odb``, and
+  the detailed router was run on the rest as initial routing. Both stopped
+  in the first iteration on ``[ERROR DRT-1231] Pin
+  u_elastic_buffer.g_entry[20].value[30]$_DFF_P_/SE does not have access
+  point``, a pin of another net, with and without ``-no_pin_access``. This
+  is the same router stop that keeps the top's repair stage a whole reroute.
+- the same removal and reroute inside the router's own session, tried on
+  the flow's small example design (gcd): the removed clock net and two
+  signal nets were routed again with no marker. On the lane, a second call
+  in the same session starts with pin access again, as it did on gcd, so
+  the same stop is expected; it was not added to the flow.
+
+So the lane was routed again (second run, ``make signoff`` at c3a8fc9), with
+one flow change: buffering and sizing keep 10% of each capacitance and slew
+limit free (``CAP_MARGIN`` and ``SLEW_MARGIN``; the placement-stage repair
+then buffered one net more). Against the detour itself the flow has no
+remedy that was tried here; the finished lane lists its detoured clock nets
+in ``clock_detours.txt`` beside its reports.
+
+Second run: placement to global route 18 min; detailed routing 2 h 40 min on
+14 threads, with no other job on the machine, 8,754 / 1,584 / 1,136 / 137 /
+18 / 5 / 5 / 0 violations; 124,418 um of wire. Its swap stage left one hold
+miss (-0.94 ps at FF), and its sign-off read SIGNOFF FAIL, 25 checks
+passing, with the clock slew, the capacitance and the detour gone and three
+other misses:
+
+- slack: hold at FF -0.94 ps, ``u_framer.decode_value[31]$_DFF_P_/QN`` to
+  ``u_framer.decode_value[27]$_DFF_P_/SI``, one of 9,904 endpoints, in both
+  modes. The data path is the scan connection alone, the launching flop is
+  already RVT, the slowest flavour, and the capturing clock pin hangs 18.8 ps
+  behind its leaf buffer at FF; the capturing flop in SLVT or RVT reads
+  -0.71 or -2.80 ps.
+- electrical: slew at SS on 17 pins, up to 324.7 ps against 320 ps, all
+  loads of one net: a BUFx5 (LVT) driving 43 pins through 163 um over a
+  pin span of 69.4 um.
+- record: wire length 124,420 um against the recorded 119,450 um.
+
+Its figures: setup +268.5 ps, 3,006.1 um2 of cells, 11.121 mW.
+``clock_detours.txt`` lists four clock nets, the longest the root net of
+entry 32's gate, 111.2 um over 36.1 um; no clock pin was over its limit.
+
+The two misses are mended on the routed database by two swaps that
+``flow/scripts/eco.tcl`` now makes after its data-path rounds (9c3e48d),
+each kept only if it leaves no more setup or hold misses and no worse a
+miss: the driver of a pin over its slew limit at SS takes the faster
+flavour (the BUFx5 in SLVT: no pin left over), and for a hold miss that no
+data-path swap reaches, the capturing flop's leaf clock buffer takes the
+faster flavour (``clkbuf_leaf_17_core_clk_regs`` in SLVT: no hold miss
+left, no setup miss). A scratch trial of the other leaf, the launching
+flop's in RVT, also cleared the miss. ``make signoff`` resumes the lane from
+its fill stage when ``eco.tcl`` alone changed, and the new swap stage read::
+
+  eco after: 0 setup misses (worst none ps at SS), 1 hold misses (worst -0.94 ps at FF)
+  eco: place1184 BUFx5_ASAP7_75t_L -> BUFx5_ASAP7_75t_SL for the slew at _18637_/C; kept (0 none 1 -0.94 -> 0 none 1 -0.94)
+  eco: 1 swaps for slew; 0 pins over their slew limit at SS left
+  eco: clkbuf_leaf_17_core_clk_regs BUFx16f_ASAP7_75t_L -> BUFx16f_ASAP7_75t_SL for the hold miss at u_framer.decode_value[27]$_DFF_P_/SI; kept (0 none 1 -0.94 -> 0 none 0 none)
+  eco final: 0 setup misses (worst none ps at SS), 0 hold misses (worst none ps at FF)
+
+The wire length is re-recorded (``signoff run --record``): the lane's RTL
+gained a pin and a wider block offset in the repairs, and its wire length
+moved with it.
+
+The lane resumed from its fill stage with these swaps (``make signoff`` at
+9c3e48d, 6 min to the finished lane) and ``signoff run
+signoff/wba_lane.toml --record`` on it read SIGNOFF PASS, 28 checks passing
+(record written, not compared, by that run; frozen, antenna, rebuilt, levels
+and faults not applicable). Its figures: setup +268.8 ps at SS, hold
++0.87 ps at FF, 20,548 timed endpoints, 3,006.1 um2 of cells, 124,419 um of
+wire, 11.12 mW; gate simulation 24 of 24; mutants 29 of 30 over all modules
+and 18 of 20 in control logic (survivors 9 and 102, as before); the bench's
+runs took 110 s on a loaded machine. ``signoff run --release`` has not been
+run on this lane.
+
+The top's layout with this lane's views started at 9c3e48d and was stopped
+in placement at the end of the working session; a later ``make signoff`` on
+the same inputs resumes it from its saved stages.
 
 Found and not repaired
 ----------------------

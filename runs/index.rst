@@ -426,3 +426,21 @@ estimates.
      - sign-off DRC passes
      - 7,025 die
      - ``top_block_clock.rst``
+   * - lane of the repaired RTL, ``make signoff`` on a4e9e6e's lane RTL (first run)
+     - sign-off: SIGNOFF FAIL, 25 checks pass; clock slew at TT 104.14 ps (a detoured leaf net), 23.2 fF at FF, wire length off the record
+     - +243.1
+     - 0
+     - +0.6
+     - 0
+     - 0 markers after 12 iterations (4 h 2 min, shared machine)
+     - 7,025 die
+     - ``design_repairs.rst``
+   * - lane of the repaired RTL, ``make signoff`` at c3a8fc9 (10% capacitance and slew margins), swaps of 9c3e48d
+     - c3a8fc9: SIGNOFF FAIL, 25 pass (hold -0.94 ps at FF, 17 pins up to 324.7 ps at SS, record); 9c3e48d's swaps on the same routing: SIGNOFF PASS, 28 checks (``signoff run --record``)
+     - +268.8
+     - 0
+     - +0.87
+     - 0
+     - 0 markers after 8 iterations (2 h 40 min)
+     - 7,025 die
+     - ``design_repairs.rst``

@@ -10,24 +10,30 @@ host only for data that already has buffer space. It is built in ASAP7 at
 `wba_lane`, hardened once and placed eight times, and the top `wba_top` with 21
 SRAM macros.
 
-**The RTL was repaired after release 1.1 (8adaccf) and has not yet been laid
-out again; nothing of it is signed off.** The repairs: transfer-ready
-fairness, line throughput (the read engine's read-ahead and twelve open bursts
-a port), three abort faults, offsets past 2^24 (one more lane pin), and
-snapshot reads at a core reset (run record Design repairs after release 1.1).
-Release 1.1 (flow of 0e39a72, RTL of 249020d) is the last laid-out design:
-its lane reads SIGNOFF PASS at the release bars, its top SIGNOFF OPEN (the
+**The RTL was repaired after release 1.1 (8adaccf). The lane of the repaired
+RTL is laid out again (make signoff at 9c3e48d; SIGNOFF PASS, 28 checks); the top of
+the repaired RTL is not yet laid out, so nothing at the top is signed off.**
+The repairs: transfer-ready fairness, line throughput (the read engine's
+read-ahead and twelve open bursts a port), three abort faults, offsets past
+2^24 (one more lane pin), and snapshot reads at a core reset (run record
+Design repairs after release 1.1, which also holds the lane's new layout).
+Release 1.1 (flow of 0e39a72, RTL of 249020d) is the last laid-out top: its
+lane read SIGNOFF PASS at the release bars, its top SIGNOFF OPEN (the
 core_clk skew over the registers that face a port), and it misses the flat
-core_clk insertion and skew. The layout rows of the table below are release
-1.1's; the function rows are the repaired RTL's.
+core_clk insertion and skew. The top's layout rows of the table below are
+release 1.1's; the lane sign-off row and the function rows are the repaired
+RTL's.
 
 ![Routed top level](runs/wba_top_small.png)
 
 ## Targets and results
 
-Figures that rest on the SRAM macros' typical-only views are estimates. The
-layout figures come from the release 1.1 build: sign-off figures from
-`runs/signoff.csv` (written by `signoff run --record` on it) and the own
+Figures that rest on the SRAM macros' typical-only views are estimates. The lane
+sign-off row comes from the lane of the repaired RTL (run record Design
+repairs after release 1.1, section Layout of the repaired design). The other
+layout figures come from the release 1.1 build: the top's sign-off figures
+from the `wba_top` rows of `runs/signoff.csv` (written by `signoff run
+--record` on it) and the own
 checks run on it (run record Last swaps on the routed top); the lane's from
 release 1.0's build. The line throughput and bench rows come from `signoff
 run --only bench` on the repaired RTL.
@@ -39,7 +45,7 @@ run --only bench` on the repaired RTL.
 | Top clock port skew | 62.5 ps | core_clk 80.1 ps at SS, 63.8 ps at TT, 53.7 ps at FF | same | missed |
 | Top slew | 320 ps | passes at SS, TT and FF | same | met |
 | Top size | 110,000 cells planned | 61,478 cells at synthesis (repaired RTL; 60,080 at release 1.1) | CI at 6b78ddf | met |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks at the release bars; setup +246.6 ps, hold +3.7 ps | `signoff run --release` on the release build | met |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (record written by this run); setup +268.8 ps, hold +0.87 ps; 29 of 30 and 18 of 20 mutants; release bars not yet run on it | `signoff run --record` on the lane of 9c3e48d (`make signoff`) | met |
 | Line throughput | 23.9 bytes a cycle | 23.995 in the workload window and in each of three 20,000-cycle windows with a back end that reads burst by burst (23.808 on release 1.1's RTL) | `signoff run --only bench` at 8adaccf | met (RTL) |
 | Testbench, gate simulation, mutants, coverage | every run, 26/30 and 14/20 mutants, 90% | release 1.1: pass at both levels; repaired RTL: every run passes, gate simulation not yet run | both records; run record Design repairs after release 1.1 | open |
 | Flat timing, both modes, SS and FF (own) | no miss | every mode and corner passes its slack (function mode at SS setup +0.2 ps, hold +22.3 ps); `make check-flat` fails on core_clk insertion and skew alone | `make check-flat` on the release 1.1 build | met (slack) |
@@ -61,10 +67,12 @@ skew, scan shift, reset checks and the shift-path proof (table above).
 
 Open after the design repairs (run record Design repairs after release 1.1):
 
-- Layout and sign-off of the repaired RTL at both levels. The lane changed
-  (one more pin, `beat_block[19]`), so both levels are laid out again by
-  `make signoff`; until then no sign-off figure is of the repaired design.
-- Gate simulation of the repaired RTL, which runs only in the whole sign-off.
+- Layout and sign-off of the repaired top. Its layout started at 9c3e48d
+  with the new lane's views and was stopped in placement at the end of a
+  working session; a later `make signoff` on the same inputs resumes it. The lane's release run
+  (`signoff run --release`) waits for it too.
+- Gate simulation of the repaired top, which runs only in the top's
+  sign-off (the lane's passed in its sign-off run).
 - The bench's runs take about 90 s together, more than the 40 s that gate
   simulation and mutant testing are meant to repeat; the workload run alone
   takes about 24 s with its second measurement.
