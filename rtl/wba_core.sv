@@ -129,6 +129,10 @@ module wba_core (
   logic [7:0]    upd_tail;
   logic [6:0]    upd_x_low;
   logic [23:0]   upd_rem;
+  logic          upd_opened;
+  logic          open_taken;
+
+  assign open_taken = cmd_valid && cmd_ready && !cmd_abort;
   logic          check_valid;
   logic [6:0]    check_tag;
 
@@ -265,6 +269,7 @@ module wba_core (
     .upd_tail         (upd_tail),
     .upd_x_low        (upd_x_low),
     .upd_rem          (upd_rem),
+    .upd_opened       (upd_opened),
     .check_valid      (check_valid),
     .check_tag        (check_tag),
     .iss_valid        (iss_valid),
@@ -473,6 +478,8 @@ module wba_core (
     .upd_tail       (upd_tail),
     .upd_x_low      (upd_x_low),
     .upd_rem        (upd_rem),
+    .upd_opened     (upd_opened),
+    .open_taken     (open_taken),
     .check_valid    (check_valid),
     .check_tag      (check_tag),
     .flush_push     (flush_push),

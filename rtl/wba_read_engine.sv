@@ -35,6 +35,8 @@ module wba_read_engine (
   input  logic [7:0]    upd_tail,
   input  logic [6:0]    upd_x_low,
   input  logic [23:0]   upd_rem,
+  input  logic          upd_opened,
+  input  logic          open_taken,
   input  logic          check_valid,
   input  logic [6:0]    check_tag,
 
@@ -65,6 +67,7 @@ module wba_read_engine (
   output logic [7:0]    streamed_seg
 );
 
+  localparam logic [2:0] OP_OPEN = 3'd1;
   localparam logic [2:0] OP_SNAP = 3'd4;
   localparam logic [1:0] T_CLOSED = 2'd0;
   localparam logic [1:0] T_OPEN = 2'd1;
@@ -110,6 +113,42 @@ module wba_read_engine (
     end
   end
 
+  // a request serves only the command that was open at its handshake. A
+  // command taken later can open the tag after an abort or once the read of
+  // the last segment has started, and then the request ends at once. Commands
+  // reach the update stage in order, so the ones taken up to the handshake
+  // are counted there and passed over.
+  logic [2:0] opens_pending;
+  logic [2:0] opens_pending_next;
+  logic       open_upd;
+  logic [2:0] req_skip;
+  logic       req_stale;
+  logic       req_reopened;
+  logic [2:0] req_skip_next;
+
+  assign open_upd = upd_valid && (upd_kind == OP_OPEN);
+  assign opens_pending_next = opens_pending + {2'b0, open_taken} - {2'b0, open_upd};
+  assign req_reopened = req_stale || (req_skip == 3'd0 && upd_opened && upd_tag == req_tag);
+  assign req_skip_next = (open_upd && req_skip != 3'd0) ? req_skip - 3'd1 : req_skip;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      opens_pending <= 3'd0;
+    end else begin
+      opens_pending <= opens_pending_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (be_rd_valid && be_rd_ready) begin
+      req_skip <= opens_pending_next;
+      req_stale <= 1'b0;
+    end else begin
+      req_skip <= req_skip_next;
+      req_stale <= req_reopened;
+    end
+  end
+
   // flush jobs
   logic [6:0] flush_queue [4];
   logic [1:0] flush_rd;
@@ -141,6 +180,8 @@ module wba_read_engine (
 
   // job state
   logic        job_flush;
+  logic        job_stale;
+  logic [2:0]  job_skip;
   logic [6:0]  cur_tag;
   logic [7:0]  segs_left;
   logic [7:0]  head_seg;
@@ -340,7 +381,7 @@ module wba_read_engine (
   always_comb begin
     seg_start = 1'b0;
     rd_valid = 1'b0;
-    if (state == ST_SEG && eff_tstate == T_OPEN && head_valid && out_space) begin
+    if (state == ST_SEG && eff_tstate == T_OPEN && !job_stale && head_valid && out_space) begin
       if (!tail_now) begin
         rd_valid = 1'b1;
         seg_start = rd_grant;
@@ -401,7 +442,7 @@ module wba_read_engine (
   // next pointer reads
   logic link_want;
 
-  assign link_want = ((state == ST_SEG && head_valid && !tail_now && eff_tstate == T_OPEN)
+  assign link_want = ((state == ST_SEG && head_valid && !tail_now && eff_tstate == T_OPEN && !job_stale)
                    || (state == ST_BEATS && !seg_tail)
                    || (state == ST_FSEG && head_valid && head_seg != view_tail))
                    && !next_valid && !link_wait;
@@ -426,7 +467,7 @@ module wba_read_engine (
         re_op_kind = 2'd0;
       end
       ST_END: begin
-        re_op_valid = head_valid && (eff_tstate != T_CLOSED);
+        re_op_valid = head_valid && (eff_tstate != T_CLOSED) && !job_stale;
         re_op_kind = 2'd1;
       end
       ST_FDONE: begin
@@ -461,7 +502,8 @@ module wba_read_engine (
   assign ahead_snap = (ahead == AH_WAIT) && ahead_upd && (upd_kind == OP_SNAP);
   assign ahead_drop = (state == ST_IDLE) && ((ahead == AH_OP) || ((ahead == AH_READY) && (flush_count != 3'd0)));
   assign job_last = seg_end && (segs_left == 8'd1);
-  assign start_same = job_last && req_held && (req_tag == cur_tag) && (req_segs != 8'd0) && (flush_count == 3'd0);
+  assign start_same = job_last && req_held && (req_tag == cur_tag) && (req_segs != 8'd0) && (flush_count == 3'd0)
+                   && !req_reopened;
   assign start_ahead = (ahead == AH_READY) && (flush_count == 3'd0)
                     && ((job_last && seg_tail) || ((state == ST_END) && (!re_op_valid || re_op_take)) || (state == ST_IDLE));
 
@@ -538,6 +580,13 @@ module wba_read_engine (
         view_tstate <= T_CLOSED;
       end
 
+      if (open_upd && job_skip != 3'd0) begin
+        job_skip <= job_skip - 3'd1;
+      end
+      if (job_skip == 3'd0 && upd_opened && upd_tag == cur_tag && !job_flush) begin
+        job_stale <= 1'b1;
+      end
+
       if (link_want && (chain_grant != 4'd0)) begin
         link_wait <= 1'b1;
       end
@@ -552,10 +601,13 @@ module wba_read_engine (
           snapped <= 1'b0;
           if (flush_pop) begin
             job_flush <= 1'b1;
+            job_stale <= 1'b0;
             cur_tag <= flush_queue[flush_rd];
             state <= ST_SNAP_OP;
           end else if (idle_go && req_held && (ahead != AH_READY)) begin
             job_flush <= 1'b0;
+            job_stale <= req_reopened;
+            job_skip <= req_skip_next;
             cur_tag <= req_tag;
             segs_left <= req_segs;
             if (req_segs != 8'd0) begin
@@ -587,7 +639,7 @@ module wba_read_engine (
         end
 
         ST_SEG: begin
-          if (eff_tstate != T_OPEN) begin
+          if (eff_tstate != T_OPEN || job_stale) begin
             state <= ST_END;
           end else if (!head_valid) begin
             if (!eff_empty) begin
@@ -678,6 +730,8 @@ module wba_read_engine (
 
       if (start_ahead) begin
         job_flush <= 1'b0;
+        job_stale <= req_reopened;
+        job_skip <= req_skip_next;
         cur_tag <= req_tag;
         segs_left <= req_segs;
         snapped <= 1'b1;

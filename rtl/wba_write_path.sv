@@ -76,6 +76,7 @@ module wba_write_path (
   output logic [7:0]    upd_tail,
   output logic [6:0]    upd_x_low,
   output logic [23:0]   upd_rem,
+  output logic          upd_opened,
   output logic          check_valid,
   output logic [6:0]    check_tag,
 
@@ -1037,6 +1038,7 @@ module wba_write_path (
   assign upd_tail = s4_tbl[15:8];
   assign upd_x_low = s4_tbl[22:16];
   assign upd_rem = s4_tbl[63:40];
+  assign upd_opened = s4_valid && (s4_kind == OP_OPEN) && !s4_cmd_err;
   assign check_valid = s3_valid;
   assign check_tag = s3_tag;
 

@@ -204,6 +204,9 @@ module wba_xrdy_gen (
   logic       cand_port;
   logic       cand_take;
   logic [3:0] port_flight [2];
+  logic [7:0] op_flight;
+  logic       scarce;
+  logic       cand_wait;
   logic       search_held;
   logic       search_load;
 
@@ -221,6 +224,8 @@ module wba_xrdy_gen (
       next_tag[1] <= 7'd0;
       port_flight[0] <= 4'd0;
       port_flight[1] <= 4'd0;
+      op_flight <= 8'd0;
+      scarce <= 1'b0;
       cand_valid <= 1'b0;
     end else begin
       if (iss_valid && iss_offset != 24'd0) begin
@@ -228,6 +233,8 @@ module wba_xrdy_gen (
       end
       port_flight[0] <= {port_flight[0][2:0], cand_take && !cand_port};
       port_flight[1] <= {port_flight[1][2:0], cand_take && cand_port};
+      op_flight <= {op_flight[6:0], cand_take};
+      scarce <= avail_next < 9'd16;
       if (search_load) begin
         cand_valid <= 1'b1;
       end else if (cand_take) begin
@@ -243,8 +250,15 @@ module wba_xrdy_gen (
     end
   end
 
+  // with few segments left, a burst op waits until the one before it has
+  // reached the write path's update stage, about six cycles after its take.
+  // Offered earlier, it would see a segment that the op in flight takes and be
+  // refused there, and the port whose candidate waits meanwhile would take
+  // every freed segment.
+  assign cand_wait = scarce && (op_flight != 8'd0);
+
   // operation to the write path, commands first
-  assign gen_op_valid = cmd_held || (cand_valid && burst_limit != 7'd0);
+  assign gen_op_valid = cmd_held || (cand_valid && burst_limit != 7'd0 && !cand_wait);
   assign gen_op_kind = cmd_held ? (held_abort ? 2'd1 : 2'd0) : 2'd2;
   assign gen_op_tag = cmd_held ? held_tag : cand_tag;
   assign gen_op_length = held_length;
