@@ -304,8 +304,9 @@ Bursts are sized and issued by these rules.
 * A tag's first burst is issued as soon as one segment is available, and its
   transfer-ready is offered within 6 core cycles of the command handshake when
   a segment is available at the handshake and ``xrdy_ready`` stays 1 from then
-  on. A first burst that waits for a segment has its transfer-ready offered
-  within 9 core cycles of the credit handshake that frees the segment.
+  on. A first burst that waits for a segment, when no other tag can take a
+  burst, has its transfer-ready offered within 9 core cycles of the credit
+  handshake that frees a segment.
 * A tag's next burst is issued only when every byte of its previous burst has
   been written, and when fewer than twelve bursts of the tag's port are open.
   Bursts count as open from the issue of their transfer-ready until their last
@@ -313,7 +314,13 @@ Bursts are sized and issued by these rules.
 * When several tags can take a burst, each port serves its tags in turn, from
   the tag after the last one that was given a next burst. A tag whose previous
   burst has been written gets its next burst before 128 next bursts of other
-  tags of its port are issued. First bursts go ahead and are not counted.
+  tags of its port are issued. A first burst whose segment is available at its
+  command's handshake goes ahead. One that waits for a segment takes its turn
+  with the next bursts of its port. First bursts are not counted.
+* The two ports share the available segments. While fewer than 16 are
+  available, one burst is sized at a time, each after the previous one has been
+  issued, and the ports take freed segments in turn when both have a tag that
+  can take a burst.
 
 A burst's reservation drops by one at each allocation for the tag. A segment
 returned by the back end is free again within 3 core cycles of the credit
@@ -332,7 +339,9 @@ DONE       The command's last byte has been written, after the last burst's READ
 ERROR      The first error of each code. ``be_evt_bytes`` is the count at that time.
 ABORTED    An abort has finished. Each abort gives one, and the tag can be used
            again after the last. ``be_evt_bytes`` is the tag's count when the
-           abort reaches the update stage, 0 if the tag is no longer open then.
+           abort reaches the update stage, 0 if the tag is no longer open then,
+           or the closed command's count when its last request is still
+           streaming.
 ========== ==========================================================================
 
 Events of one tag keep their order. Events of different tags are in the order
@@ -354,7 +363,8 @@ asked for. For a larger count the read engine waits until the segments are
 written.
 
 Requests are served one at a time, in order. A request for a tag that is not
-open ends at once and streams nothing. An abort of the tag ends a request
+open at its handshake ends at once and streams nothing, and so does the rest of
+a request whose tag opens for a new command before the request has finished. An abort of the tag ends a request
 that is waiting for its segments; the beats already streamed stay valid and no
 beat of that request carries ``be_axis_tlast``. For each segment the stream gives
 its beats in offset order, four for a full segment and, for a command's last
@@ -368,7 +378,8 @@ cycles after its handshake, or later when write-path operations come first.
 While a request streams, the read engine reads the tag of the next request, so
 that the next request's first beat follows the last beat with no gap when the
 current request ends on the last written segment of its tag or the next
-request is for the same tag, and one cycle later otherwise. Within a request
+request is for the same tag, one cycle later otherwise, and two cycles later
+when the current request is of one segment. Within a request
 the stream gives a beat a cycle, and a beat waits a cycle whenever the write
 path uses its segment's bank.
 

@@ -320,11 +320,13 @@ of the eight lanes reserve 24 KB, and the other 8 KB holds written data until
 the back end reads and credits it.
 
 The limit is twelve open bursts for each wide port, three for each of its four
-lanes. It holds back only a tag's second and later bursts. A first burst is
-issued whenever a segment is available, so that the first transfer-ready keeps
-its fixed latency, and it counts among the open bursts. The two fixed latencies
-are given in the Khujand-WBA interface specification, section Transfer-ready
-generator.
+lanes. It holds back only a tag's second and later bursts. A first burst
+whose segment is available at its command's handshake is issued at once, so
+that the first transfer-ready keeps its fixed latency; one that waits for a
+segment takes its port's turn with the next bursts. First bursts count among
+the open bursts. The Khujand-WBA interface specification, section
+Transfer-ready generator, gives the order of bursts and the two fixed
+latencies.
 
 Line throughput
 ~~~~~~~~~~~~~~~
@@ -347,9 +349,11 @@ byte a cycle, about 0.4%, which is about 1.5 cycles of waiting in each
 
 The back end must be able to drain what arrives, 0.72 beats of payload a
 cycle, with requests of one burst each. The read engine reads the next
-request's tag while the current request streams, so a request costs no set-up
-cycles when the engine is busy, and it loses only the cycles in which the write
-path takes its bank, about 14% at line rate. After its window the sustained
+request's tag while the current request streams, so a request of two or more
+segments costs at most one set-up cycle when the engine is busy (the
+interface specification, section Reads and stream, gives each case), and it
+loses the cycles in which the write path takes its bank, about 14% at line
+rate. After its window the sustained
 run measures again with a back end that asks for every ready segment of a tag
 at each READY or DONE, keeps 64 commands of 8 to 16 KB open, and checks three
 windows of 20,000 cycles, each at 23.9 or more. The figure it prints is the
