@@ -1452,6 +1452,7 @@ module wba_tb;
     bit seg_last;
     beats_streamed++;
     last_progress = cyc;
+    if (stale_beat(data, last, id, user)) return;
     while (read_served.size() > 0 && read_served[0].segs == 0) void'(read_served.pop_front());
     if (read_served.size() == 0) begin
       fail($sformatf("stream beat for tag %0d with no read request", id));

@@ -552,6 +552,230 @@
     watch_aborts = watch;
   endtask
 
+  // beats of a tag that no request of the bench accounts for
+  int stale_tag = -1;
+  int stale_beats = 0;
+  int stale_lasts = 0;
+  int stale_wrong = 0;
+  int stale_beat_index = 0;
+  string stale_segments = "";
+  int stale_taken_cycle = -1;
+
+  always @(posedge core_clk)
+    if (be_rd_valid && be_rd_ready === 1'b1 && int'(be_rd_tag) == stale_tag) stale_taken_cycle = cyc;
+
+  function automatic void stale_watch(int tag);
+    stale_tag = tag;
+    stale_beats = 0;
+    stale_lasts = 0;
+    stale_wrong = 0;
+    stale_beat_index = 0;
+    stale_segments = "";
+    stale_taken_cycle = -1;
+  endfunction
+
+  // such a beat is checked against the tag's newest command and its segment credited, so that the case
+  // can name the beats and go on
+  function automatic bit stale_beat(logic [255:0] data, logic last, int id, int user);
+    int inst = tag_inst[id];
+    int base;
+    int beats_in_seg;
+    if (id != stale_tag) return 1'b0;
+    if (read_served.size() > 0 && read_served[0].tag == id &&
+        inst_segs_streamed[read_served[0].inst] < ceil_segments(inst_len[read_served[0].inst]))
+      return 1'b0;
+    stale_beats++;
+    if (last) stale_lasts++;
+    if (stale_beat_index == 0) stale_segments = {stale_segments, $sformatf(" %0d", user)};
+    if (inst < 0 || inst_state[inst] != S_OPEN) begin
+      stale_wrong++;
+      return 1'b1;
+    end
+    base = 128 * inst_segs_streamed[inst] + 32 * stale_beat_index;
+    for (int index = 0; index < 32 && base + index < inst_len[inst]; index++) begin
+      if (data[8 * index +: 8] !== expected_byte(inst, base + index)) begin
+        stale_wrong++;
+        break;
+      end
+    end
+    beats_in_seg = (inst_len[inst] - 128 * inst_segs_streamed[inst] + 31) / 32;
+    if (beats_in_seg > 4) beats_in_seg = 4;
+    stale_beat_index++;
+    if (stale_beat_index == beats_in_seg) begin
+      stale_beat_index = 0;
+      inst_segs_asked[inst]++;
+      inst_segs_streamed[inst]++;
+      seg_out[user] = 1'b1;
+      seg_owner[user] = inst;
+      inst_out[inst]++;
+      credit_seg.push_back(user);
+      credit_due.push_back(cyc);
+      retire_check(inst);
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void expect_no_stale(string request);
+    if (stale_beats != 0)
+      fail($sformatf("tag %0d: %s streamed %0d beats, of segments%s, %0d with tlast, %0s", stale_tag, request,
+                     stale_beats, stale_segments, stale_lasts,
+                     stale_wrong == 0 ? "all of them data of the tag's next command" :
+                     $sformatf("%0d not data of the tag's next command", stale_wrong)));
+    stale_tag = -1;
+  endfunction
+
+  // a request that the bench expects to stream nothing
+  function automatic void stale_read(int tag, int segs);
+    read_t request;
+    request.tag = 7'(tag);
+    request.inst = 16'(tag_inst[tag] < 0 ? 0 : tag_inst[tag]);
+    request.segs = 8'(segs);
+    request.nothing = 1'b1;
+    read_queue.push_back(request);
+  endfunction
+
+  task automatic wait_done(int inst);
+    int start = cyc;
+    while (!inst_done[inst]) begin
+      @(posedge core_clk);
+      if (overdue(start, 4000, $sformatf("DONE of tag %0d", inst_tag[inst]))) return;
+    end
+  endtask
+
+  task automatic wait_streamed(int inst, int segs);
+    int start = cyc;
+    while (inst_segs_streamed[inst] < segs) begin
+      @(posedge core_clk);
+      if (overdue(start, 4000, $sformatf("segment %0d of tag %0d streamed", segs, inst_tag[inst]))) return;
+    end
+  endtask
+
+  // the new command's segments, asked for while it is open
+  task automatic read_renewed(int inst);
+    int left = ceil_segments(inst_len[inst]) - inst_segs_streamed[inst];
+    if (left > 0) directed_read(inst, left);
+    wait_closed(inst);
+  endtask
+
+  // a request taken while its tag is not open, held behind a slow request while a command opens the tag
+  task automatic stale_behind_slow(int slow, int tag);
+    int renewed;
+    int segs = ceil_segments(inst_len[slow]);
+    int start = cyc;
+    stale_watch(tag);
+    tready_rate = 100;
+    directed_read(slow, segs);
+    wait_streamed(slow, 1);
+    stale_read(tag, 2);
+    while (stale_taken_cycle < 0) begin
+      @(posedge core_clk);
+      if (overdue(start, 2000, $sformatf("request for tag %0d", tag))) return;
+    end
+    renewed = directed_command(tag, 512, 1'b1, 6);
+    inst_read_block[renewed] = 1'b1;
+    wait_done(renewed);
+    note($sformatf("tag %0d: request taken in cycle %0d, command in %0d, DONE in %0d, tag %0d at segment %0d of %0d",
+                   tag, stale_taken_cycle, inst_cmd_cycle[renewed], inst_ready_cycle[renewed], inst_tag[slow],
+                   inst_segs_streamed[slow], segs));
+    if (inst_segs_streamed[slow] == segs)
+      fail($sformatf("tag %0d: its request ended before tag %0d was written, so nothing waited behind it",
+                     inst_tag[slow], tag));
+    wait_streamed(slow, segs);
+    tready_rate = 1000;
+    repeat (40) @(posedge core_clk);
+    expect_no_stale("request of 2 segments taken while the tag was not open");
+    read_renewed(renewed);
+  endtask
+
+  // a request offered before its tag's abort and taken after ABORTED, with the tag used again at once
+  task automatic stale_after_abort(int busy, int victim, int flushed);
+    int renewed;
+    int tag = inst_tag[victim];
+    int segs = ceil_segments(inst_len[busy]);
+    int start = cyc;
+    stale_watch(tag);
+    tready_rate = 100;
+    directed_read(busy, 4);
+    directed_read(busy, segs - 4);
+    stale_read(tag, 4);
+    while (!(be_rd_valid && int'(be_rd_tag) == tag)) begin
+      @(posedge core_clk);
+      if (overdue(start, 2000, $sformatf("request for tag %0d offered", tag))) return;
+    end
+
+    // the flush of a second abort keeps the read engine from the waiting request until after the first ABORTED
+    send_abort(victim);
+    send_abort(flushed);
+    wait_aborted(victim, 3000);
+    while (stale_taken_cycle < 0) begin
+      @(posedge core_clk);
+      if (overdue(start, 4000, $sformatf("request for tag %0d taken", tag))) return;
+    end
+    renewed = directed_command(tag, 512, 1'b1, 4);
+    inst_read_block[renewed] = 1'b1;
+    wait_done(renewed);
+    note($sformatf("tag %0d: ABORTED in cycle %0d, request taken in %0d, command in %0d, DONE in %0d, tag %0d at segment %0d of %0d",
+                   tag, tag_aborted_cycle[tag], stale_taken_cycle, inst_cmd_cycle[renewed], inst_ready_cycle[renewed],
+                   inst_tag[busy], inst_segs_streamed[busy], segs));
+    if (stale_taken_cycle <= tag_aborted_cycle[tag])
+      fail($sformatf("tag %0d: the request was taken before ABORTED", tag));
+    if (inst_segs_streamed[busy] == segs)
+      fail($sformatf("tag %0d: its requests ended before tag %0d was written again, so nothing waited behind them",
+                     inst_tag[busy], tag));
+    wait_streamed(busy, segs);
+    tready_rate = 1000;
+    repeat (40) @(posedge core_clk);
+    expect_no_stale("request of 4 segments taken after ABORTED");
+    read_renewed(renewed);
+  endtask
+
+  // a request past its command's end, whose last segment is held on the stream while a new command opens the tag
+  task automatic stale_rest_of_request(int closing);
+    int renewed;
+    int tag = inst_tag[closing];
+    int start = cyc;
+    stale_watch(tag);
+    tready_beats = 4;
+    directed_read(closing, 4);
+    while (tready_beats > 0 || be_axis_tvalid !== 1'b1) begin
+      @(posedge core_clk);
+      if (overdue(start, 2000, $sformatf("first segment of tag %0d", tag))) return;
+    end
+    renewed = directed_command(tag, 256, 1'b1, 5);
+    inst_read_block[renewed] = 1'b1;
+    wait_done(renewed);
+    note($sformatf("tag %0d: new command taken in cycle %0d and DONE in %0d, the first one's last segment held",
+                   tag, inst_cmd_cycle[renewed], inst_ready_cycle[renewed]));
+    if (inst_segs_streamed[closing] != 1)
+      fail($sformatf("tag %0d: %0d segments of the first command streamed while tready was held, expected 1", tag,
+                     inst_segs_streamed[closing]));
+    tready_beats = -1;
+    wait_streamed(closing, 2);
+    repeat (40) @(posedge core_clk);
+    expect_no_stale("request of 4 segments for a 2-segment command");
+    forget_request(closing);
+    read_renewed(renewed);
+  endtask
+
+  task automatic stale_requests();
+    int insts [5];
+    int free_read;
+    write_max_burst(64);
+    insts[0] = directed_command(21, 2048, 1'b0, 0);
+    insts[1] = directed_command(22, 2560, 1'b0, 1);
+    insts[2] = directed_command(42, 512, 1'b1, 4);
+    insts[3] = directed_command(43, 1024, 1'b1, 7);
+    insts[4] = directed_command(44, 256, 1'b1, 5);
+    foreach (insts[index]) inst_read_block[insts[index]] = 1'b1;
+    foreach (insts[index]) wait_done(insts[index]);
+    stale_behind_slow(insts[0], 41);
+    stale_after_abort(insts[1], insts[2], insts[3]);
+    stale_rest_of_request(insts[4]);
+    wait_credits_back();
+    read_counter(12'h020, free_read);
+    expect_counter("FREE_SEGS after the requests of tags that were not open", free_read, 256);
+  endtask
+
   task automatic aborts_after_scenario();
     begin_part(1, 1'b1);
     write_max_burst(8);
@@ -560,4 +784,6 @@
     abort_while_streaming();
     begin_part(3, 1'b1);
     abort_twice();
+    begin_part(4, 1'b1);
+    stale_requests();
   endtask
