@@ -3300,6 +3300,9 @@ module wba_tb;
 
     begin_part(1, 1'b0);
     fairness_loads();
+
+    begin_part(2, 1'b0);
+    shared_segments();
   endtask
 
   task automatic test_scenario(string name);

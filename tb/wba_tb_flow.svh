@@ -172,6 +172,159 @@
     check_counters_bench();
   endtask
 
+  // freed segments shared by the two ports, judged at each transfer-ready
+  localparam int SHARE_ROUNDS = 40;
+  localparam int SHARE_FIRST_LIMIT = 14;
+  localparam int SHARE_RUN_LIMIT = 2;
+  localparam int SHARE_ROUND_CYCLES = 400;
+
+  bit share_on = 1'b0;
+  int share_insts [$];
+  int share_freed = 0;
+  int share_taken [2];
+  int share_run_port = -1;
+  int share_run = 0;
+  int share_run_most = 0;
+  bit share_run_over = 1'b0;
+  int share_first_freed [128];
+  string share_order = "";
+
+  // a tag waits while it has no burst yet, or has its last burst written and bytes left
+  function automatic bit share_port_waits(bit port);
+    int inst;
+    foreach (share_insts[index]) begin
+      inst = share_insts[index];
+      if (inst_port[inst] != port || inst_state[inst] != S_OPEN || inst_done[inst] || inst_asked[inst] >= inst_len[inst])
+        continue;
+      if (inst_xrdys[inst] == 0 || inst_readies[inst] == inst_xrdys[inst]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // a take counts towards a run only while the other port has a tag waiting
+  function automatic void share_xrdy(int tag, bit port);
+    share_taken[port]++;
+    share_order = {share_order, $sformatf(" %0d", tag)};
+    if (share_first_freed[tag] < 0) share_first_freed[tag] = share_freed;
+    if (!share_port_waits(!port)) share_run = 0;
+    else if (port == share_run_port) share_run++;
+    else share_run = 1;
+    share_run_port = port;
+    if (share_run > share_run_most) share_run_most = share_run;
+    if (share_run > SHARE_RUN_LIMIT && !share_run_over) begin
+      share_run_over = 1'b1;
+      fail($sformatf("port %0d took %0d freed segments in a row while a tag of port %0d waited (tag %0d at freed segment %0d)",
+                     port, share_run, !port, tag, share_freed));
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (share_on && core_rst_n === 1'b1 && cyc - core_assert_cycle >= 3) begin
+      if (be_cred_valid && be_cred_ready === 1'b1) share_freed++;
+      if (xrdy_valid === 1'b1 && xrdy_ready) share_xrdy(xrdy_tag, xrdy_port);
+    end
+  end
+
+  // eight long commands fill the buffer while the back end reads nothing, three short ones of port 0
+  // wait for their first bursts, then the back end frees one segment a round, of the two ports in turn
+  task automatic shared_segments();
+    int long_insts [8];
+    int short_tags [3] = '{10, 12, 14};
+    int inst;
+    int start;
+    int credited;
+    bit written;
+    string firsts = "";
+    xrdy_ready_rate = 1000;
+    tready_rate = 1000;
+    evt_ready_rate = 1000;
+    credit_delay_max = 0;
+    write_max_burst(1);
+    share_insts.delete();
+    for (int port = 1; port >= 0; port--) begin
+      for (int tag = port; tag < 8; tag += 2) begin
+        inst = directed_command(tag, 16384, port, -1);
+        inst_read_limit[inst] = 0;
+        long_insts[tag] = inst;
+        share_insts.push_back(inst);
+      end
+    end
+
+    // buffer full of written segments
+    start = cyc;
+    do begin
+      @(posedge core_clk);
+      written = used_lower() == 256;
+      foreach (long_insts[index]) if (inst_readies[long_insts[index]] != inst_xrdys[long_insts[index]]) written = 1'b0;
+    end while (!written && !overdue(start, 20000, "256 segments written"));
+    if (finishing) return;
+    snapshot_core();
+    expect_counter("FREE_SEGS with 256 segments written and none read", snap_free, 0);
+
+    // short commands with no segment free
+    foreach (short_tags[index]) begin
+      inst = directed_command(short_tags[index], 512, 1'b0, -1);
+      inst_read_limit[inst] = 0;
+      share_insts.push_back(inst);
+      share_first_freed[short_tags[index]] = -1;
+    end
+    start = cyc;
+    while ((cmd_queue.size() > 0 || cmd_valid) && !overdue(start, 200, "short commands taken")) @(posedge core_clk);
+    repeat (20) @(posedge core_clk);
+    foreach (short_tags[index])
+      if (inst_xrdys[tag_inst[short_tags[index]]] != 0)
+        fail($sformatf("tag %0d: first burst issued with no segment free", short_tags[index]));
+
+    // one segment freed a round; the next round starts once the burst it allowed is written
+    share_freed = 0;
+    share_taken = '{0, 0};
+    share_run_port = -1;
+    share_run = 0;
+    share_run_most = 0;
+    share_run_over = 1'b0;
+    share_order = "";
+    share_on = 1'b1;
+    for (int round = 0; round < SHARE_ROUNDS && !finishing; round++) begin
+      inst = long_insts[round % 8];
+      if (inst_segs_ready[inst] <= inst_read_limit[inst])
+        fail($sformatf("tag %0d has no written segment left to read", inst_tag[inst]));
+      credited = inst_segs_credited[inst];
+      inst_read_limit[inst]++;
+      start = cyc;
+      while (inst_segs_credited[inst] == credited && !overdue(start, 400, "credit of a freed segment")) @(posedge core_clk);
+      start = cyc;
+      do begin
+        @(posedge core_clk);
+        written = share_taken[0] + share_taken[1] > round;
+        foreach (share_insts[index]) if (inst_readies[share_insts[index]] != inst_xrdys[share_insts[index]]) written = 1'b0;
+      end while (!written && cyc - start < SHARE_ROUND_CYCLES);
+      if (share_taken[0] + share_taken[1] <= round)
+        fail($sformatf("freed segment %0d gave no burst within %0d cycles", round + 1, SHARE_ROUND_CYCLES));
+    end
+    share_on = 1'b0;
+
+    foreach (short_tags[index]) begin
+      firsts = {firsts, $sformatf(" %0d", share_first_freed[short_tags[index]])};
+      if (share_first_freed[short_tags[index]] < 0)
+        fail($sformatf("tag %0d: no first transfer-ready in %0d freed segments", short_tags[index], share_freed));
+      else if (share_first_freed[short_tags[index]] > SHARE_FIRST_LIMIT)
+        fail($sformatf("tag %0d: first transfer-ready after %0d freed segments, more than %0d", short_tags[index],
+                       share_first_freed[short_tags[index]], SHARE_FIRST_LIMIT));
+    end
+    note($sformatf("%0d freed segments: %0d to bursts of port 0, %0d of port 1; longest run of one port while the other waited %0d",
+                   share_freed, share_taken[0], share_taken[1], share_run_most));
+    note($sformatf("first bursts of tags 10, 12 and 14 after freed segments%s; tags in order of their bursts:%s", firsts,
+                   share_order));
+
+    // the rest read and written in large bursts
+    write_max_burst(64);
+    foreach (share_insts[index]) inst_read_limit[share_insts[index]] = 1 << 30;
+    drain(40000);
+    foreach (share_insts[index])
+      if (inst_state[share_insts[index]] != S_CLOSED) fail($sformatf("tag %0d did not complete", inst_tag[share_insts[index]]));
+    check_counters_bench();
+  endtask
+
   // sustained line throughput over three windows, with a back end that reads burst by burst
   bit flow_commands_stop = 1'b0;
 
