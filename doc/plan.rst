@@ -779,7 +779,7 @@ The reference model (Python) and the self-checking top testbench are written
 from the specification, not from the RTL, by someone other than the RTL's
 author. The lanes are tested where they stand in the top testbench. The bench
 scoreboard fails on any lost, duplicated or wrong byte in every run. The twelve
-runs take about 85 s together, of which ``workload`` alone takes about 25 s,
+runs take about 100 s together, of which ``workload`` alone takes about 25 s,
 more than the 40 s that gate simulation and mutant testing are meant to
 repeat. A run's later parts each start with the bench drained, every tag free
 and the random numbers restarted from the run's seed and the part's number.
@@ -819,7 +819,11 @@ and the random numbers restarted from the run's seed and the part's number.
        its limit of open bursts, and a credit that becomes available within 3
        cycles. Then sixteen 64 KB commands on one port at MAX_BURST 8, and 24
        of 3 KB at MAX_BURST 1: no tag whose previous burst is written waits
-       through more than 128 next bursts of other tags of its port.
+       through more than 128 next bursts of other tags of its port. Then a
+       full buffer at MAX_BURST 1 with four tags of each port and three first
+       bursts of port 0 waiting, and 40 segments freed one at a time: the
+       ports take them in turn, at most two in a row while the other port
+       waits, and the three first bursts come within 14 freed segments.
    * - ``errors``
      - Model-checked scenario: discarded frames of open bursts on one port,
        aborts, late frames, duplicate and same-cycle credits, with the events
@@ -828,7 +832,13 @@ and the random numbers restarted from the run's seed and the part's number.
        again at once; 24 aborts while a read request of the tag streams at a
        tenth of the rate, with no beat after its ABORTED; and a second abort
        two cycles after the first, then a command, giving two ABORTED events
-       and the command refused or taken as section Abort gives.
+       and the command refused or taken as section Abort gives. Then read
+       requests that must stream nothing: one taken while its tag is not open
+       and held behind a slow request while a command opens the tag, one
+       offered before its tag's abort and taken after ABORTED with the tag
+       used again at once, and the rest of a request past its command's end
+       while a new command opens the tag; each new command is then read
+       whole.
    * - ``guard``
      - Protected and unprotected tags on one lane, intervals across frames,
        bursts and lanes, one burst as frames of 1,000 and 24 bytes, injected
