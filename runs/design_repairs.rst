@@ -138,6 +138,63 @@ Liberty cell, and ``check-flat-selftest`` has a case that puts sixteen
 buffers before one memory's write clock and must fail on insertion at that
 pin (3ff85fe). The selftest needs a routed build, and has not yet run.
 
+Freed segments and stale read requests
+--------------------------------------
+
+Simulation of the RTL at 0beca60 found two more faults, repaired at 99a4375.
+Their bench parts (``latency`` part 2 and ``errors`` part 4) were written on
+the repaired RTL and run on it and, in scratch builds, on the old units.
+
+While segments were freed one at a time, every freed segment went to bursts
+of one port. A candidate's burst operation was offered while ``burst_limit``
+still showed a segment that the operation before it was about to take, six
+cycles after its take, so the write path refused it; the refused port's
+search was then held while the other port loaded a candidate in the empty
+time, and that candidate took the next freed segment. With fewer than 16
+segments available, a candidate's operation now waits until the one taken in
+the last eight cycles has reached the update stage.
+
+========================================= ======================= ==============
+Case (full buffer, MAX_BURST 1, 40 freed) 0beca60 (scratch)       99a4375
+========================================= ======================= ==============
+freed segments to port 0 / port 1         0 / 40                  20 / 20
+longest run to one port, other waiting    40                      1
+first bursts of tags 10, 12, 14 (port 0)  none in 40              at 2, 6, 10
+========================================= ======================= ==============
+
+``latency +seed=6`` fails on the old generator with four lines (port 1 took
+three freed segments in a row while tag 5 of port 0 waited; tags 10, 12 and 14
+had no first transfer-ready in 40 freed segments) and passes after; seeds 1,
+2, 3 and 7 give the same figures. The order in which the eight long commands
+are sent decides which port the old generator favours. With port 0's sent
+first, the repaired generator gives tag 14 its first burst at freed segment
+17: each short tag takes two of its port's turns in a row, since a first
+burst leaves the port's pointer where it was (specification, section
+Transfer-ready generator). The part sends port 1's first.
+
+A read request taken while its tag was not open streamed the data of the
+command that opened on the tag next, because the engine decided whether the
+tag was open only when it read the tag. The engine now counts the commands
+taken up to the request's handshake that have not reached the update stage,
+passes over their OPEN updates, and ends a request, or the rest of one, whose
+tag an OPEN of a later command opens. ``errors`` fails on the read engine,
+write path and core of 0beca60 with exactly three lines, on seeds 1 to 9:
+
+- tag 41, a request of 2 segments taken while the tag was not open: 8 beats
+  of the next command, one with ``be_axis_tlast``;
+- tag 42, a request offered before the abort and taken after ABORTED, the
+  tag used again at once: 16 beats of the next command;
+- tag 44, the rest of a request of 4 segments for a 2-segment command while a
+  new command opened the tag: 8 beats of the new command.
+
+It passes on seeds 1 to 9 after the repair. The tag-44 case asks for more
+segments than the command has, which the specification's back end does not
+do; it checks the robustness rule of section Reads and stream.
+
+With both parts the twelve runs pass (``signoff run --only bench`` at
+2ad77d8: 25 of 25 items, line figure 23.995, the runs 99 s in all); the parts
+add about 4 s to ``latency`` and 1 s to ``errors``.
+
 Bench and other benches
 -----------------------
 
