@@ -195,6 +195,16 @@ With both parts the twelve runs pass (``signoff run --only bench`` at
 2ad77d8: 25 of 25 items, line figure 23.995, the runs 99 s in all); the parts
 add about 4 s to ``latency`` and 1 s to ``errors``.
 
+The CI dry run at 5c41072 (a clean clone, an empty environment) passed 9 of
+9 steps in 1,930 s on a machine shared with the top's layout. The top
+synthesizes to 61,860 cells (61,478 at 6b78ddf). Mutants: the top
+caught 26 of 30 over all modules and 18 of 20 in control logic, its six
+survivors those of section Synthesis and CI; the lane 29 of 30 and 18 of 20
+(survivors 9, 102 and 107). The lane's RTL is unchanged by the two repairs,
+and ``signoff run signoff/wba_lane.toml --release`` on the lane of 9c3e48d,
+with the bench and top RTL of c81e157, read SIGNOFF PASS with 28 checks
+(gate simulation 24 of 24, the same timing, area and wire figures, 11.118 mW).
+
 Bench and other benches
 -----------------------
 

@@ -10,13 +10,16 @@ host only for data that already has buffer space. It is built in ASAP7 at
 `wba_lane`, hardened once and placed eight times, and the top `wba_top` with 21
 SRAM macros.
 
-**The RTL was repaired after release 1.1 (8adaccf). The lane of the repaired
-RTL is laid out again (make signoff at 9c3e48d; SIGNOFF PASS, 28 checks); the top of
-the repaired RTL is not yet laid out, so nothing at the top is signed off.**
-The repairs: transfer-ready fairness, line throughput (the read engine's
-read-ahead and twelve open bursts a port), three abort faults, offsets past
-2^24 (one more lane pin), and snapshot reads at a core reset (run record
+**The RTL was repaired after release 1.1 (8adaccf, then 99a4375). The lane of
+the repaired RTL is laid out again (make signoff at 9c3e48d; SIGNOFF PASS, 28
+checks, also at the release bars); the top of the repaired RTL is not yet laid
+out, so nothing at the top is signed off.** The repairs: transfer-ready
+fairness, line throughput (the read engine's read-ahead and twelve open
+bursts a port), three abort faults, offsets past 2^24 (one more lane pin),
+snapshot reads at a core reset, freed segments shared by the two ports, and
+read requests that serve only the command open at their handshake (run record
 Design repairs after release 1.1, which also holds the lane's new layout).
+The last two repairs change only the top's RTL, so the lane's layout stands.
 Release 1.1 (flow of 0e39a72, RTL of 249020d) is the last laid-out top: its
 lane read SIGNOFF PASS at the release bars, its top SIGNOFF OPEN (the
 core_clk skew over the registers that face a port), and it misses the flat
@@ -44,10 +47,10 @@ run --only bench` on the repaired RTL.
 | Top timing, both modes, every corner | 0 or more | setup +0.18 ps at SS, hold +4.0 ps at FF | same | met |
 | Top clock port skew | 62.5 ps | core_clk 80.1 ps at SS, 63.8 ps at TT, 53.7 ps at FF | same | missed |
 | Top slew | 320 ps | passes at SS, TT and FF | same | met |
-| Top size | 110,000 cells planned | 61,478 cells at synthesis (repaired RTL; 60,080 at release 1.1) | CI at 6b78ddf | met |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (record written by this run); setup +268.8 ps, hold +0.87 ps; 29 of 30 and 18 of 20 mutants; release bars not yet run on it | `signoff run --record` on the lane of 9c3e48d (`make signoff`) | met |
-| Line throughput | 23.9 bytes a cycle | 23.995 in the workload window and in each of three 20,000-cycle windows with a back end that reads burst by burst (23.808 on release 1.1's RTL) | `signoff run --only bench` at 8adaccf | met (RTL) |
-| Testbench, gate simulation, mutants, coverage | every run, 26/30 and 14/20 mutants, 90% | release 1.1: pass at both levels; repaired RTL: every run passes, gate simulation not yet run | both records; run record Design repairs after release 1.1 | open |
+| Top size | 110,000 cells planned | 61,860 cells at synthesis (repaired RTL of 99a4375; 60,080 at release 1.1) | CI dry run at 5c41072 | met |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (record written by the first run); setup +268.8 ps, hold +0.87 ps; 29 of 30 and 18 of 20 mutants; SIGNOFF PASS at the release bars | `signoff run --record` on the lane of 9c3e48d (`make signoff`); `signoff run --release` on it at c81e157 | met |
+| Line throughput | 23.9 bytes a cycle | 23.995 in the workload window and in each of three 20,000-cycle windows with a back end that reads burst by burst (23.808 on release 1.1's RTL) | `signoff run --only bench` at 2ad77d8 | met (RTL) |
+| Testbench, gate simulation, mutants, coverage | every run, 26/30 and 14/20 mutants, 90% | repaired RTL: every run passes; mutants top 26 of 30 and 18 of 20, lane 29 of 30 and 18 of 20; coverage passes at both levels; lane gate simulation 24 of 24; the top's gate simulation not yet run | CI dry run at 5c41072; lane `signoff run --release` at c81e157 | open |
 | Flat timing, both modes, SS and FF (own) | no miss | every mode and corner passes its slack (function mode at SS setup +0.2 ps, hold +22.3 ps); `make check-flat` fails on core_clk insertion and skew alone | `make check-flat` on the release 1.1 build | met (slack) |
 | core_clk insertion and skew, flat (own) | 595 ps, 100 ps at SS | 478.3 to 623.7 ps, skew 145.4 ps (best so far 121.3 ps, a20b5fd's tree) | `make clock-report`, `runs/clock_report.txt` | missed |
 | rx_clk capture skew per lane (own) | 40 ps | 7.5 ps in every lane at SS | same | met |
