@@ -444,3 +444,12 @@ estimates.
      - 0 markers after 8 iterations (2 h 40 min)
      - 7,025 die
      - ``design_repairs.rst``
+   * - lane of 9c3e48d, ``signoff run --release`` with the bench and top RTL of c81e157
+     - sign-off at the release bars: SIGNOFF PASS, 28 checks; gate simulation 24 of 24; mutants 29 of 30 and 18 of 20
+     - +268.8
+     - 0
+     - +0.87
+     - 0
+     - sign-off DRC passes
+     - 7,025 die
+     - ``design_repairs.rst``
