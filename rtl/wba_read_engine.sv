@@ -307,13 +307,17 @@ module wba_read_engine (
     end
   end
 
+  // The clock gates' enables leave out be_axis_tready: each gate sits near
+  // the root of core_clk, ahead of its wide register tree, so a port input
+  // has no time to reach it. The entry at skid_wr is free whenever a beat is
+  // pending, and one written without a push is never read.
   for (genvar i = 0; i < 2; i++) begin : g_skid
     logic         entry_clk;
     logic [304:0] entry;
 
     wba_clock_gate u_gate (
       .clk         (clk),
-      .enable      (skid_push && (skid_wr == 1'(i))),
+      .enable      (pend_valid && (skid_wr == 1'(i))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -329,13 +333,15 @@ module wba_read_engine (
 
   wba_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (out_load && (skid_count != 2'd0 || pend_valid)),
+    .enable      (skid_count != 2'd0 || pend_valid),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    {out_seg_last, be_axis_tuser, be_axis_tid, be_axis_tlast, be_axis_tkeep, be_axis_tdata} <= (skid_count != 2'd0) ? skid[skid_rd] : arrival;
+    if (out_load) begin
+      {out_seg_last, be_axis_tuser, be_axis_tid, be_axis_tlast, be_axis_tkeep, be_axis_tdata} <= (skid_count != 2'd0) ? skid[skid_rd] : arrival;
+    end
   end
 
   assign streamed_valid = be_axis_tvalid && be_axis_tready && out_seg_last;

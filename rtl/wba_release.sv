@@ -22,6 +22,8 @@ module wba_release (
 );
 
   logic [255:0] seg_out;
+  logic         stream_q_valid;
+  logic [7:0]   stream_q_seg;
 
   // credit stage 1: look the segment up
   logic       look_valid;
@@ -40,9 +42,11 @@ module wba_release (
   logic       cred_free;
 
   // a credit that meets the last beat of its segment in one cycle finds the
-  // segment not out, so the coincidence is caught at the handshake
+  // segment not out, so the coincidence is caught at the handshake. A
+  // segment streamed in the cycle before the lookup is not yet in seg_out
+  // and is matched on its registered copy.
   assign handshake = be_cred_valid && be_cred_ready;
-  assign look_is_out = seg_out[look_seg] && !look_hit;
+  assign look_is_out = (seg_out[look_seg] || (stream_q_valid && stream_q_seg == look_seg)) && !look_hit;
   assign cred_enqueue = cred_held && release_space[cred_seg[7:6]];
   assign cred_free = !cred_held || cred_enqueue;
   assign look_move = look_valid && look_is_out && cred_free;
@@ -75,13 +79,27 @@ module wba_release (
     end
   end
 
-  // out flags, cleared when the credit is found out
+  // out flags, cleared when the credit is found out. The last beat's
+  // handshake is registered before it sets its flag, since be_axis_tready
+  // arrives late and the flags are spread over the core.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_q_valid <= 1'b0;
+    end else begin
+      stream_q_valid <= streamed_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stream_q_seg <= streamed_seg;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seg_out <= 256'd0;
     end else begin
-      if (streamed_valid) begin
-        seg_out[streamed_seg] <= 1'b1;
+      if (stream_q_valid) begin
+        seg_out[stream_q_seg] <= 1'b1;
       end
       if (look_move) begin
         seg_out[look_seg] <= 1'b0;
