@@ -205,6 +205,21 @@ and ``signoff run signoff/wba_lane.toml --release`` on the lane of 9c3e48d,
 with the bench and top RTL of c81e157, read SIGNOFF PASS with 28 checks
 (gate simulation 24 of 24, the same timing, area and wire figures, 11.118 mW).
 
+Stream and segment flags
+------------------------
+
+Two paths from ``be_axis_tready`` could not be timed at the top (section
+Layout of the repaired design). At 39fbc1d the read engine's skid gates open
+whenever a beat is pending, since the entry at ``skid_wr`` is free then and
+one written without a push is never read, and the output register's gate
+opens whenever a beat is available, with ``be_axis_tready`` choosing hold or
+load at the flops. The release registers the last beat's handshake before it
+sets the segment's out flag, and its lookup also matches the registered
+copy, so that a credit in the cycle after the last beat still finds the
+segment out and one in the same cycle still does not. The top bench passes
+25 of 25 (``signoff run --only bench`` at 39fbc1d, 23.995, runs 92 s) and
+the core bench 647 of 647.
+
 Bench and other benches
 -----------------------
 
@@ -373,8 +388,33 @@ runs took 110 s on a loaded machine. ``signoff run --release`` has not been
 run on this lane.
 
 The top's layout with this lane's views started at 9c3e48d and was stopped
-in placement at the end of the working session; a later ``make signoff`` on
-the same inputs resumes it from its saved stages.
+in placement at the end of a working session. It started again on the RTL of
+b2b0859 (``make signoff``; the lane's key matched and it was not rebuilt)
+and reached the tree stage, whose repair left setup at -202.8 ps at SS with
+600 endpoints inside its 40 ps margin. A timing run on the saved tree
+database (placement parasitics, SS) read 443 failing endpoints, TNS
+-13,855 ps::
+
+  -198.9 be_axis_tready -> u_core.u_read_engine.g_skid[1].u_gate.u_icg (gating check)
+  -194.5 be_axis_tready -> u_core.u_read_engine.u_out_gate.u_icg
+  -186.4 be_axis_tready -> u_core.u_read_engine.g_skid[0].u_gate.u_icg
+   -62.3 be_axis_tready -> u_core.u_release.seg_out[223]  (256 such endpoints)
+   -59.5 u_merge_center.u_queue.in_grant[0] -> u_merge_center.u_queue.out_beat
+   -46.6 u_lane2 -> u_merge_pair1.u_queue.out_beat
+
+The output-register and skid gates each drive about 300 flops spread over
+280 um (the output register's bits sit by the memory slices their data comes
+from, x = 183 to 466 um, with the port at the right edge). Their trees ended
+705 ps deep on their trunk node, so the tree stage moved their taps up to
+the root, and each gate's clock pin then sees the clock at 272 ps, about
+320 ps before the registers. be_axis_tready arrives 625 ps after the
+registers' clock and needs about 380 ps to reach the gates, so no sizing
+can close the check; the repair spent its passes on these three endpoints
+and left the rest, which the trees of earlier runs of the flow (release 1.1's
+RTL) had repaired to +8 ps at this stage.
+
+The RTL was changed at 39fbc1d (section Stream and segment flags below)
+and the top's layout started again from synthesis.
 
 Found and not repaired
 ----------------------
