@@ -318,9 +318,8 @@ Bursts are sized and issued by these rules.
   command's handshake goes ahead. One that waits for a segment takes its turn
   with the next bursts of its port. First bursts are not counted.
 * The two ports share the available segments. While fewer than 16 are
-  available, one burst is sized at a time, each after the previous one has been
-  issued, and the ports take freed segments in turn when both have a tag that
-  can take a burst.
+  available, bursts are sized one at a time, and the two ports take freed
+  segments in turn while both have a tag that can take a burst.
 
 A burst's reservation drops by one at each allocation for the tag. A segment
 returned by the back end is free again within 3 core cycles of the credit
