@@ -220,8 +220,7 @@ segment out and one in the same cycle still does not. The top bench passes
 25 of 25 (``signoff run --only bench`` at 39fbc1d, 23.995, runs 92 s) and
 the core bench 647 of 647. The CI dry run at c8be700 (a clean clone, an
 empty environment) passed 9 of 9 steps in 2,156 s; the top synthesizes to
-62,566 cells, the output register's hold multiplexers among the new ones,
-and the mutant runs caught 26 of 30 and 18 of 20 at the top and 29 of 30
+62,566 cells (61,860 at 5c41072), and the mutant runs caught 26 of 30 and 18 of 20 at the top and 29 of 30
 and 18 of 20 in the lane, with the same survivors as before.
 
 Bench and other benches
