@@ -70,10 +70,13 @@ skew, scan shift, reset checks and the shift-path proof (table above).
 
 Open after the design repairs (run record Design repairs after release 1.1):
 
-- Layout and sign-off of the repaired top. Its layout started at 9c3e48d
-  with the new lane's views and was stopped in placement at the end of a
-  working session; a later `make signoff` on the same inputs resumes it. The lane's release run
-  (`signoff run --release`) waits for it too.
+- Layout and sign-off of the repaired top. Its tree stage on the RTL of
+  b2b0859 failed setup by 202.8 ps (be_axis_tready into the stream's
+  clock-gate enables), which 39fbc1d removed from the RTL; the layout of
+  39fbc1d's top passed its tree stage at -30.9 ps (the stage's own repair
+  report, 33 endpoints, the worst port inputs into the read engine, the event
+  queue and the transfer-ready queue's clock gates) and goes on in `make
+  signoff`, which resumes it from its last saved stage.
 - Gate simulation of the repaired top, which runs only in the top's
   sign-off (the lane's passed in its sign-off run).
 - The bench's runs take about 90 s together, more than the 40 s that gate
@@ -85,7 +88,12 @@ Open after the design repairs (run record Design repairs after release 1.1):
   is released 15 to 25 ns after its assertion can reach the core side mixed;
   an abort waits for the back end to take the tag's beats, so a back end that
   holds `be_axis_tready` at 0 until ABORTED never gets it; a steady stream of
-  first bursts on one port is not counted against the 128-burst bound.
+  first bursts on one port is not counted against the 128-burst bound; a
+  first burst that waited for a segment leaves its port's pointer where it
+  was, so that tag also takes the port's next turn, and with a full buffer
+  the third of three waiting first bursts came at the 17th freed segment in
+  one order of commands (run record Design repairs after release 1.1,
+  section Freed segments and stale read requests).
 
 Open at release 1.1, each a row of `signoff/pending` with its figure and
 reason:
