@@ -417,7 +417,18 @@ and left the rest, which the trees of earlier runs of the flow (release 1.1's
 RTL) had repaired to +8 ps at this stage.
 
 The RTL was changed at 39fbc1d (section Stream and segment flags below)
-and the top's layout started again from synthesis.
+and the top's layout started again from synthesis (``make signoff`` at
+c8be700). The output-register and skid gates' taps again moved up to the
+root, and the tree stage's repair ended at -30.9 ps with 33 endpoints
+failing (its own report; hold +10.0 ps after 3,807 buffers). A timing run on
+the saved tree database (placement parasitics, SS) read 66 failing
+endpoints, worst -65.2 ps, TNS -1,546 ps, all behind ports that arrive
+half a cycle after the registers' clock: ``xrdy_ready`` into the enables of
+the transfer-ready queue's entry gates (-65.2 and -60.5 ps), ``be_rd_valid``
+into the read engine's request registers (-60.5 ps), and ``be_evt_ready``
+into the event queue (-44.6 ps and 30 more). Each input path carries hold
+buffers (five on ``xrdy_ready``, about 190 ps). The flow's repair at global
+route and its swap stages come next.
 
 Found and not repaired
 ----------------------

@@ -73,10 +73,11 @@ Open after the design repairs (run record Design repairs after release 1.1):
 - Layout and sign-off of the repaired top. Its tree stage on the RTL of
   b2b0859 failed setup by 202.8 ps (be_axis_tready into the stream's
   clock-gate enables), which 39fbc1d removed from the RTL; the layout of
-  39fbc1d's top passed its tree stage at -30.9 ps (the stage's own repair
-  report, 33 endpoints, the worst port inputs into the read engine, the event
-  queue and the transfer-ready queue's clock gates) and goes on in `make
-  signoff`, which resumes it from its last saved stage.
+  39fbc1d's top ended its tree stage at -30.9 ps (the stage's own repair
+  report, 33 endpoints; port inputs into the read engine, the event queue
+  and the transfer-ready queue's clock gates in a timing run on its
+  database) and goes on in `make signoff`, which resumes it from its last
+  saved stage.
 - Gate simulation of the repaired top, which runs only in the top's
   sign-off (the lane's passed in its sign-off run).
 - The bench's runs take about 90 s together, more than the 40 s that gate
