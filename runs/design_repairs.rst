@@ -427,8 +427,13 @@ half a cycle after the registers' clock: ``xrdy_ready`` into the enables of
 the transfer-ready queue's entry gates (-65.2 and -60.5 ps), ``be_rd_valid``
 into the read engine's request registers (-60.5 ps), and ``be_evt_ready``
 into the event queue (-44.6 ps and 30 more). Each input path carries hold
-buffers (five on ``xrdy_ready``, about 190 ps). The flow's repair at global
-route and its swap stages come next.
+buffers (five on ``xrdy_ready``, about 190 ps). Global routing then ended
+with no overflow (14.2% of the routing resources, 940,427 um), and its two
+repairs on global-route parasitics took setup from -115.3 ps to +18.1 ps and
+then +23.7 ps at SS, with hold at +10.0 ps (74,854 cells). Detailed routing
+started at 02:49 on 14 threads and had not finished when the working session
+ended; ``make signoff`` on the same inputs resumes the top from the saved
+global-route database.
 
 Found and not repaired
 ----------------------

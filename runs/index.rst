@@ -453,3 +453,21 @@ estimates.
      - sign-off DRC passes
      - 7,025 die
      - ``design_repairs.rst``
+   * - top of the RTL of b2b0859, ``make signoff``
+     - tree stage; stopped (be_axis_tready into the stream's clock-gate enables)
+     - -202.8
+     - -14,941 (endpoints, 40 ps margin)
+     - +10.0
+     - not routed
+     - not routed
+     - 113,706 die
+     - ``design_repairs.rst``
+   * - top of the RTL of 39fbc1d, ``make signoff`` at c8be700
+     - global route; detailed routing started, not finished in the session
+     - +23.7 (global route)
+     - 0
+     - +10.0
+     - 0 (14.2% usage)
+     - not routed
+     - 113,706 die
+     - ``design_repairs.rst``

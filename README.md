@@ -76,8 +76,10 @@ Open after the design repairs (run record Design repairs after release 1.1):
   39fbc1d's top ended its tree stage at -30.9 ps (the stage's own repair
   report, 33 endpoints; port inputs into the read engine, the event queue
   and the transfer-ready queue's clock gates in a timing run on its
-  database) and goes on in `make signoff`, which resumes it from its last
-  saved stage.
+  database), and its global route at +23.7 ps setup and +10.0 ps hold with
+  no overflow. Its detailed routing had not finished at the end of the
+  working session; `make signoff` on the same inputs resumes the top from
+  its saved global-route database.
 - Gate simulation of the repaired top, which runs only in the top's
   sign-off (the lane's passed in its sign-off run).
 - The bench's runs take about 90 s together, more than the 40 s that gate
