@@ -49,7 +49,7 @@ run --only bench` on the repaired RTL.
 | Top slew | 320 ps | passes at SS, TT and FF | same | met |
 | Top size | 110,000 cells planned | 62,566 cells at synthesis (repaired RTL of 39fbc1d; 60,080 at release 1.1) | CI dry run at c8be700 | met |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (record written by the first run); setup +268.8 ps, hold +0.87 ps; 29 of 30 and 18 of 20 mutants; SIGNOFF PASS at the release bars | `signoff run --record` on the lane of 9c3e48d (`make signoff`); `signoff run --release` on it at c81e157 | met |
-| Line throughput | 23.9 bytes a cycle | 23.995 in the workload window and in each of three 20,000-cycle windows with a back end that reads burst by burst (23.808 on release 1.1's RTL) | `signoff run --only bench` at 2ad77d8 | met (RTL) |
+| Line throughput | 23.9 bytes a cycle | 23.995 in the workload window and in each of three 20,000-cycle windows with a back end that reads burst by burst (23.808 on release 1.1's RTL) | `signoff run --only bench` at 39fbc1d | met (RTL) |
 | Testbench, gate simulation, mutants, coverage | every run, 26/30 and 14/20 mutants, 90% | repaired RTL: every run passes; mutants top 26 of 30 and 18 of 20, lane 29 of 30 and 18 of 20; coverage passes at both levels; lane gate simulation 24 of 24; the top's gate simulation not yet run | CI dry run at c8be700; lane `signoff run --release` at c81e157 | open |
 | Flat timing, both modes, SS and FF (own) | no miss | every mode and corner passes its slack (function mode at SS setup +0.2 ps, hold +22.3 ps); `make check-flat` fails on core_clk insertion and skew alone | `make check-flat` on the release 1.1 build | met (slack) |
 | core_clk insertion and skew, flat (own) | 595 ps, 100 ps at SS | 478.3 to 623.7 ps, skew 145.4 ps (best so far 121.3 ps, a20b5fd's tree) | `make clock-report`, `runs/clock_report.txt` | missed |
@@ -82,7 +82,7 @@ Open after the design repairs (run record Design repairs after release 1.1):
   its saved global-route database.
 - Gate simulation of the repaired top, which runs only in the top's
   sign-off (the lane's passed in its sign-off run).
-- The bench's runs take about 90 s together, more than the 40 s that gate
+- The bench's runs take 92 to 113 s together (runs at 39fbc1d and c8be700), more than the 40 s that gate
   simulation and mutant testing are meant to repeat; the workload run alone
   takes about 24 s with its second measurement.
 - `make check-flat-selftest`'s new case (a late memory write clock must fail
