@@ -431,8 +431,9 @@ buffers (five on ``xrdy_ready``, about 190 ps). Global routing then ended
 with no overflow (14.2% of the routing resources, 940,427 um), and its two
 repairs on global-route parasitics took setup from -115.3 ps to +18.1 ps and
 then +23.7 ps at SS, with hold at +10.0 ps (74,854 cells). Detailed routing
-started at 02:49 on 14 threads and had not finished when the working session
-ended; ``make signoff`` on the same inputs resumes the top from the saved
+started at 02:49 on 14 threads; its first iteration ended with 40,680
+violations after about 45 minutes, and the run was stopped in its second
+iteration at the end of the working session; ``make signoff`` on the same inputs resumes the top from the saved
 global-route database.
 
 Found and not repaired
