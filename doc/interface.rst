@@ -376,9 +376,12 @@ A request taken while the read engine is idle gives its first beat 8 core
 cycles after its handshake, or later when write-path operations come first.
 While a request streams, the read engine reads the tag of the next request, so
 that the next request's first beat follows the last beat with no gap when the
-current request ends on the last written segment of its tag or the next
-request is for the same tag, one cycle later otherwise, and two cycles later
-when the current request is of one segment. Within a request
+next request is for the same tag, or when the current request is of two or
+more segments and ends on the last written segment of its tag, and one cycle
+later after any other request of two or more segments. After a request of one
+segment, the next request of another tag starts two cycles later when that
+request was taken while the read engine was idle, and three cycles later
+otherwise. Within a request
 the stream gives a beat a cycle, and a beat waits a cycle whenever the write
 path uses its segment's bank.
 
