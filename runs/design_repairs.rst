@@ -514,6 +514,46 @@ incremental global route. The router's first iteration went no faster than
 a full route of the lane (10% in 7 minutes on 4 threads, against 33 s on
 14 threads for the lane's own routing), and the trial was stopped there.
 
+Scratch checks on the swapped top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the repair stage of ``make signoff`` at acf6372 routed the top again,
+two checks ran on the swapped database ``5_4_eco.odb`` of the same build. Both
+are scratch figures: that database is not the top's final one.
+
+``signoff run signoff/wba_top.toml --only gatesim`` in a scratch checkout at
+c14e510, whose build named ``5_4_eco.odb`` as the final database and the
+build's own ``1_2_yosys.v`` as the synthesised netlist, on one core::
+
+  PASS  gatesim      24 of 24 items passed, 3149 s
+
+So the bench passes on the repaired top's synthesised netlist and on its
+routed and swapped one, from three random starts and from all ones. The
+top's gate simulation in its sign-off, on the final netlist, has not run.
+
+``scripts/flat_timing.tcl`` in function mode at SS, on a netlist written from
+``5_4_eco.odb`` (physical-only cells left out, as the final report does),
+``5_4_eco.spef`` and the lane's final netlist and SPEF. With
+``FLAT_SELFTEST=wclk`` it failed at the planted pin, on the line that
+``make check-flat-selftest`` looks for::
+
+  selftest: u_core.g_bank[0].u_link.u_macro/wclk behind 16 BUFx2
+  FAIL: core_clk insertion 1018.8 ps, over 595 ps, at u_core.g_bank[0].u_link.u_macro/wclk
+  FAIL: core_clk skew 496.7 ps, over 100 ps
+  FLAT FAIL (func, slow)
+
+Without the fault the same run read::
+
+  FAIL: core_clk setup worst slack -33.9 ps at u_core.g_bank[0].u_alloc.next_q[5]$_SDFFE_PN0P_/D
+  FAIL: core_clk insertion 651.2 ps, over 595 ps, at u_core.u_read_engine.g_skid[1].entry[61]$_DFF_P_/CLK
+  FAIL: core_clk skew 129.0 ps, over 100 ps
+
+with the top's own clock pins at 522.2 to 651.2 ps and the lanes' at 546.3
+to 605.6 ps. The setup miss is the one that the repair stage mends; the
+insertion and skew are before the last swap stage, whose clock-cell swaps
+are meant for them. The case's own run by ``make check-flat-selftest`` on the
+final build is still to come.
+
 Found and not repaired
 ----------------------
 

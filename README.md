@@ -88,13 +88,18 @@ Open after the design repairs (run record Design repairs after release 1.1):
   next `make signoff` on the same inputs runs the repair stage again from
   the swapped database (run record Design repairs after release 1.1,
   section Detailed routing of 39fbc1d's top).
-- Gate simulation of the repaired top, which runs only in the top's
-  sign-off (the lane's passed in its sign-off run).
+- Gate simulation of the repaired top in its sign-off (the lane's passed in
+  its sign-off run). A scratch `signoff run --only gatesim` that took the
+  swapped database `5_4_eco.odb` as the final one passed 24 of 24 runs
+  (run record Design repairs after release 1.1, section Scratch checks on
+  the swapped top).
 - The bench's runs take 92 to 113 s together (runs at 39fbc1d and c8be700), more than the 40 s that gate
   simulation and mutant testing are meant to repeat; the workload run alone
   takes about 24 s with its second measurement.
 - `make check-flat-selftest`'s new case (a late memory write clock must fail
-  the core_clk insertion) needs a routed build and has not yet run.
+  the core_clk insertion) needs a routed build and has not run through
+  `make`. Run by hand on the swapped database, it failed at the planted pin
+  as it must (same section).
 - Found and not repaired: a configuration write in flight when `apb_rst_n`
   is released 15 to 25 ns after its assertion can reach the core side mixed;
   an abort waits for the back end to take the tag's beats, so a back end that
