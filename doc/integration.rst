@@ -27,6 +27,15 @@ and 307 s); the clock report's figures equal release 1.0's.
 Every timing, power and IR figure that rests on the memories is an estimate
 (section Memories).
 
+The RTL was repaired after release 1.1. Its lane is signed off. Its top is
+laid out to GDS with the committed flow (``make signoff`` at acf6372) but
+not signed off: ``signoff run`` reads SIGNOFF FAIL on setup (-14.7 ps at SS,
+four endpoints), signal slew (up to 340.4 ps at FF against 320 ps) and one
+clock pin's slew at TT (74.6 ps against 60 ps). On that top the ``core_clk``
+port skew passes (31.95 ps at SS), IR drop is 2.27% (VSS) and 1.74% (VDD) at
+TT, and power 257.3 mW at TT. No views of it are written yet, so the tables
+below, section Open items among them, stay those of release 1.1.
+
 The block at a glance
 ---------------------
 

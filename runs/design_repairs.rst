@@ -554,6 +554,78 @@ insertion and skew are before the last swap stage, whose clock-cell swaps
 are meant for them. The case's own run by ``make check-flat-selftest`` on the
 final build is still to come.
 
+Repair stage and sign-off of 39fbc1d's top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` at acf6372 (key inputs as at 589ace0) skipped the lane,
+whose key matched, and ran its sign-off again beside the top: SIGNOFF PASS,
+28 checks, record 16 of 16, in 1,272 s. It resumed the top at the repair
+stage, from ``5_4_eco.odb``, which made the same edits as in the session
+before (13 and 25 buffers, 8 cells resized, 4 hold buffers; 271 cells new,
+moved or resized) and routed all 78,710 nets again on 14 threads: 3 h 48 min,
+peak 30.1 GB. Markers by iteration::
+
+  40814  7479  6304  648  166  47  13  9  8  8  2  2  3  0
+
+The second round of swaps (``5_6_eco``) and the last swaps (``5_7_eco``) then
+read the new routing::
+
+  eco before: 11 setup misses (worst -17.47 ps at SS), 0 hold misses (worst none ps at FF)
+  eco: 47 swaps for setup and 1 for hold in all
+  eco: 2 swaps for slew; 13 pins over their slew limit at SS left
+  eco_final before: 5 setup misses (worst -17.62 ps at SS), 0 hold misses (worst none ps at FF), 13 pins over 320.0 ps of slew at SS (worst 324.25 ps)
+  eco_final: 9 core_clk insertion swaps
+  eco_final: 0 core_clk skew swaps; block 520.4 to 651.5 ps at SS in this estimate, skew 131.1 ps
+  eco_final after: 4 setup misses (worst -14.66 ps at SS), 0 hold misses (worst none ps at FF), 9 pins over 320.0 ps of slew at SS (worst 324.25 ps)
+
+The top's layout stages took 15,985 s from the resume to the GDS.
+``runs/wba_top_repaired.png`` draws its GDS (``flow/scripts/gds_image.py``,
+as ``make top-final-image`` runs it).
+
+``signoff run signoff/wba_top.toml --record`` on that build, started by hand
+in place of the plain run of ``make signoff`` so that the figures are written
+in the same run, took 45 minutes (DRC 2,679 s)::
+
+  FAIL  electrical   slew/func/SS: 9 pins over; worst _081255_/A1 0.3243 ns (at most 0.32)
+                     slew/func/TT: 19 pins over; worst _081255_/A1 0.328 ns
+                     slew/func/FF: 30 pins over; worst _081255_/A1 0.3404 ns
+                     (the same in shift mode)
+  FAIL  slack        setup/func/SS: -0.014655 ns, u_lane0/beat_valid to u_merge_pair0.u_queue.tail_q[221]$_DFFE_PP_/D; 4 of 28998 endpoints miss
+  FAIL  clocks       slew/func/TT: 74.557 ps (at most 60), u_core.u_read_engine.g_skid[1].entry[53]$_DFF_P_/CLK; 1 of 13460 pins over
+                     (the same in shift mode)
+                     pending/port_skew/func/*/core_clk: nothing fails under the pending row: remove the row
+  SIGNOFF FAIL wba_top (not signed off): 25 passed; failed: slack, clocks, electrical
+
+Every other check passed: DRC (0 violations in 240 of the die's 1,200
+windows), LVS (0 shorts, 0 of 79,002 nets open), gate simulation (24 of 24),
+equivalence, bench, coverage, mutants, IR (VSS 2.27%, 15.9 mV; VDD 1.74%,
+12.1 mV), power (257.3 mW at TT), routing, grid, macros and the constraint
+checks. The core_clk port skew, pending since release 1.1, passes at every
+corner: 31.95 ps at SS, 26.3 ps at TT and 23.5 ps at FF over 546 port
+registers, against 62.5 ps; its row is taken off ``signoff/pending``. The
+figures went to ``runs/signoff.csv`` (synthesis 62,537 cells, setup -14.7
+ps, hold +5.2 ps, 811,521 um of wire).
+
+The own checks of the same ``make signoff`` passed (scan shift, the reset
+checks, SLVT share 9.3% at the top and 7.6% over the block, layout,
+shift-path proof) but for ``make check-flat``: function mode at SS reads
+setup -21.8 ps on the same endpoints (8 endpoints) and core_clk 520.4 to
+651.5 ps at the top's registers, skew 131.1 ps; the lanes' flops are at
+546.3 to 590.6 ps after the insertion swaps. Function mode at FF and shift
+mode pass.
+
+The four setup misses share one cause: ``u_lane0/beat_valid`` reaches the
+load enable of ``u_merge_pair0``'s tail register through a chain of 25
+buffers in series (24 ``load_slew`` buffers and one wire buffer), most of
+them driving 10 to 14 of its flops: 728 ps of the 1,718 ps arrival. Every
+cell on the path is SLVT. A scratch
+timing run on ``5_7_eco.odb`` with its extraction moved the capture clock
+instead: the leaf buffer of the four flops (``clkbuf_leaf_62`` of the
+register tap, 21 sinks) from LVT to RVT left the four at -6.9 to -4.7 ps,
+and its parent (``clkbuf_3_2__f``) to RVT as well left no setup and no hold
+miss. Such swaps move no wire. The slew of the signal pins and of the one
+clock pin needs a wire or a buffer changed.
+
 Found and not repaired
 ----------------------
 

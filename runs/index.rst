@@ -480,3 +480,12 @@ estimates.
      - router: 40,680 at the first iteration, 0 at the eleventh (4 h 10 min); sign-off DRC not run
      - 113,706 die
      - ``design_repairs.rst``
+   * - top of the RTL of 39fbc1d, ``make signoff`` at acf6372 (resumed at the repair stage)
+     - GDS and sign-off (``--record``): SIGNOFF FAIL, 25 pass; slack, electrical (slew), clocks (one clock pin's slew at TT)
+     - -14.7 (SS, 4 endpoints)
+     - -55.6 (sign-off)
+     - +5.2
+     - 0
+     - 0 in 240 of 1,200 windows
+     - 113,706 die
+     - ``design_repairs.rst``

@@ -13,17 +13,17 @@ wba_lane,setup_slack_ns,0.26883
 wba_lane,synth_cells,16064
 wba_lane,timed_endpoints,20548
 wba_lane,wire_length_um,124419
-wba_top,bench_line_bytes_per_cycle,23.93
-wba_top,cell_area_um2,11070.6
+wba_top,bench_line_bytes_per_cycle,23.995
+wba_top,cell_area_um2,11407.6
 wba_top,core_area_um2,112277
 wba_top,die_area_um2,113706
-wba_top,excepted_endpoints,252
+wba_top,excepted_endpoints,264
 wba_top,exceptions,16
-wba_top,hold_slack_ns,0.004016
+wba_top,hold_slack_ns,0.005241
 wba_top,max_delays_ns,1.25
 wba_top,period_ns,1.25
-wba_top,power_mw,253.982
-wba_top,setup_slack_ns,0.000178
-wba_top,synth_cells,60080
-wba_top,timed_endpoints,57924
-wba_top,wire_length_um,821520
+wba_top,power_mw,257.31
+wba_top,setup_slack_ns,-0.014655
+wba_top,synth_cells,62537
+wba_top,timed_endpoints,58948
+wba_top,wire_length_um,811521
