@@ -624,7 +624,33 @@ instead: the leaf buffer of the four flops (``clkbuf_leaf_62`` of the
 register tap, 21 sinks) from LVT to RVT left the four at -6.9 to -4.7 ps,
 and its parent (``clkbuf_3_2__f``) to RVT as well left no setup and no hold
 miss. Such swaps move no wire. The slew of the signal pins and of the one
-clock pin needs a wire or a buffer changed.
+clock pin needs a wire or a buffer changed: ``net3858`` (``load_slew3865``,
+BUFx10 SLVT, 19 loads) reads 18 ps at its driver and 340 ps at its far pins,
+and the clock leaf ``clk_core_leaf_delay19_1_1`` (BUFx4f, 2 skid flops)
+about 100 ps at SS.
+
+The last swap stage now makes that swap itself: for each register that
+still misses setup, the clock cells above it, from its leaf up to two, one
+flavour slower in turn while it misses, never a cell above a lane pin, each
+kept only if the worst setup at SS and the worst hold at FF, as the path
+search reads them, get no worse. Three earlier versions of it were wrong
+in scratch runs of the stage on ``5_6_eco.odb``: the first held the timer's
+path ends across the swaps and crashed (segmentation fault); the second
+read the worst slack with ``sta::worst_slack_cmd``, which gave -1295.9 ps at
+that point although the path search found no miss, so its guard could not
+see a loss; the third took the first path group's worst (674.9 ps, apb_clk)
+for the whole design's. The second and third ended with no setup or hold
+miss, but their guards could not have seen a loss. The version committed takes the worst
+over every path group. Its scratch run (``WBA_ECO_OUTPUT``
+set to a scratch name, inputs of this build)::
+
+  eco_final before: 5 setup misses (worst -17.62 ps at SS), 0 hold misses (worst none ps at FF), 13 pins over 320.0 ps of slew at SS (worst 324.25 ps)
+  eco_final: clkbuf_leaf_62_clk_core_register_tap0_net BUFx16f_ASAP7_75t_L to BUFx16f_ASAP7_75t_R (capture of u_merge_pair0.u_queue.tail_q[214]$_DFFE_PP_; setup -6.9, hold 5.2 ps)
+  eco_final: clkbuf_3_2__f_clk_core_register_tap0_net BUFx16f_ASAP7_75t_L to BUFx16f_ASAP7_75t_R (capture of u_merge_pair0.u_queue.tail_q[214]$_DFFE_PP_; setup 0.9, hold 5.2 ps)
+  eco_final: 2 capture clock swaps for setup
+  eco_final after: 0 setup misses (worst none ps at SS), 0 hold misses (worst none ps at FF), 9 pins over 320.0 ps of slew at SS (worst 324.25 ps)
+
+It has not yet run inside ``make signoff`` or been signed off.
 
 Found and not repaired
 ----------------------

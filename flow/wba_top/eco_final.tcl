@@ -1,5 +1,5 @@
 # Last swaps on the routed top, after the second round (5_6_eco.odb), for
-# the three kinds of miss that the swap rounds of flow/scripts/eco.tcl cannot
+# the four kinds of miss that the swap rounds of flow/scripts/eco.tcl cannot
 # reach. Like them, each change is a threshold-voltage swap, which moves no
 # wire, so the parasitics extracted for the second round still hold.
 #
@@ -21,6 +21,12 @@
 #   faster capture flop has a shorter setup time. Each swap is kept only if
 #   every data pin and output of the flop keeps WBA_ECO_HOLD_MARGIN ps of
 #   hold slack at FF, and undone otherwise.
+# - Setup that no data-path swap mends. The capture register's clock cells,
+#   from its leaf up, are made one flavour slower while it misses, under the
+#   rule of the clock swaps. On the top of 39fbc1d's RTL (5_7_eco with its
+#   extraction, a scratch timing run) four flops of u_merge_pair0's tail
+#   register kept -14.7 ps behind an all-SLVT enable chain of 25 buffers;
+#   their leaf buffer and its parent made RVT left no setup or hold miss.
 # - Slew. The rounds do not read slew. The same top kept one scan-input pin
 #   at 322.2 ps against 320 ps at SS, driven by an LVT flop over 81 um of
 #   wire. Each pin over the limit less WBA_ECO_SLEW_MARGIN percent gets its
@@ -445,6 +451,95 @@ foreach path_end [setup_misses $setup_margin] {
 foreach name [lsort -unique $registers] {
   incr swaps [try_faster [get_cells $name]]
 }
+
+# setup at the capture register's clock
+# A miss that no data-path swap mends can take a later capture edge. For
+# each register that still misses, the clock cells above its clock pin, from
+# its leaf up to WBA_ECO_CAPTURE_LEVELS cells, are made one flavour slower
+# in turn while it misses. A cell with a lane pin below it is never taken,
+# and each swap stays only if neither the worst setup at SS nor the worst
+# hold at FF gets worse than before or than its margin, as the path search
+# reads them.
+set capture_levels [expr {[info exists ::env(WBA_ECO_CAPTURE_LEVELS)] ? $::env(WBA_ECO_CAPTURE_LEVELS) : 2}]
+set lane_branch {}
+foreach pin $skew_lane_pins {
+  set inst [clock_driver $pin]
+  while {$inst ne ""} {
+    dict set lane_branch [get_full_name $inst] 1
+    set inst [clock_parent $inst]
+  }
+}
+# Worst slacks read from the timer's path search, as report_state reads
+# them. In a scratch run of this stage on the top of 39fbc1d's RTL, the
+# timer's worst-slack figure (sta::worst_slack_cmd, which clock_swap reads)
+# gave -1295.9 ps at this point, where the path search found no miss; the
+# cause was not traced.
+proc path_worst {kind corner} {
+  set worst 1e9
+  foreach path_end [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [$path_end slack] * 1e12)}]
+  }
+  return $worst
+}
+proc missing_registers {} {
+  set names {}
+  foreach path_end [setup_misses 0] {
+    lappend names [get_full_name [[$path_end pin] instance]]
+  }
+  return [lsort -unique $names]
+}
+proc capture_swap {inst target label} {
+  set master [get_property $inst ref_name]
+  set setup_before [path_worst max slow]
+  set hold_before [path_worst min fast]
+  replace_cell $inst $target
+  set setup_after [path_worst max slow]
+  set hold_after [path_worst min fast]
+  if {$setup_after < min($setup_before, 0.0) || $hold_after < min($hold_before, $::hold_margin)} {
+    replace_cell $inst $master
+    puts [format "eco_final: %s %s to %s undone (%s; setup %.1f, hold %.1f ps)" \
+            [get_full_name $inst] $master $target $label $setup_after $hold_after]
+    return 0
+  }
+  puts [format "eco_final: %s %s to %s (%s; setup %.1f, hold %.1f ps)" \
+          [get_full_name $inst] $master $target $label $setup_after $hold_after]
+  return 1
+}
+# the registers' names first: a swap retimes the design, and the timer's
+# path ends do not outlive it
+set capture_swaps 0
+set tried {}
+foreach name [missing_registers] {
+  set inst [get_cells $name]
+  set clock_pin ""
+  foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+    if {[sta::is_clock $pin]} {
+      set clock_pin $pin
+      break
+    }
+  }
+  if {$clock_pin eq ""} {
+    continue
+  }
+  set cell [clock_driver $clock_pin]
+  for {set level 1} {$level <= $capture_levels && $cell ne ""} {incr level} {
+    set key [get_full_name $cell]
+    if {[dict exists $lane_branch $key] || [lsearch -exact [missing_registers] $name] < 0} {
+      break
+    }
+    set up [clock_parent $cell]
+    if {![dict exists $tried $key]} {
+      dict set tried $key 1
+      set target [slower [get_property $cell ref_name]]
+      if {$target ne ""} {
+        incr capture_swaps [capture_swap $cell $target "capture of $name"]
+      }
+    }
+    set cell $up
+  }
+}
+puts "eco_final: $capture_swaps capture clock swaps for setup"
+incr swaps $capture_swaps
 
 # slew, up to three flavours up a driver
 for {set round 1} {$round <= 3} {incr round} {

@@ -75,9 +75,11 @@ Design repairs after release 1.1, section Repair stage and sign-off of
 
 - Setup, -14.7 ps at SS at four flops of `u_merge_pair0`'s tail register.
   `u_lane0/beat_valid` reaches their load enable through 25 buffers in
-  series (728 ps), every cell SLVT. In a scratch timing run two clock
-  buffers above the four flops, made RVT, left no setup or hold miss; the
-  flow does not yet make that swap.
+  series (728 ps), every cell SLVT. The last swap stage now makes the two
+  clock buffers above the four flops RVT when a register still misses; in a
+  scratch run of the stage on this build that left no setup or hold miss
+  (+0.9 ps at SS), but it has not yet run in `make signoff` or been signed
+  off.
 - Slew: 9 signal pins over 320 ps at SS (worst 324.3 ps), 19 at TT and 30
   at FF (worst 340.4 ps); the last swap stage reads slew at SS only. One
   clock pin, in the read engine's skid registers, is at 74.6 ps at TT
