@@ -53,16 +53,21 @@ top_inputs=(rtl "${lane_files[@]}" constraints/wba_top.func.sdc constraints/wba_
 # Files that only a level's last stages read, each with the results that
 # those stages write: when such files are all that changed, the level is
 # resumed with those results removed, and the flow's rules redo the stages
-# from there. The top's last swaps (5_7_eco) read eco_final.tcl and write
-# 5_7_eco.odb and its copy 5_route.odb, from which the finish writes 6_*.
+# from there. The top's last stage (5_7_eco) reads eco_final.tcl and
+# eco_wires.tcl and writes 5_7_swaps.odb, 5_7_wires.odb with its
+# extraction, 5_7_eco.odb and its copy 5_route.odb, from which the finish
+# writes 6_*.
 top_results=build/top/results/asap7/wba_top/base
+top_last="$top_results/5_7_swaps.odb $top_results/5_7_wires.odb $top_results/5_7_wires.spef"
+top_last+=" $top_results/5_7_wires_unclean.odb $top_results/5_7_eco.odb $top_results/5_route.odb $top_results/6_*"
 # The top's repair on the routed database (5_5_eco_repair) reads
 # eco_repair.tcl, and every later stage works on what it writes.
 top_after_repair="$top_results/5_5_eco_repair.odb $top_results/5_5_eco_repair_unclean.odb"
 top_after_repair+=" $top_results/5_6_eco.odb $top_results/5_6_eco.spef"
-top_after_repair+=" $top_results/5_7_eco.odb $top_results/5_route.odb $top_results/6_*"
+top_after_repair+=" $top_last"
 declare -A top_late=(
-  [flow/wba_top/eco_final.tcl]="$top_results/5_7_eco.odb $top_results/5_route.odb $top_results/6_*"
+  [flow/wba_top/eco_final.tcl]="$top_last"
+  [flow/wba_top/eco_wires.tcl]="$top_last"
   [flow/scripts/eco_repair.tcl]="$top_after_repair"
 )
 # The lane's swaps (5_4_eco) read eco.tcl and write 5_4_eco.odb, its

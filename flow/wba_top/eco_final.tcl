@@ -32,9 +32,43 @@
 #   wire. Each pin over the limit less WBA_ECO_SLEW_MARGIN percent gets its
 #   driver one flavour faster, under the same hold rule.
 #
-# The stage reports the misses before and after, in its own view (setup at
-# SS, hold at FF, slew at SS; core_clk skew in the estimate above), and
-# writes 5_7_eco.odb.
+# A swap session reports the misses before and after, in its own view
+# (setup at SS, hold at FF, slew at SS; core_clk skew in the estimate
+# above), and writes WBA_ECO_OUTPUT.odb.
+#
+# Run by the flow, with WBA_ECO_OUTPUT unset, the script loads no design
+# and runs four sessions of its own in turn, each a new openroad process
+# (extraction must not share a session with a database that is written
+# afterwards, see flow/scripts/eco.tcl):
+#   1. the swaps above on 5_6_eco.odb with its extraction: 5_7_swaps.odb;
+#   2. the wire ECO (flow/wba_top/eco_wires.tcl) for the slew that the
+#      swaps cannot mend, the changed nets routed again: 5_7_wires.odb;
+#   3. extraction of that database: 5_7_wires.spef;
+#   4. the swaps again, on the new wires and their extraction, for what the
+#      new routing moved: 5_7_eco.odb.
+# A session that fails stops the stage.
+if {![info exists ::env(WBA_ECO_OUTPUT)]} {
+  proc eco_session {script settings} {
+    puts "eco_final: session [file tail $script] with $settings"
+    foreach {name value} $settings {
+      set ::env($name) $value
+    }
+    exec {*}$::env(OPENROAD_CMD) -no_splash $script >@ stdout 2>@ stderr
+    foreach {name value} $settings {
+      unset ::env($name)
+    }
+  }
+  set here [file dirname [file normalize [info script]]]
+  eco_session $here/eco_final.tcl {WBA_ECO_INPUT 5_6_eco.odb WBA_ECO_SPEF 5_6_eco WBA_ECO_OUTPUT 5_7_swaps}
+  eco_session $here/eco_wires.tcl {WBA_ECO_INPUT 5_7_swaps.odb WBA_ECO_SPEF 5_6_eco WBA_ECO_OUTPUT 5_7_wires}
+  file delete $::env(RESULTS_DIR)/5_7_wires.spef
+  eco_session $here/../scripts/eco.tcl {WBA_ECO_PHASE extract WBA_ECO_INPUT 5_7_wires.odb WBA_ECO_OUTPUT 5_7_wires}
+  if {![file exists $::env(RESULTS_DIR)/5_7_wires.spef]} {
+    error "eco_final: no extraction of 5_7_wires.odb"
+  }
+  eco_session $here/eco_final.tcl {WBA_ECO_INPUT 5_7_wires.odb WBA_ECO_SPEF 5_7_wires WBA_ECO_OUTPUT 5_7_eco}
+  exit
+}
 set input [expr {[info exists ::env(WBA_ECO_INPUT)] ? $::env(WBA_ECO_INPUT) : "5_6_eco.odb"}]
 set spef_stem [expr {[info exists ::env(WBA_ECO_SPEF)] ? $::env(WBA_ECO_SPEF) : "5_6_eco"}]
 set output [expr {[info exists ::env(WBA_ECO_OUTPUT)] ? $::env(WBA_ECO_OUTPUT) : "5_7_eco"}]
