@@ -350,6 +350,34 @@ dict for {name state} $cells_before {
     }
   }
 }
+# The router finds no access point on a pin whose wire was laid beside a
+# cell that is now new: on this top's first run of the stage it stopped
+# with DRT-1231 on the scan enable pin of a skid register beside one of
+# the new buffers. The nets of the cells within a micron of a new cell are
+# routed again too.
+set dbu [$block getDbUnitsPerMicron]
+foreach new $new_cells {
+  set box [$new getBBox]
+  set x0 [expr {[$box xMin] - $dbu}]
+  set x1 [expr {[$box xMax] + $dbu}]
+  set y0 [expr {[$box yMin] - $dbu}]
+  set y1 [expr {[$box yMax] + $dbu}]
+  foreach inst [$block getInsts] {
+    if {$inst eq $new || [is_filler $inst]} {
+      continue
+    }
+    set other [$inst getBBox]
+    if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend touched_nets [$net getName]
+      }
+    }
+  }
+}
 set touched_nets [lsort -unique $touched_nets]
 
 # routing: the touched nets lose their wires and get new global routes
@@ -384,7 +412,36 @@ if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} {
 if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)]} {
   lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
 }
-detailed_route {*}$route_args
+# A pin without an access point (DRT-1231) stops the router. Its net then
+# loses its wire too and the router runs again, three times at most.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set found [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text]
+  if {$attempt > 3 || [llength $found] == 0} {
+    error "eco_wires: detailed routing stopped: $message"
+  }
+  foreach {all inst_name pin_name} $found {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "eco_wires: DRT-1231 names $inst_name, which the database does not hold"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      error "eco_wires: DRT-1231 on $inst_name/$pin_name, which has no signal net"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco_wires: router stopped on $inst_name/$pin_name without an access point;\
+          net [$net getName] routed again"
+  }
+}
 if {![design_is_routed]} {
   error "eco_wires: the design has unrouted nets"
 }
