@@ -652,6 +652,83 @@ set to a scratch name, inputs of this build)::
 
 It has not yet run inside ``make signoff`` or been signed off.
 
+Last swaps and wire ECO on 39fbc1d's top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` at e27996e resumed the top at its last swap stage, the only
+late file that had changed, and wrote the same ``5_7_eco.odb`` as the scratch
+run above (the files compare equal): two capture-clock swaps, no setup or
+hold miss in the stage's own view, 9 pins over 320 ps of slew at SS. From the
+resume to the GDS took 1,045 s. The top's plain sign-off (``signoff run
+signoff/wba_top.toml``, 52 minutes)::
+
+  FAIL  electrical   7 of 13 items passed (slew: 9 pins over at SS, 19 at TT, 30 at FF; worst _081255_/A1 0.3404 ns at FF)
+  PASS  slack        42 of 42 items passed (setup +0.898 ps at SS, u_lane0/beat_valid to u_merge_pair0.u_queue.tail_q[221]$_DFFE_PP_/D; hold +5.2 ps at FF)
+  FAIL  clocks       11 of 13 items passed (slew/func/TT and slew/shift/TT: 74.557 ps, u_core.u_read_engine.g_skid[1].entry[53]$_DFF_P_/CLK)
+  PASS  record       16 of 16 items passed
+  SIGNOFF FAIL wba_top (not signed off): 27 passed; failed: clocks, electrical
+
+The lane's sign-off in the same run passed again (1,019 s). The own checks
+passed but for ``make check-flat``: function mode at SS reads core_clk setup
+-6.2 ps at ``u_merge_pair0.u_queue.tail_q[221]`` (6 endpoints, -22.9 ps in
+all), hold +18.1 ps, and core_clk 651.5 ps of insertion and 131.1 ps of skew
+as before; function mode at FF and shift mode pass.
+
+What was left is slew on three nets, each made by its wire. In a scratch
+timing session on this build's swapped database with its extraction, with
+the typical corner loaded beside SS and FF:
+
+- ``net3858`` (``load_slew3865``, BUFx10 SLVT) runs about 70 um to 19 loads
+  in a cluster 20 um wide: 18 ps at the driver, 287 to 340 ps at the loads.
+- ``net6751`` (a BUFx16f SLVT) reaches 37 loads the same way; 17 of its
+  pins are over 320 ps at FF and none at SS.
+- ``clk_core_leaf_delay19_1_1`` (BUFx4f LVT), put in by the top's leaf
+  balancing at the centroid of what it drives, drives a skid register 57 um
+  to one side and ``clkload48``, an INVx13 that the tree builder hung on the
+  leaf as a dummy load, 50 um to the other: 97 ps at the driver's output at
+  SS, 74.6 ps at the register at TT in sign-off.
+
+None of them can be mended by a swap. The last stage now runs a wire ECO
+between two swap sessions (``flow/wba_top/eco_wires.tcl``, run by
+``eco_final.tcl`` in sessions of their own): data nets with pins over 304 ps
+(the limit less 5%) at SS, TT or FF get a BUFx6f SLVT in the midst of their
+loads over 240 ps, and register clock nets with a pin over 60 ps at its worst
+corner lose their dummy loads. The new cells go to the nearest filler, the
+other cells stay locked, only the changed nets lose their wires, and the
+detailed router keeps every other wire; the swaps then run again on the new
+wires' extraction.
+
+Two scratch runs of the wire ECO on this build's ``5_7_eco.odb`` came first.
+The first, with a margin of 8%, also buffered six nets with one to three
+loads at 294 to 320 ps, where a buffer beside the loads mends nothing; the
+stage now puts a buffer for fewer than four loads half way from the driver,
+and the margin is 5%. Its list of nets to route again was also wrong: it took
+every net of every cell whose connections changed, 298 nets in all, where
+only the changed pins' nets were meant. It was started beside the top's
+sign-off and was killed by the kernel for memory (21.2 GB) early in the
+router's first iteration. The second, with both faults mended, stopped
+before detailed routing::
+
+  eco_wires before: 0 setup misses (worst none ps at SS), 0 hold misses (worst none ps at FF), 31 pins on 3 nets over the slew limits (320.0 ps at SS, TT and FF, 60.0 ps on registers' clock pins at their worst corner)
+  eco_wires: net3858 (BUFx10_ASAP7_75t_SL), BUFx6f_ASAP7_75t_SL eco_wires_buf0 at 311.63 157.28 um for 19 of its loads
+  eco_wires: net6751 (BUFx16f_ASAP7_75t_SL), BUFx6f_ASAP7_75t_SL eco_wires_buf1 at 173.04 171.04 um for 37 of its loads
+  eco_wires: clk_core_leaf_delay19_1_1_net, dummy load clkload48 (INVx13_ASAP7_75t_L) removed
+  eco_wires: 155 fillers taken out around 2 spots
+  eco_wires: 5 nets to route; stopped before detailed routing
+
+``make signoff`` at d65365c ran the stage in full for the first time. Its
+first two sessions gave the swaps of the run above and the wire ECO's two
+buffers and one dummy load taken off; detailed routing, on 14 threads, then
+stopped 2 min 23 s into its first iteration::
+
+  [ERROR DRT-1231] Pin u_core.u_read_engine.g_skid\[1\].entry\[28\]$_DFF_P_/SE does not have access point
+
+on a net that the stage had not touched, as the routing ECO on the lane had
+stopped two sessions before. The stage (c597e38) now also routes again the
+nets of every cell within a micron of a new cell, and when the router stops
+on a pin without an access point it takes that pin's net's wire off and
+routes again, three times at most.
+
 Found and not repaired
 ----------------------
 

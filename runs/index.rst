@@ -489,3 +489,12 @@ estimates.
      - 0 in 240 of 1,200 windows
      - 113,706 die
      - ``design_repairs.rst``
+   * - top of the RTL of 39fbc1d, ``make signoff`` at e27996e (resumed at the last swap stage)
+     - GDS and sign-off (plain): SIGNOFF FAIL, 27 pass; electrical (slew), clocks (one clock pin's slew at TT)
+     - +0.9 (SS)
+     - 0
+     - +5.2
+     - 0
+     - 0 in 240 of 1,200 windows
+     - 113,706 die
+     - ``design_repairs.rst``

@@ -13,10 +13,10 @@ SRAM macros.
 **The RTL was repaired after release 1.1 (8adaccf, then 99a4375). Both
 levels of the repaired RTL are laid out. The lane reads SIGNOFF PASS (28
 checks, also at the release bars). The top reaches GDS but reads SIGNOFF
-FAIL (make signoff at acf6372, sign-off with `--record`, 25 checks pass):
-setup misses by 14.7 ps at 4 endpoints, 9 to 30 signal pins are over the
-320 ps slew limit by up to 20 ps, and one clock pin is over the 60 ps clock
-slew at TT. Nothing at the top is signed off.** The repairs: transfer-ready
+FAIL (make signoff at e27996e, 27 checks pass): timing is met at every
+corner (setup +0.9 ps at SS, hold +5.2 ps at FF), but 9 to 30 signal pins
+are over the 320 ps slew limit by up to 20 ps, and one clock pin is over
+the 60 ps clock slew at TT. Nothing at the top is signed off.** The repairs: transfer-ready
 fairness, line throughput (the read engine's read-ahead and twelve open
 bursts a port), three abort faults, offsets past 2^24 (one more lane pin),
 snapshot reads at a core reset, freed segments shared by the two ports, and
@@ -42,15 +42,15 @@ bench rows come from `signoff run --only bench` on the repaired RTL.
 
 | Target | Limit | Result | Run | State |
 |---|---|---|---|---|
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass; fails slack, electrical and clocks (below) | `signoff run --record` on the top of `make signoff` at acf6372 | missed |
-| Top timing, both modes, every corner | 0 or more | setup -14.7 ps at SS (4 endpoints, `u_lane0/beat_valid` to `u_merge_pair0`'s tail register); hold +5.2 ps | same | missed |
-| Top clock port skew | 62.5 ps | core_clk 31.95 ps at SS, 26.3 ps at TT, 23.5 ps at FF | same | met |
-| Top slew | 320 ps | 9 pins over at SS (worst 324.3 ps), 19 at TT, 30 at FF (worst 340.4 ps); clock slew 74.6 ps at TT on one pin against 60 ps | same | missed |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks pass; fails electrical and clocks (below) | `signoff run` on the top of `make signoff` at e27996e | missed |
+| Top timing, both modes, every corner | 0 or more | setup +0.9 ps at SS (`u_lane0/beat_valid` to `u_merge_pair0`'s tail register), hold +5.2 ps at FF | same | met |
+| Top clock port skew | 62.5 ps | core_clk 31.95 ps at SS, 26.3 ps at TT, 23.5 ps at FF | `signoff run --record` on the top of `make signoff` at acf6372 | met |
+| Top slew | 320 ps | 9 pins over at SS (worst 324.3 ps), 19 at TT, 30 at FF (worst 340.4 ps); clock slew 74.6 ps at TT on one pin against 60 ps | `signoff run` on the top of `make signoff` at e27996e | missed |
 | Top size | 110,000 cells planned | 62,537 cells at synthesis in the sign-off (62,558 in the CI dry run at 589ace0 on the same RTL; 60,080 at release 1.1); 74,895 cells routed, fill, tap and decap left out | sign-off at acf6372; `make check-slvt` | met |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, record 16 of 16; setup +268.8 ps, hold +0.87 ps; 29 of 30 and 18 of 20 mutants; SIGNOFF PASS at the release bars | `signoff run` on the lane in `make signoff` at acf6372 (lane of 9c3e48d's flow and RTL); `signoff run --release` on it at c81e157 | met |
 | Line throughput | 23.9 bytes a cycle | 23.995 in the workload window and in each of three 20,000-cycle windows with a back end that reads burst by burst (23.808 on release 1.1's RTL) | `signoff run --only bench` at 39fbc1d | met (RTL) |
 | Testbench, gate simulation, mutants, coverage | every run, 26/30 and 14/20 mutants, 90% | every run passes; gate simulation 24 of 24 at both levels; mutants top 26 of 30 and 18 of 20, lane 29 of 30 and 18 of 20; coverage top 99.4% of lines and 99.1% of branches, lane 99.6% and 99.5% | both levels' sign-off in `make signoff` at acf6372 | met |
-| Flat timing, both modes, SS and FF (own) | no miss | function mode at SS setup -21.8 ps (8 endpoints, the top's setup misses seen through the lane's netlist), hold +18.1 ps; at FF +229.9 and +1.8 ps; shift mode passes at SS and FF | `make check-flat` in `make signoff` at acf6372 | missed |
+| Flat timing, both modes, SS and FF (own) | no miss | function mode at SS setup -6.2 ps (6 endpoints of `u_merge_pair0`'s tail register, seen through the lane's netlist; sign-off reads +0.9 ps there with the lane's views), hold +18.1 ps; at FF +228.7 and +1.8 ps; shift mode passes at SS and FF | `make check-flat` in `make signoff` at e27996e | missed |
 | core_clk insertion and skew, flat (own) | 595 ps, 100 ps at SS | 520.4 to 651.5 ps, skew 131.1 ps (late end: the read engine's skid registers; lanes' flops 546.3 to 590.6 ps; best so far 121.3 ps, a20b5fd's tree) | same | missed |
 | rx_clk capture skew per lane (own) | 40 ps | 6.9 ps in every lane at SS | same | met |
 | Lane utilization, routed (own) | 53%, 3 points | 53.7% (3,043 um2 in 5,668 um2 of rows) | `make check-layout` in `make signoff` at acf6372 | met |
@@ -69,31 +69,29 @@ its sampled windows and LVS by trace; the function checks at both levels;
 utilization, SLVT share, rx_clk skew, scan shift, reset checks and the
 shift-path proof.
 
-Open on the top of the repaired RTL (make signoff at acf6372; run record
-Design repairs after release 1.1, section Repair stage and sign-off of
-39fbc1d's top):
+Open on the top of the repaired RTL (make signoff at e27996e; run record
+Design repairs after release 1.1, sections Repair stage and sign-off of
+39fbc1d's top and Last swaps and wire ECO on 39fbc1d's top):
 
-- Setup, -14.7 ps at SS at four flops of `u_merge_pair0`'s tail register.
-  `u_lane0/beat_valid` reaches their load enable through 25 buffers in
-  series (728 ps), every cell SLVT. The last swap stage now makes the two
-  clock buffers above the four flops RVT when a register still misses; in a
-  scratch run of the stage on this build that left no setup or hold miss
-  (+0.9 ps at SS), but it has not yet run in `make signoff` or been signed
-  off.
 - Slew: 9 signal pins over 320 ps at SS (worst 324.3 ps), 19 at TT and 30
-  at FF (worst 340.4 ps); the last swap stage reads slew at SS only. One
-  clock pin, in the read engine's skid registers, is at 74.6 ps at TT
-  against 60 ps. Both need a wire or buffer changed, which on this top
-  means routing again.
+  at FF (worst 340.4 ps), on two nets whose long wires reach clusters of 19
+  and 37 loads. One clock pin, in the read engine's skid registers, is at
+  74.6 ps at TT against 60 ps: its leaf buffer also drives a dummy load
+  50 um away. A wire ECO in the top's last stage (`flow/wba_top/eco_wires.tcl`)
+  buffers the two nets and takes the dummy load off, routing only the
+  changed nets and their neighbours among the kept wires; it has not yet
+  reached the GDS or a sign-off.
+- Setup is met by +0.9 ps at SS, after two capture-clock swaps in the last
+  swap stage: `u_lane0/beat_valid` still reaches `u_merge_pair0`'s tail
+  register through 25 SLVT buffers in series (728 ps).
 - The top's repair stage routes the whole top again whenever the swaps
-  leave a miss (3 h 48 min in this run, 1 h 23 min to over 5 h before),
-  and the routing itself leaves new small misses, since the repair sees
-  estimated wires for the nets that it changes. A routing ECO that keeps
-  the routed wires stopped on a pin without an access point on the top, and
-  on the lane its first iteration went no faster than a full route.
-- The flat check (`make check-flat`) reads the same setup miss, -21.8 ps
-  through the lane's netlist, and core_clk at 520.4 to 651.5 ps, skew
-  131.1 ps, against 595 and 100 ps (rows of `signoff/pending`).
+  leave a miss (3 h 48 min in the run at acf6372, 1 h 23 min to over 5 h
+  before), and the routing itself leaves new small misses, since the
+  repair sees estimated wires for the nets that it changes.
+- The flat check (`make check-flat`) reads setup -6.2 ps at SS on the same
+  endpoints (6 of them) through the lane's netlist, and core_clk at 520.4
+  to 651.5 ps, skew 131.1 ps, against 595 and 100 ps (rows of
+  `signoff/pending`).
 - `make check-flat-selftest`'s new case (a late memory write clock must
   fail the core_clk insertion) has not run through `make`. Run by hand on
   the swapped database, it failed at the planted pin as it must (section
