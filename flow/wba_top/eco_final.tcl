@@ -36,18 +36,24 @@
 # (setup at SS, hold at FF, slew at SS; core_clk skew in the estimate
 # above), and writes WBA_ECO_OUTPUT.odb.
 #
-# Run by the flow, with WBA_ECO_OUTPUT unset, the script loads no design
-# and runs four sessions of its own in turn, each a new openroad process
-# (extraction must not share a session with a database that is written
-# afterwards, see flow/scripts/eco.tcl):
-#   1. the swaps above on 5_6_eco.odb with its extraction: 5_7_swaps.odb;
+# Run by the flow, with WBA_ECO_OUTPUT unset, the script is the swap
+# session on 5_6_eco.odb with its extraction, and writes 5_7_eco.odb. With
+# WBA_ECO_WIRES set to 1 it loads no design and runs four sessions in
+# turn, each a new openroad process (extraction must not share a session
+# with a database that is written afterwards, see flow/scripts/eco.tcl):
+#   1. the swaps on 5_6_eco.odb: 5_7_swaps.odb;
 #   2. the wire ECO (flow/wba_top/eco_wires.tcl) for the slew that the
 #      swaps cannot mend, the changed nets routed again: 5_7_wires.odb;
 #   3. extraction of that database: 5_7_wires.spef;
 #   4. the swaps again, on the new wires and their extraction, for what the
 #      new routing moved: 5_7_eco.odb.
-# A session that fails stops the stage.
-if {![info exists ::env(WBA_ECO_OUTPUT)]} {
+# The wire ECO is left out by default: on the top of 39fbc1d's RTL its
+# detailed routing did not converge (4,582 markers after the first
+# iteration, 3,655 after the second, the 860 M1 and some 2,000 M2 spacing
+# markers among them not reduced; run record Design repairs after release
+# 1.1, section Last swaps and wire ECO on 39fbc1d's top). A session that
+# fails stops the stage.
+if {![info exists ::env(WBA_ECO_OUTPUT)] && [info exists ::env(WBA_ECO_WIRES)] && $::env(WBA_ECO_WIRES) eq "1"} {
   proc eco_session {script settings} {
     puts "eco_final: session [file tail $script] with $settings"
     foreach {name value} $settings {
