@@ -729,6 +729,40 @@ nets of every cell within a micron of a new cell, and when the router stops
 on a pin without an access point it takes that pin's net's wire off and
 routes again, three times at most.
 
+``make signoff`` at c597e38 ran the stage again. The wire ECO listed 134
+nets to route again (the five changed nets and the nets of every cell within
+a micron of the two new buffers). The router stopped twice more on a pin
+without an access point, each time on a scan-enable pin of a register that
+the stage had not touched, and each time the stage took that net's wire off
+and routed again::
+
+  [ERROR DRT-1231] Pin u_core.u_read_engine.g_skid\[1\].entry\[28\]$_DFF_P_/SE does not have access point
+  eco_wires: router stopped on u_core.u_read_engine.g_skid\[1\].entry\[28\]$_DFF_P_/SE without an access point; net net7886 routed again
+  [ERROR DRT-1231] Pin u_core.u_write_path.s2_data\[71\]$_DFF_P_/SE does not have access point  (70% into the first iteration)
+  eco_wires: router stopped on u_core.u_write_path.s2_data\[71\]$_DFF_P_/SE without an access point; net net7778 routed again
+
+The third attempt ran through its first iteration (31 min on 14 threads,
+peak 32.9 GB) and the second (31 min, peak 34.2 GB)::
+
+  Number of violations = 4582    (first iteration; the top's full reroute: 40,814)
+  Number of violations = 3655    (second iteration; the full reroute: 7,479)
+  after the second:  Metal Spacing M1 860, M2 1,998, M3 46; EOL 39; CutSpcTbl 41
+
+The 860 M1 and about 2,000 M2 spacing markers stood unchanged from the first
+iteration to the second (M1 860 to 860, M2 2,022 to 1,998), although the top
+has no M1 wire; it is the same picture as the keep-wires routing ECO on the
+top before the repair stage, which left some 1,600 M1 and M2 spacing markers
+that the router could not clear. At about 30 minutes an iteration and with
+that little progress the run could not end in the session, and was stopped
+in the router's third iteration. The router's marker report is written only
+at its end, so the markers' places were not read; that is the first thing
+to read on the next attempt, from a scratch run limited to two iterations.
+
+The wire ECO stays in the tree, but the flow runs it only with
+``WBA_ECO_WIRES`` set to 1 (a035835): the last stage is again the swap
+session alone, which writes the ``5_7_eco.odb`` of e27996e, and the top's
+slew and clock-slew misses stay open.
+
 Found and not repaired
 ----------------------
 

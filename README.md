@@ -77,10 +77,15 @@ Design repairs after release 1.1, sections Repair stage and sign-off of
   at FF (worst 340.4 ps), on two nets whose long wires reach clusters of 19
   and 37 loads. One clock pin, in the read engine's skid registers, is at
   74.6 ps at TT against 60 ps: its leaf buffer also drives a dummy load
-  50 um away. A wire ECO in the top's last stage (`flow/wba_top/eco_wires.tcl`)
-  buffers the two nets and takes the dummy load off, routing only the
-  changed nets and their neighbours among the kept wires; it has not yet
-  reached the GDS or a sign-off.
+  50 um away. A wire ECO (`flow/wba_top/eco_wires.tcl`) buffers the two
+  nets and takes the dummy load off, routing only the changed nets and
+  their neighbours among the kept wires. In `make signoff` at c597e38 its
+  detailed routing did not converge (4,582 markers after the first
+  iteration, 3,655 after the second, 860 M1 and about 2,000 M2 spacing
+  markers not reduced, 30 minutes an iteration) and was stopped; the flow
+  runs it only with `WBA_ECO_WIRES=1`. The signal slew has missed three
+  attempts (driver swaps, the repair stage's buffering and reroute, this
+  wire ECO) and is a row of `signoff/pending`; the clock pin is not.
 - Setup is met by +0.9 ps at SS, after two capture-clock swaps in the last
   swap stage: `u_lane0/beat_valid` still reaches `u_merge_pair0`'s tail
   register through 25 SLVT buffers in series (728 ps).
