@@ -28,13 +28,17 @@ Every timing, power and IR figure that rests on the memories is an estimate
 (section Memories).
 
 The RTL was repaired after release 1.1. Its lane is signed off. Its top is
-laid out to GDS with the committed flow (``make signoff`` at acf6372) but
-not signed off: ``signoff run`` reads SIGNOFF FAIL on setup (-14.7 ps at SS,
-four endpoints), signal slew (up to 340.4 ps at FF against 320 ps) and one
-clock pin's slew at TT (74.6 ps against 60 ps). On that top the ``core_clk``
-port skew passes (31.95 ps at SS), IR drop is 2.27% (VSS) and 1.74% (VDD) at
-TT, and power 257.3 mW at TT. No views of it are written yet, so the tables
-below, section Open items among them, stay those of release 1.1.
+laid out to GDS with the committed flow (``make signoff`` at e27996e, rebuilt
+the same at a035835) but not signed off: ``signoff run`` reads SIGNOFF FAIL
+on signal slew (9, 19 and 30 pins over 320 ps at SS, TT and FF, up to 340.4
+ps) and one clock pin's slew at TT (74.6 ps against 60 ps). Its timing is met
+at every corner in sign-off (setup +0.9 ps at SS, hold +5.2 ps at FF), the
+``core_clk`` port skew passes (31.95 ps at SS, at acf6372), IR drop is 2.27%
+(VSS) and 1.74% (VDD) at TT, and power 257.3 mW at TT. ``make views``
+and ``make views-check`` wrote and read back both levels' views of that
+build (517 and 193 s), and ``make clock-report`` wrote its clock report
+(``runs/clock_report.txt``); the tables below, section Open items among them,
+are not yet written from them and stay those of release 1.1.
 
 The block at a glance
 ---------------------

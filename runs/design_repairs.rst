@@ -763,6 +763,32 @@ The wire ECO stays in the tree, but the flow runs it only with
 session alone, which writes the ``5_7_eco.odb`` of e27996e, and the top's
 slew and clock-slew misses stay open.
 
+``make signoff`` at a035835 then resumed the top at its last stage again,
+which wrote a ``5_7_eco.odb`` equal, byte for byte, to e27996e's; from the
+resume to the GDS took 931 s. ``signoff run signoff/wba_top.toml --record``
+on that build (started in place of the plain run, 43 minutes, DRC 2,376 s)
+read what e27996e's plain run read::
+
+  FAIL  electrical   7 of 13 items passed (slew: 9 pins over at SS, 19 at TT, 30 at FF; worst _081255_/A1 0.3404 ns at FF)
+  PASS  slack        42 of 42 items passed
+  FAIL  clocks       11 of 13 items passed (slew at TT: 74.557 ps, u_core.u_read_engine.g_skid[1].entry[53]$_DFF_P_/CLK)
+  figures: synth_cells=62537 wire_length_um=8.1152e+05 power_mw=257.31 setup_slack_ns=0.000898 hold_slack_ns=0.005241 timed_endpoints=58948
+  SIGNOFF FAIL wba_top (not signed off): 26 passed; failed: clocks, electrical
+
+Its figures went to ``runs/signoff.csv`` (setup from -0.014655 to +0.000898
+ns; the rest as before). ``runs/wba_top_repaired.png`` now draws this
+build's GDS.
+
+The own checks of that ``make signoff`` read as at e27996e (``make
+check-flat``: setup -6.2 ps at SS on 6 endpoints, core_clk 520.4 to 651.5
+ps). On the same build, by hand after it: ``make views`` (517 s) and ``make
+views-check`` (193 s) passed; ``make clock-report`` (692 s) wrote
+``runs/clock_report.txt``, whose figures equal the flat check's; and ``make
+check-flat-selftest`` (1,320 s) ended with "the check failed as it must",
+each of its four planted faults (an rx_clk3 capture flop behind four
+buffers, a scan input behind eight, a memory write clock behind sixteen,
+the boundary nets left unjoined) found on the line that it looks for.
+
 Found and not repaired
 ----------------------
 

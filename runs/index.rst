@@ -498,3 +498,21 @@ estimates.
      - 0 in 240 of 1,200 windows
      - 113,706 die
      - ``design_repairs.rst``
+   * - top of the RTL of 39fbc1d, ``make signoff`` at c597e38 (wire ECO in the last stage)
+     - detailed routing of the wire ECO stopped in its third iteration; no GDS
+     - not read
+     - not read
+     - not read
+     - 0
+     - router: 4,582 after the first iteration, 3,655 after the second
+     - 113,706 die
+     - ``design_repairs.rst``
+   * - top of the RTL of 39fbc1d, ``make signoff`` at a035835 (last stage as at e27996e)
+     - GDS and sign-off (``--record``): SIGNOFF FAIL, 26 pass; electrical (slew), clocks (one clock pin's slew at TT)
+     - +0.9 (SS)
+     - 0
+     - +5.2
+     - 0
+     - 0 in 240 of 1,200 windows
+     - 113,706 die
+     - ``design_repairs.rst``

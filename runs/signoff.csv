@@ -22,8 +22,8 @@ wba_top,exceptions,16
 wba_top,hold_slack_ns,0.005241
 wba_top,max_delays_ns,1.25
 wba_top,period_ns,1.25
-wba_top,power_mw,257.31
-wba_top,setup_slack_ns,-0.014655
+wba_top,power_mw,257.309
+wba_top,setup_slack_ns,0.000898
 wba_top,synth_cells,62537
 wba_top,timed_endpoints,58948
 wba_top,wire_length_um,811521

@@ -13,7 +13,8 @@ SRAM macros.
 **The RTL was repaired after release 1.1 (8adaccf, then 99a4375). Both
 levels of the repaired RTL are laid out. The lane reads SIGNOFF PASS (28
 checks, also at the release bars). The top reaches GDS but reads SIGNOFF
-FAIL (make signoff at e27996e, 27 checks pass): timing is met at every
+FAIL (make signoff at e27996e and again at a035835, which built the same
+top; 27 checks pass in the plain sign-off): timing is met at every
 corner (setup +0.9 ps at SS, hold +5.2 ps at FF), but 9 to 30 signal pins
 are over the 320 ps slew limit by up to 20 ps, and one clock pin is over
 the 60 ps clock slew at TT. Nothing at the top is signed off.** The repairs: transfer-ready
@@ -31,21 +32,23 @@ which the repaired top now meets.
 ## Targets and results
 
 Figures that rest on the SRAM macros' typical-only views are estimates. The
-top's rows come from the top of the repaired RTL: the sign-off figures from
-`signoff run signoff/wba_top.toml --record` on the build of `make signoff`
-at acf6372 (its rows of `runs/signoff.csv`), and the own checks from the same
-`make signoff` (run record Design repairs after release 1.1, section Repair
-stage and sign-off of 39fbc1d's top). The lane's rows come from the lane of
+top's rows come from the top of the repaired RTL, each from the run that it
+names: `make signoff` at acf6372 (run record Design repairs after release
+1.1, section Repair stage and sign-off of 39fbc1d's top), or the build of
+`make signoff` at e27996e and its rebuild at a035835, which differ from it
+only by the last stage's swaps (section Last swaps and wire ECO on 39fbc1d's
+top); `runs/signoff.csv` holds the figures of `signoff run --record` at
+a035835. The lane's rows come from the lane of
 the repaired RTL (same run record, section Layout of the repaired design,
 and its sign-off again in the same `make signoff`). The line throughput and
 bench rows come from `signoff run --only bench` on the repaired RTL.
 
 | Target | Limit | Result | Run | State |
 |---|---|---|---|---|
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks pass; fails electrical and clocks (below) | `signoff run` on the top of `make signoff` at e27996e | missed |
-| Top timing, both modes, every corner | 0 or more | setup +0.9 ps at SS (`u_lane0/beat_valid` to `u_merge_pair0`'s tail register), hold +5.2 ps at FF | same | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks pass (26 and the record not compared with `--record`); fails electrical and clocks (below) | `signoff run` on the top of `make signoff` at e27996e; `signoff run --record` on the same top rebuilt by `make signoff` at a035835 | missed |
+| Top timing, both modes, every corner | 0 or more | setup +0.9 ps at SS (`u_lane0/beat_valid` to `u_merge_pair0`'s tail register), hold +5.2 ps at FF | both | met |
 | Top clock port skew | 62.5 ps | core_clk 31.95 ps at SS, 26.3 ps at TT, 23.5 ps at FF | `signoff run --record` on the top of `make signoff` at acf6372 | met |
-| Top slew | 320 ps | 9 pins over at SS (worst 324.3 ps), 19 at TT, 30 at FF (worst 340.4 ps); clock slew 74.6 ps at TT on one pin against 60 ps | `signoff run` on the top of `make signoff` at e27996e | missed |
+| Top slew | 320 ps | 9 pins over at SS (worst 324.3 ps), 19 at TT, 30 at FF (worst 340.4 ps); clock slew 74.6 ps at TT on one pin against 60 ps | both runs of the top sign-off row | missed (signal slew pending) |
 | Top size | 110,000 cells planned | 62,537 cells at synthesis in the sign-off (62,558 in the CI dry run at 589ace0 on the same RTL; 60,080 at release 1.1); 74,895 cells routed, fill, tap and decap left out | sign-off at acf6372; `make check-slvt` | met |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, record 16 of 16; setup +268.8 ps, hold +0.87 ps; 29 of 30 and 18 of 20 mutants; SIGNOFF PASS at the release bars | `signoff run` on the lane in `make signoff` at acf6372 (lane of 9c3e48d's flow and RTL); `signoff run --release` on it at c81e157 | met |
 | Line throughput | 23.9 bytes a cycle | 23.995 in the workload window and in each of three 20,000-cycle windows with a back end that reads burst by burst (23.808 on release 1.1's RTL) | `signoff run --only bench` at 39fbc1d | met (RTL) |
@@ -67,7 +70,11 @@ Closed on the repaired RTL (table above): the lane's sign-off; at the top,
 the core_clk port skew, die area, IR, gate simulation, equivalence, DRC on
 its sampled windows and LVS by trace; the function checks at both levels;
 utilization, SLVT share, rx_clk skew, scan shift, reset checks and the
-shift-path proof.
+shift-path proof. On the build of `make signoff` at a035835, `make views`
+and `make views-check` wrote and read back both levels' views (517 and
+193 s), `make clock-report` wrote `runs/clock_report.txt` (692 s), and
+`make check-flat-selftest` failed as it must in all four planted cases, the
+late memory write clock among them (1,320 s).
 
 Open on the top of the repaired RTL (make signoff at e27996e; run record
 Design repairs after release 1.1, sections Repair stage and sign-off of
@@ -97,11 +104,6 @@ Design repairs after release 1.1, sections Repair stage and sign-off of
   endpoints (6 of them) through the lane's netlist, and core_clk at 520.4
   to 651.5 ps, skew 131.1 ps, against 595 and 100 ps (rows of
   `signoff/pending`).
-- `make check-flat-selftest`'s new case (a late memory write clock must
-  fail the core_clk insertion) has not run through `make`. Run by hand on
-  the swapped database, it failed at the planted pin as it must (section
-  Scratch checks on the swapped top). `make views` and `make clock-report`
-  have not run on this build.
 - The bench's runs take 77 s together in the top's sign-off (92 to 113 s in
   earlier runs), more than the 40 s that gate simulation and mutant testing
   are meant to repeat; the workload run alone takes about 24 s with its
