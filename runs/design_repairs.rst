@@ -789,6 +789,18 @@ each of its four planted faults (an rx_clk3 capture flop behind four
 buffers, a scan input behind eight, a memory write clock behind sixteen,
 the boundary nets left unjoined) found on the line that it looks for.
 
+Whether swaps alone could bring the clock pin within its limit was read in
+a scratch timing session on that build's ``5_7_eco.odb`` with its
+extraction and the typical corner alone loaded, which reads the pin as
+sign-off does (74.557 ps at TT, rising; 64.9 ps falling)::
+
+  clk_core_leaf_delay19_1_1 to BUFx4f SLVT                      68.5 ps
+  and the dummy clkload48 to INVx13 RVT                          68.0 ps
+  and the leaf buffer's parent clk_core_leaf_delay19_1_2 to SLVT 68.0 ps
+
+No swap reaches 60 ps: the pin needs the dummy load off its net or a buffer
+of its own, which moves wires.
+
 Found and not repaired
 ----------------------
 

@@ -92,7 +92,9 @@ Design repairs after release 1.1, sections Repair stage and sign-off of
   markers not reduced, 30 minutes an iteration) and was stopped; the flow
   runs it only with `WBA_ECO_WIRES=1`. The signal slew has missed three
   attempts (driver swaps, the repair stage's buffering and reroute, this
-  wire ECO) and is a row of `signoff/pending`; the clock pin is not.
+  wire ECO) and is a row of `signoff/pending`; the clock pin is not. Swaps
+  alone bring the clock pin to 68.0 ps at TT at best (a scratch timing run:
+  its leaf buffer and that buffer's parent SLVT, the dummy RVT).
 - Setup is met by +0.9 ps at SS, after two capture-clock swaps in the last
   swap stage: `u_lane0/beat_valid` still reaches `u_merge_pair0`'s tail
   register through 25 SLVT buffers in series (728 ps).
