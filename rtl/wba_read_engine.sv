@@ -114,10 +114,11 @@ module wba_read_engine (
   end
 
   // a request serves only the command that was open at its handshake. A
-  // command taken later can open the tag after an abort or once the read of
-  // the last segment has started, and then the request ends at once. Commands
-  // reach the update stage in order, so the ones taken up to the handshake
-  // are counted there and passed over.
+  // command taken at the same edge or later can open the tag after an abort,
+  // a core reset or once the read of the last segment has started, and then
+  // the request ends at once. Commands reach the update stage in order, so
+  // the ones taken before the handshake's cycle whose OPEN has not yet been
+  // applied are counted there and passed over.
   logic [2:0] opens_pending;
   logic [2:0] opens_pending_next;
   logic       open_upd;
@@ -141,7 +142,7 @@ module wba_read_engine (
 
   always_ff @(posedge clk) begin
     if (be_rd_valid && be_rd_ready) begin
-      req_skip <= opens_pending_next;
+      req_skip <= opens_pending - {2'b0, open_upd};
       req_stale <= 1'b0;
     end else begin
       req_skip <= req_skip_next;
