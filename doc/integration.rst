@@ -392,7 +392,11 @@ alone, in any order, while the other domains carry traffic.
      - Lane N ignores its PHY and discards a frame in progress. Frames
        already committed are still sent. The other lanes are not affected.
      - Lane N takes PHY dwords from the fourth ``rx_clkN`` edge after the
-       release, or the fifth when the release falls just before an edge.
+       release, or the fifth when the release falls just before an edge,
+       once ``rx_rst_nN`` was held for 16 ``rx_clkN`` cycles. After a
+       shorter assertion or a core reset, the lane's elastic buffer keeps
+       its write side in reset through the 15th ``rx_clkN`` edge after the
+       lane's receive reset, until its reset read pointer is back.
    * - ``apb_rst_n``
      - in the top, on ``apb_clk``
      - ``apb_pready`` is 0 from the third ``apb_clk`` edge after assertion.

@@ -431,6 +431,8 @@ Reset                     Effect
 ``core_rst_n``            Every tag closes, every open burst and reservation is forgotten, all
                           buffer contents and every segment held by the back end are void, and
                           every lane's core side empties its frame store and elastic buffer.
+                          Each lane ignores its PHY, as at its own receive reset, until its
+                          elastic buffer's write side leaves reset (see ``rx_rst_nN``).
                           After release the free chains are built, which takes 70 core cycles
                           or fewer, and the ports take transfers from the 71st ``core_clk``
                           edge after the release (the 72nd when the release falls just before
@@ -439,7 +441,13 @@ Reset                     Effect
                           discarded. Frames already committed in the lane's store are still
                           sent. The top and the other lanes are not affected. The lane takes
                           PHY dwords again from the fourth ``rx_clkN`` edge after the release,
-                          or the fifth when the release falls just before an edge.
+                          or the fifth when the release falls just before an edge, when
+                          ``rx_rst_nN`` was held for 16 ``rx_clkN`` cycles or more. After a
+                          shorter assertion, and after a core reset, the elastic buffer's
+                          write side stays in reset through the 15th ``rx_clkN`` edge after
+                          the lane's receive reset reaches it (the second or third edge after
+                          the assertion), until its reset read pointer has come back across
+                          the crossing, and the lane ignores its PHY until then.
 ``apb_rst_n``             The registers return to their reset values. The core side takes the
                           reset configuration within 16 ``apb_clk`` cycles of the release.
                           Counters and traffic are not affected.

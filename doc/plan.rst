@@ -81,7 +81,9 @@ The lane's units are listed in data order.
      - Drops ALIGN primitives on the write side and carries the data and
        primitive flag into ``core_clk`` in ``EB_DEPTH`` flop entries (32
        planned, 16 to 48 allowed). The pointers are Gray coded and pass
-       through ``wba_sync``. Overflows are counted.
+       through ``wba_sync``. Overflows are counted. After any reset of the
+       write side, it stays in reset through the 15th ``rx_clk`` edge, by
+       which the reset read pointer has come back across the crossing.
    * - primitive decoder and framer
      - ``core_clk``
      - Finds SOF and EOF, counts other primitives and marks the dwords of a

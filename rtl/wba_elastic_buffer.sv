@@ -65,14 +65,41 @@ module wba_elastic_buffer #(
   logic              overflow_sync;
   logic              overflow_seen;
 
-  // write side
+  // write side. A reset of the write side also resets the read pointer, one
+  // crossing later: the receive reset reaches the read side through the
+  // lane's path reset synchronizer (at most four core_clk edges to the read
+  // pointer's reset, one of them for a metastable sample), and the reset
+  // pointer comes back through the two synchronizer flops, read_bin_rx and
+  // read_far_rx (at most five rx_clk edges, again one for a metastable
+  // sample). At the rated clocks (core_clk 800 MHz, rx_clk 600 MHz with its
+  // down-spread) read_far_rx holds the reset pointer from the eighth rx_clk
+  // edge after the receive reset's assertion, and for any core_clk of
+  // 240 MHz or more from the fifteenth. So the write side stays in reset
+  // through the fifteenth edge after the assertion however short the receive
+  // reset is: reset_history holds the last RESET_HOLD + 1 samples of
+  // rx_reset_n, and a fall anywhere among them holds the write side.
+  localparam int RESET_HOLD = 14;
+
+  logic [RESET_HOLD:0] reset_history;
+  logic [RESET_HOLD:0] reset_window;
+  logic                reset_fell;
+  logic                write_reset_n;
+
+  always_ff @(posedge rx_clk) begin
+    reset_history <= {reset_history[RESET_HOLD-1:0], rx_reset_n};
+  end
+
+  assign reset_window = {reset_history[RESET_HOLD-1:0], rx_reset_n};
+  assign reset_fell = |(reset_history & ~reset_window);
+  assign write_reset_n = rx_reset_n && !reset_fell;
+
   assign full = (write_ptr == read_far_rx);
   assign write_go = write_valid && !full;
   assign overflow = write_valid && full;
   assign write_ptr_next = (write_ptr == PTR_LAST) ? PTR_FIRST : write_ptr + 1'b1;
 
   always_ff @(posedge rx_clk) begin
-    if (!rx_reset_n) begin
+    if (!write_reset_n) begin
       write_ptr <= PTR_FIRST;
       write_addr <= '0;
       write_gray <= to_gray(PTR_FIRST);
@@ -142,7 +169,8 @@ module wba_elastic_buffer #(
   assign read_ptr_next = (read_ptr == PTR_LAST) ? PTR_FIRST : read_ptr + 1'b1;
 
   // the read pointer is reset only once the write side is in reset as
-  // well, so its jump never reaches a running write side.
+  // well, and the write side leaves reset only after the reset pointer has
+  // reached it (above), so its jump never reaches a running write side.
   always_ff @(posedge core_clk) begin
     if (!pointer_reset_n) begin
       read_ptr <= PTR_FIRST;
