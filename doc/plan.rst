@@ -840,7 +840,9 @@ and the random numbers restarted from the run's seed and the part's number.
        offered before its tag's abort and taken after ABORTED with the tag
        used again at once, and the rest of a request past its command's end
        while a new command opens the tag; each new command is then read
-       whole.
+       whole. Last, a request kept on offer through a core reset is taken at
+       the same edge as a new command for its tag and streams nothing, and the
+       new command is read whole by a request of its own after its DONE.
    * - ``guard``
      - Protected and unprotected tags on one lane, intervals across frames,
        bursts and lanes, one burst as frames of 1,000 and 24 bytes, injected

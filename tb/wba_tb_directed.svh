@@ -774,6 +774,89 @@
     wait_credits_back();
     read_counter(12'h020, free_read);
     expect_counter("FREE_SEGS after the requests of tags that were not open", free_read, 256);
+    stale_across_reset();
+  endtask
+
+  // a request left on offer through a core reset and taken at the same edge as a new command for its tag
+  task automatic stale_across_reset();
+    int slow;
+    int held;
+    int closed;
+    int renewed = -1;
+    int tag;
+    int start;
+    int free_read;
+    bit withdrawn = 1'b0;
+    slow = directed_command(23, 2048, 1'b0, 2);
+    held = directed_command(24, 512, 1'b0, 3);
+    closed = directed_command(46, 512, 1'b1, 6);
+    tag = inst_tag[closed];
+    inst_read_block[slow] = 1'b1;
+    inst_read_block[held] = 1'b1;
+    inst_read_block[closed] = 1'b1;
+    wait_done(slow);
+    wait_done(held);
+    wait_done(closed);
+
+    // one request streams slowly and the engine holds the next, so the third stays on offer
+    stale_watch(tag);
+    tready_rate = 200;
+    directed_read(slow, 16);
+    directed_read(held, 4);
+    directed_read(closed, 2);
+    start = cyc;
+    while (!(be_rd_valid && int'(be_rd_tag) == tag)) begin
+      @(posedge core_clk);
+      if (overdue(start, 500, $sformatf("request for tag %0d offered", tag))) return;
+    end
+    repeat (8) @(posedge core_clk);
+
+    // a core reset normally withdraws the request on offer. This one stays on offer and stands for no
+    // command, since the reset closes its tag.
+    @(negedge core_clk);
+    if (stale_taken_cycle >= 0 || !(be_rd_valid && int'(be_rd_tag) == tag)) withdrawn = 1'b1;
+    core_rst_n = 1'b0;
+    core_assert_cycle = cyc;
+    void_everything();
+    read_cancel = 1'b0;
+    read_current.nothing = 1'b1;
+    tready_rate = 1000;
+    for (int cycle = 1; cycle <= 80; cycle++) begin
+      @(negedge core_clk);
+      if (!(be_rd_valid && int'(be_rd_tag) == tag)) withdrawn = 1'b1;
+      if (cycle == 10) begin
+        renewed = directed_command(tag, 384, 1'b1, 6);
+        inst_read_block[renewed] = 1'b1;
+      end
+    end
+    @(posedge core_clk);
+    core_rst_n <= 1'b1;
+    core_release_cycle = cyc;
+    in_core_reset = 1'b1;
+    start = cyc;
+    while (in_core_reset) begin
+      @(posedge core_clk);
+      if (overdue(start, 200, "core ports ready after the reset")) return;
+    end
+    repeat (2) @(posedge core_clk);
+    if (withdrawn || stale_taken_cycle != core_ready_cycle || inst_cmd_cycle[renewed] != core_ready_cycle) begin
+      fail($sformatf("tag %0d: case not set up, request %0s through the core reset, taken in cycle %0d, command in %0d, ports ready in %0d",
+                     tag, withdrawn ? "not on offer" : "on offer", stale_taken_cycle, inst_cmd_cycle[renewed],
+                     core_ready_cycle));
+      stale_tag = -1;
+      return;
+    end
+    note($sformatf("tag %0d: old request and new command taken in cycle %0d, %0d cycles after the release",
+                   tag, core_ready_cycle, core_ready_cycle - core_release_cycle));
+
+    // nothing streams for the old request while the new command is written
+    wait_done(renewed);
+    repeat (40) @(posedge core_clk);
+    expect_no_stale("request of 2 segments taken with a new command after the core reset");
+    read_renewed(renewed);
+    wait_credits_back();
+    read_counter(12'h020, free_read);
+    expect_counter("FREE_SEGS after the request taken with a new command after the core reset", free_read, 256);
   endtask
 
   task automatic aborts_after_scenario();
