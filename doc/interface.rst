@@ -498,6 +498,10 @@ Reset                          Applied and checked
                                each is taken in the first ready cycle. CTRL, MAX_BURST and IRQ_ENABLE
                                read unchanged during and after the reset, MAX_BURST still limits the
                                bursts, and the tags of the voided commands are used again at once.
+                               Three one-cycle pulses of ``core_rst_n`` and three of ``rx_rst_n4``
+                               follow, each while lane 4 receives a dword on every ``rx_clk4`` edge,
+                               49 to 52 dwords after its elastic buffer was emptied, and after each
+                               every lane's LANE_OVF reads 0 and IRQ_STATUS bit 3 is clear.
 ============================== =====================================================================
 
 Requests on one resource

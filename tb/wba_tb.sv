@@ -2732,6 +2732,156 @@ module wba_tb;
     note("APB reset in traffic done");
   endtask
 
+  // short resets of lane 4 with a dword on every rx_clk4 edge
+  localparam int EB_DEPTH = 48;
+
+  realtime core_edge_time = 0;
+
+  always @(posedge core_clk) core_edge_time = $realtime;
+
+  function automatic bit lane_dword(int lane);
+    return phy_valid[lane] === 1'b1 &&
+           !(phy_prim[lane] === 1'b1 && phy_data[lane] inside {PRIM_ALIGN0, PRIM_ALIGN1, PRIM_ALIGN2, PRIM_ALIGN3});
+  endfunction
+
+  // a short reset can let the elastic buffer's write side run before the reset read pointer is back on
+  // its side. With the old read pointer EB_DEPTH entries past its reset value, the first dword after the
+  // release then finds the buffer full and is counted as an overflow. Whether the reset value comes back
+  // in time depends on where the reset falls between core_clk and rx_clk4 edges, so each trial empties
+  // the buffer with a long receive reset, sends a counted run of dwords and places the reset at a set
+  // phase of both clocks against the last counted dword.
+  task automatic short_reset_trial(int trial, bit receive, int count, ref int ovf [8]);
+    string name = receive ? "one-cycle rx_rst_n4 pulse" : "one-cycle core reset";
+    int sampled = 0;
+    int missing = 0;
+    int stray = 0;
+    int start;
+    int want;
+    real low;
+    real offset;
+    realtime last_edge;
+    realtime fall;
+    int counted = -1;
+    string wrong = "";
+    logic [31:0] data;
+    logic [32:0] words [$];
+    logic [15:0] no_guard [$];
+
+    // buffer emptied, then the lane silent
+    apb_write(12'h00C, 32'h08);
+    @(posedge rx_clk[4]);
+    #0.3;
+    rx_rst_n[4] = 1'b0;
+    repeat (20) @(posedge rx_clk[4]);
+    rx_rst_n[4] <= 1'b1;
+    repeat (12) begin
+      @(posedge rx_clk[4]);
+      if (lane_dword(4)) stray++;
+    end
+
+    // the run starts on the rx_clk4 edge that puts the edge of its last counted dword a third of a core
+    // period or less ahead of a core_clk edge for a core reset, or behind one for a receive reset. A dword
+    // within 30 ps of either end of that window races the synchronizers, so the loop waits until the slow
+    // wander of rx_clk4 against core_clk has moved it clear.
+    low = receive ? 0.03 : 0.863;
+    start = cyc;
+    do begin
+      @(posedge rx_clk[4]);
+      if (lane_dword(4)) stray++;
+      offset = $realtime - core_edge_time + (count + 1) * 1.667;
+      offset -= 1.25 * $floor(offset / 1.25);
+      if (overdue(start, 2000, $sformatf("trial %0d: rx_clk4 phase", trial))) return;
+    end while (offset < low || offset > low + 0.357);
+
+    // one frame, cut by the reset and sent on to its end
+    #0.1;
+    build_frame(trial, 0, 4 * (count + 24), 1, rnd(), descramble_on, seed, trial, 0, 1'b0, no_guard, 1'b0, words);
+    foreach (words[index]) phy_override[4].push_back(words[index]);
+    start = cyc;
+    while (sampled < count + 28) begin
+      @(posedge rx_clk[4]);
+      if (lane_dword(4)) sampled++;
+      else if (sampled > 0) missing++;
+      if (overdue(start, 400, $sformatf("trial %0d: dwords on lane 4", trial))) return;
+      if (sampled != count - 1) continue;
+
+      // a core reset spans the first core_clk edge after the last counted dword, a receive reset falls
+      // between that dword's rx_clk4 edge and the core_clk edge before it
+      last_edge = core_edge_time + 1.25 * $floor(($realtime + 1.667 - core_edge_time) / 1.25);
+      fall = receive ? (last_edge + $realtime + 1.667) / 2 : last_edge + 0.625;
+      #(fall - $realtime);
+      if (receive) begin
+        rx_rst_n[4] = 1'b0;
+      end else begin
+        core_rst_n = 1'b0;
+        core_assert_cycle = cyc;
+        void_everything();
+      end
+      @(posedge rx_clk[4]);
+      if (lane_dword(4)) sampled++;
+      else missing++;
+      counted = sampled;
+      #(fall + (receive ? 1.667 : 1.25) - $realtime);
+      if (receive) begin
+        rx_rst_n[4] = 1'b1;
+      end else begin
+        core_rst_n = 1'b1;
+        core_release_cycle = cyc;
+        in_core_reset = 1'b1;
+      end
+    end
+
+    // every edge from the first dword until well after the write side's release, which comes by the
+    // 16th rx_clk4 edge after the lane's receive reset reaches it, carries a dword
+    if (counted != count || missing != 0 || stray != 0)
+      fail($sformatf("trial %0d, %s: %0d dwords on lane 4 up to the reset (%0d wanted), %0d stray before them, %0d edges without one",
+                     trial, name, counted, count, stray, missing));
+    if (!receive) begin
+      start = cyc;
+      while (in_core_reset) begin
+        @(posedge core_clk);
+        if (overdue(start, 300, $sformatf("trial %0d: core ports ready", trial))) return;
+      end
+      do begin
+        apb_read(12'h014, data);
+      end while (data[0] !== 1'b1 && !overdue(start, 600, $sformatf("trial %0d: STATUS.CORE_READY", trial)));
+    end
+    while (phy_override[4].size() > 0) @(posedge rx_clk[4]);
+
+    // the reset clears the counters, a receive reset keeps them
+    snapshot_write();
+    for (int lane = 0; lane < 8; lane++) begin
+      apb_read(12'(12'h10C + 16 * lane), data);
+      want = receive ? ovf[lane] : 0;
+      if (data[15:0] != want) wrong = {wrong, $sformatf(" LANE_OVF%0d %0d, expected %0d;", lane, data[15:0], want)};
+      ovf[lane] = data[15:0];
+    end
+    apb_read(12'h00C, data);
+    if (data[3]) wrong = {wrong, " IRQ_STATUS bit 3 set;"};
+    if (wrong != "")
+      fail($sformatf("trial %0d, %s at dword %0d on lane 4 since its buffer was emptied:%s", trial, name, count,
+                     wrong.substr(0, wrong.len() - 2)));
+  endtask
+
+  // the read pointer stops two entries short of the dwords counted before a core reset and three short
+  // of those counted up to a receive reset, so the middle count of each sweep leaves it exactly EB_DEPTH
+  // entries on. The counts either side cover a lag one entry different.
+  task automatic short_resets();
+    int ovf [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+    int trial = 1;
+    lane_pause[4] = 1'b1;
+    for (int count = EB_DEPTH + 1; count <= EB_DEPTH + 3; count++) begin
+      short_reset_trial(trial, 1'b0, count, ovf);
+      trial++;
+    end
+    for (int count = EB_DEPTH + 2; count <= EB_DEPTH + 4; count++) begin
+      short_reset_trial(trial, 1'b1, count, ovf);
+      trial++;
+    end
+    lane_pause[4] = 1'b0;
+    note($sformatf("%0d one-cycle resets of lane 4 with a dword on every rx_clk4 edge through them", trial - 1));
+  endtask
+
   // one test a run
   task automatic test_workload();
     int start;
@@ -2890,6 +3040,8 @@ module wba_tb;
     wait (branches_done == 2);
     drain(40000);
     check_counters_bench();
+
+    short_resets();
   endtask
 
   task automatic irq_expect(int bit_index, string what);
