@@ -516,3 +516,12 @@ estimates.
      - 0 in 240 of 1,200 windows
      - 113,706 die
      - ``design_repairs.rst``
+   * - lane of the RTL of cfd76d4, ``make signoff`` at cfd76d4; sign-off at cb5ef1d
+     - GDS and sign-off: SIGNOFF PASS, 29 checks, also at the release bars
+     - +263.6
+     - 0
+     - +2.2
+     - 0
+     - router: 0 after seven iterations
+     - 7,025 die
+     - ``design_repairs.rst``
