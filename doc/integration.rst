@@ -27,9 +27,14 @@ and 307 s); the clock report's figures equal release 1.0's.
 Every timing, power and IR figure that rests on the memories is an estimate
 (section Memories).
 
-The RTL was repaired after release 1.1. Its lane is signed off. Its top is
-laid out to GDS with the committed flow (``make signoff`` at e27996e, rebuilt
-the same at a035835) but not signed off: ``signoff run`` reads SIGNOFF FAIL
+The RTL was repaired after release 1.1. The lane of the current RTL is
+signed off (``make signoff`` at cfd76d4, ``signoff run`` at cb5ef1d). The top
+of the current RTL has not reached GDS yet. The last top that did holds the
+RTL of 99a4375, without the last two mends (a read request taken at the same
+edge as a command for its tag, and a lane's elastic buffer after a short
+reset). It is laid out to GDS with the committed flow (``make signoff`` at
+e27996e, rebuilt the same at a035835) but not signed off: ``signoff run``
+reads SIGNOFF FAIL
 on signal slew (9, 19 and 30 pins over 320 ps at SS, TT and FF, up to 340.4
 ps) and one clock pin's slew at TT (74.6 ps against 60 ps). Its timing is met
 at every corner in sign-off (setup +0.9 ps at SS, hold +5.2 ps at FF), the
