@@ -4,7 +4,7 @@
 # parasitics in view: slew on long wires, hold at pins whose paths are
 # already at the slowest flavour, and setup where wire delay dominates.
 # Unchanged cells are locked while the new and resized ones are legalized,
-# and the design is routed again from its global routes. A second round of
+# and the design is routed again, globally and in detail. A second round of
 # swaps on the new routing follows in a stage of its own.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_1_grt.sdc
@@ -88,7 +88,10 @@ if {$clean} {
 }
 
 # repair
-global_route -start_incremental
+# The global router is not kept in step with the repair: the whole top is
+# routed again below anyway. Restoring its routes from the detailed wires of
+# 5_4_eco.odb stopped the top of cfd76d4's RTL in repair_timing with
+# GRT-0703 (a restored route that reaches no pin).
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
@@ -114,7 +117,7 @@ foreach inst $locked {
 }
 
 # reroute
-# Every signal wire is taken off and routed again from the global routes.
+# Every signal wire is taken off and routed again from new global routes.
 # Routing only the changed nets among the kept wires left the router with
 # some 1,600 spacing markers on M1 and M2 that it could not clear, and it
 # stopped in its third pass on a kept net's pin without an access point
@@ -133,7 +136,6 @@ foreach name [dict keys $cells_before] {
 }
 if {$changed == 0} {
   puts "eco repair: nothing to repair, the routing stays"
-  global_route -end_incremental
   filler_placement $::env(FILL_CELLS)
   global_connect
   orfs_write_db $::env(RESULTS_DIR)/5_5_eco_repair.odb
@@ -151,7 +153,15 @@ foreach net [$block getNets] {
   }
 }
 puts "eco repair: $changed cells new, moved or resized; $rerouted nets to route again"
-global_route -end_incremental
+set access_args {}
+if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} {
+  lappend access_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
+}
+if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)]} {
+  lappend access_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
+}
+pin_access {*}$access_args
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # route
 source $::env(TOP_FLOW_DIR)/pre_detail_route.tcl
