@@ -525,3 +525,12 @@ estimates.
      - router: 0 after seven iterations
      - 7,025 die
      - ``design_repairs.rst``
+   * - top of the RTL of cfd76d4, ``make signoff`` at cfd76d4, resumed at f268c37
+     - detailed routing of the repair stage, tenth iteration, when the session ended; no GDS
+     - +5.4 in the repair's own view
+     - not read
+     - +5.1 in the repair's own view
+     - 0
+     - router: 0 after the first routing; 39 after the repair's eighth iteration
+     - 113,706 die
+     - ``design_repairs.rst``

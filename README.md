@@ -119,7 +119,10 @@ Open on the top:
 - The top's repair stage routes the whole top again whenever the swaps
   leave a miss (3 h 48 min in the run at acf6372, 1 h 23 min to over 5 h
   before), and the routing itself leaves new small misses, since the
-  repair sees estimated wires for the nets that it changes.
+  repair sees estimated wires for the nets that it changes. Since f268c37
+  it also routes globally from empty, after an incremental global route
+  restored from the detailed wires stopped it on the mended top
+  (GRT-0703).
 - The flat check (`make check-flat`) reads setup -6.2 ps at SS on the same
   endpoints (6 of them) through the lane's netlist, and core_clk at 520.4
   to 651.5 ps, skew 131.1 ps, against 595 and 100 ps (rows of
